@@ -1,0 +1,9 @@
+// Scan clock mux wrapper: the functional clock, or the scan clock in test mode.
+module pktz_clkmux (
+  input  logic clk_func,
+  input  logic clk_scan,
+  input  logic test_mode,
+  output logic clk_out
+);
+  assign clk_out = test_mode ? clk_scan : clk_func;
+endmodule

@@ -1,0 +1,31 @@
+// Shared sizes and codes of the packetizer.
+package pktz_pkg;
+
+  // SIZES
+  localparam int LANES            = 8;
+  localparam int LEAVES           = 64;
+  localparam int GROUPS           = 8;
+  localparam int CELLS            = 512;
+  localparam int CELL_W           = 9;
+  localparam int LEAF_W           = 6;
+  localparam int MAX_CELLS        = 128;   // 8,192-byte packet
+  localparam int LANE_FIFO_WORDS  = 12;    // sizing parameter, 10 to 14
+  localparam int TOP_SCAN_CHAINS  = 8;
+  localparam int LANE_SCAN_CHAINS = 3;
+  localparam int SCAN_CHAINS      = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;
+
+  // GROUP WIDTH CODES
+  localparam logic [1:0] WIDTH_1 = 2'd0;
+  localparam logic [1:0] WIDTH_2 = 2'd1;
+  localparam logic [1:0] WIDTH_4 = 2'd2;
+
+  // MODULATION CODES
+  localparam logic [1:0] MOD_QPSK  = 2'd0;
+  localparam logic [1:0] MOD_8QAM  = 2'd1;
+  localparam logic [1:0] MOD_16QAM = 2'd2;
+
+  // LINE FORMAT
+  localparam logic [15:0] FRAME_SYNC = 16'hF628;
+  localparam int MIN_PAYLOAD_WORDS   = 16;
+
+endpackage
