@@ -169,11 +169,15 @@ two cases the cells already written are freed through the discard path, and the
 remaining beats of the packet are accepted and thrown away. Every dropped packet
 adds one to ``PKT_DROPPED``.
 
+A line reset drops the packet in progress and frees every cell. The first beat
+accepted after the reset starts a packet, so the host restarts at a packet
+boundary.
+
 Two packets of one leaf leave in the order in which their last beats were
 accepted. Packets of different leaves have no defined order.
 
 Lane link (``pktz_top`` to ``pktz_lane``)
-----------------------------------------
+-----------------------------------------
 
 Each lane has the ports below. Every port is registered on both sides with only
 wire between the registers.

@@ -1,0 +1,244 @@
+Design review
+=============
+
+The plan was reviewed before any design work, from the requirements and the
+plan alone. Each finding has a failing case worked through step by step. Each
+was either fixed in the plan, which :doc:`specification` refines, or kept with
+a reason.
+
+The last column names what covers a finding: a run of the top-level testbench
+(``test=NAME``), an assertion in the RTL, or a layout run. It says nothing of
+the result, which is kept with the runs.
+
+Findings on the plan
+--------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - R1
+     - An idle single-lane group with credits to spare is granted two cells
+       of one 65-byte packet in consecutive ``clk_qtr`` cycles. The second
+       cell overwrites the staging register while words of the first are
+       still waiting in it.
+     - serious
+     - A group of N lanes is granted at most once every 4/N ``clk_qtr``
+       cycles, the rate at which its lane ports empty the staging register.
+     - ``test=corner_cases``, assertion in ``pktz_dequeue``
+   * - R2
+     - With the queue tables on ``clk_half``, 64-byte packets at full rate
+       need two read-modify-writes per ``clk_half`` cycle and get one, so the
+       block delivers about 144 Gb/s.
+     - serious
+     - Both tables run on ``clk_line`` with fixed slots, two per ``clk_half``
+       cycle.
+     - ``test=workload``
+   * - R3
+     - Leaf 7 holds one packet whose last cell departs in the cycle a new
+       packet is committed. One write order sends the old packet twice and
+       frees its cells twice, the other links the new packet to a freed cell.
+     - serious
+     - ``pktz_queue`` alone owns queue state, applies a leaf's operations in
+       order (commit first), forwards from writes in flight and frees a tail
+       cell only after its link entry is handled.
+     - ``test=corner_cases``, assertion in ``pktz_queue``
+   * - R4
+     - A 9,000-byte packet has written 128 cells when it is found too long,
+       and nothing returns them. A few such packets leave the free list empty
+       for good.
+     - serious
+     - The cells of a packet dropped part way go to a discard queue, which
+       the dequeue releases without sending.
+     - ``test=corner_cases`` (``FREE_CELLS`` back to 512 when idle)
+   * - R5
+     - A 13-bit length cannot hold 8,192 bytes, and low-order bits alone give
+       the same code for 1 and 129 bytes.
+     - serious
+     - The linking entry has a one-cell flag and the last cell's bytes less
+       one, and the first cell's entry the cell count less one.
+     - ``test=corner_cases`` (1, 64, 65, 129, 1,518 and 8,192 bytes)
+   * - R6
+     - A 9-stage credit loop needs all 12 FIFO words to keep a 16QAM lane at
+       36 Gb/s. One late grant then empties the FIFO mid-packet, and 10 or 11
+       words give only 28.8 or 32 Gb/s.
+     - serious
+     - The loop is planned at 7 ``clk_qtr`` cycles, so 10 words sustain
+       36 Gb/s. Parts keep a late grant from putting idle words in a packet
+       (S1).
+     - ``test=workload``, also at ``LANE_FIFO_WORDS`` = 10, and assertions in
+       ``pktz_dequeue`` (loop bound) and ``lane_framer`` (no idle word in a
+       part)
+   * - R7
+     - A line reset stopped the dividers. No synchronous reset acted in the
+       divided domains, ``s_axis_tready`` stayed high and the lanes kept
+       stale words.
+     - serious
+     - The divider counters run through reset and are realigned on one
+       ``clk_line`` edge. Each divided reset lasts a fixed number of its own
+       cycles. ``s_axis_tready``, ``sym_valid`` and the AHB response follow
+       the synchronized line reset directly.
+     - ``test=resets``, assertions in ``pktz_clkrst`` and ``lane_clkrst``
+       (divider phase)
+   * - R8
+     - The ``clk_half`` stream had no clock or phase at the boundary. A host
+       dividing on the other ``clk_line`` edge loses its whole margin, and a
+       line reset alone moves the block's phase but not the host's.
+     - serious
+     - ``s_axis_phase`` toggles every ``clk_half`` cycle, and the port is
+       constrained against ``clk_half``. Its use across corners is open (S2).
+     - ``test=phase``, pending item for ``s_axis_phase`` timing
+   * - R9
+     - ``hresetn`` during a register access leaves the line side's
+       acknowledge high. The next access completes at once with old data and
+       each later read returns the one before.
+     - serious
+     - After ``hresetn`` the ``hclk`` side starts no request until the
+       synchronized acknowledge is low. A write in flight may or may not take
+       effect, never twice.
+     - ``test=resets``, assertion in ``pktz_regs``
+   * - R10
+     - Configuration changed mid-packet. A remapped leaf resends freed cells,
+       a group disabled mid-packet loses or resends cells, and a width or
+       payload change mid-frame breaks shares and frames.
+     - serious
+     - Changes act at packet boundaries. A disabled group finishes its
+       packet, drains to a frame end and reports idle. A format write to a
+       busy group gets ERROR. A remap acts at the leaf's next packet.
+     - ``test=groups``, ``test=registers``
+   * - R11
+     - On a 4-lane group, 16 then 32 bytes and 32 then 16 bytes give the same
+       lane streams, and a lane that gets no words cannot learn the share
+       length.
+     - serious
+     - Every lane of the group gets a transfer for every packet, zero bytes
+       allowed, and sends a part header for it.
+     - ``test=groups`` (short packets rebuilt by the reference model)
+   * - R12
+     - A leaf with quantum 0 is never served, so its packets fill the buffer
+       and all other leaves are dropped. The same follows a line reset, which
+       clears the quanta, and holds for a leaf of a disabled group.
+     - serious
+     - Ingress drops packets of a disabled leaf, a per-leaf cell limit
+       protects the buffer, and packets already queued are flushed (S6).
+     - ``test=groups``
+   * - R13
+     - In shift only the divided clocks reached ``scan_clk``. Chains with
+       ``clk_line`` flops did not shift and their endpoints were unconstrained.
+     - serious
+     - Scan clock muxes at the ``clk_line`` and ``hclk`` roots of each level,
+       and ``test_mode`` forces the divider gates open.
+     - scan shift simulation, signoff timing in shift
+   * - R14
+     - Flip-flop dividers need about 335 ps of delay on the ``clk_line``
+       sinks to balance the divided trees for hold, which breaks the 100 ps
+       skew target.
+     - serious
+     - The dividers are clock gates on ``clk_line``, so the divided clocks
+       are branches of one tree.
+     - clock tree script
+   * - R15
+     - Top-to-lane paths have about 38 ps of hold at FF with zero skew. If the
+       lane's divided-minus-``clk_line`` offset differs from the top's, no
+       lane pin latency aligns both clocks.
+     - serious
+     - Equal offsets at both levels, the boundary held within 25 ps at FF,
+       hold buffers on the top side.
+     - flat timing script, clock tree script
+   * - R16
+     - The top's estimate of 16,000 cells leaves out staging, port
+       registers, selects and repeaters, about 6,000 cells, which drives the
+       FIFO sizing to 10 words.
+     - serious
+     - The top is re-estimated at about 22,000 cells, and 10 words are safe
+       after R6.
+     - first synthesis cell count
+   * - R17
+     - The kit's memory models OR new data into the old word and lack the
+       write mask, so a reused cell reads back wrong.
+     - minor
+     - Our own simulation models of the three macros stand behind the
+       wrappers.
+     - ``test=workload`` (every cell reused at least twice)
+   * - R18
+     - An IR split of 1% and 2% adds up to the 3% limit instead of staying
+       under it.
+     - minor
+     - 0.8% in the lane and 2.0% at the top.
+     - signoff ir, each level
+   * - R19
+     - If a packet could not cross a frame boundary, the room that the
+       scheduler uses would be out of date by the length of the credit loop.
+     - none
+     - Shares cross frame boundaries, so a credit is plain FIFO room. The
+       frame header points past the carried-over words.
+     - ``test=corner_cases`` (shares across a frame boundary)
+   * - R20
+     - With the lane's ``clk_line`` pin on its west face, the clock runs from
+       the top's east-edge port west past the lanes and back east to the
+       packer, up to about 450 um.
+     - minor
+     - No change. The pin is placed to meet the 595 ps insertion target.
+     - clock tree script
+
+Second review
+-------------
+
+A second review of the plan, made in the same way, found the six cases below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - case
+     - status
+     - fix, or what remains
+     - covered by
+   * - S1
+     - A grant arrives late while a lane is in the middle of a packet share,
+       and the framer has to send idle fill inside the packet's data.
+     - fixed
+     - A share is sent as parts that cover only the bytes already in the
+       FIFO, and idle words stand only between parts.
+     - ``test=workload``, assertion in ``lane_framer``
+   * - S2
+     - ``s_axis_phase`` is a ``clk_half`` output with an 889 ps budget, one
+       full ``clk_line`` period, so across corners the host cannot tell from
+       it which ``clk_line`` edge is the ``clk_half`` edge.
+     - open
+     - A forwarded clock with timing referred to the pin is needed. The item
+       is listed as pending.
+     - pending item for ``s_axis_phase`` timing
+   * - S3
+     - The frame header must point to a length header that starts later in
+       the frame and is not yet known when the header is sent.
+     - fixed
+     - Idle words count as headers, and the pointer names the first header
+       after the carried-over words, which is known at frame start.
+     - ``test=corner_cases``
+   * - S4
+     - A departure reads the link entry of a tail cell whose write is still
+       waiting in the shared write queue.
+     - fixed
+     - Link reads are forwarded from the writes in flight, and the two
+       writers have fixed slots.
+     - ``test=workload``, assertion in ``pktz_linkmem``
+   * - S5
+     - The queue tables have no slot left for leaf selection or deficit
+       updates.
+     - fixed
+     - Each group holds its leaf in registers, checked out at selection and
+       checked in when its service ends.
+     - ``test=workload``, assertion in ``pktz_sched``
+   * - S6
+     - Packets of a disabled leaf or group hold their cells for as long as
+       the leaf stays disabled.
+     - fixed
+     - They are flushed through the discard path and counted as dropped.
+     - ``test=groups``
