@@ -9,7 +9,7 @@ package pktz_pkg;
   localparam int CELL_W           = 9;
   localparam int LEAF_W           = 6;
   localparam int MAX_CELLS        = 128;   // 8,192-byte packet
-  localparam int LANE_FIFO_WORDS  = 12;    // sizing parameter, 10 to 14
+  localparam int LANE_FIFO_WORDS  = 14;    // sizing parameter, 10 to 14
   localparam int TOP_SCAN_CHAINS  = 8;
   localparam int LANE_SCAN_CHAINS = 3;
   localparam int SCAN_CHAINS      = TOP_SCAN_CHAINS + LANES * LANE_SCAN_CHAINS;

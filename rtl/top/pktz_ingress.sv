@@ -159,6 +159,13 @@ module pktz_ingress
     !(beat_valid && beat_abort)
   );
 
+  // Backs the false path from the line reset synchronizer to s_axis_tready:
+  // the ready register is low whenever the reset releases.
+  ready_low_at_release : assert property (
+    @(posedge clk_half)
+    (line_in_reset || $past(line_in_reset)) |-> !port_ready
+  );
+
   kept_beat_has_cell : assert property (
     @(posedge clk_half) disable iff (rst_half !== 1'b0)
     beat_valid |-> free_valid
