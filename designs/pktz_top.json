@@ -1,0 +1,100 @@
+{
+  "top": "pktz_top",
+  "files": [
+    "rtl/common/pktz_pkg.sv",
+    "rtl/common/pktz_clkmux.sv",
+    "rtl/common/pktz_icg.sv",
+    "rtl/common/pktz_sync.sv",
+    "rtl/common/pktz_rstsync.sv",
+    "rtl/common/pktz_ram_cell.sv",
+    "rtl/common/pktz_rf_128x64.sv",
+    "rtl/common/pktz_rf_64x64.sv",
+    "rtl/top/pktz_clkrst.sv",
+    "rtl/top/pktz_ingress.sv",
+    "rtl/top/pktz_enqueue.sv",
+    "rtl/top/pktz_cellbuf.sv",
+    "rtl/top/pktz_freelist.sv",
+    "rtl/top/pktz_linkmem.sv",
+    "rtl/top/pktz_queue.sv",
+    "rtl/top/pktz_sched.sv",
+    "rtl/top/pktz_dequeue.sv",
+    "rtl/top/pktz_regs.sv",
+    "rtl/lane/lane_clkrst.sv",
+    "rtl/lane/lane_infifo.sv",
+    "rtl/lane/lane_encap.sv",
+    "rtl/lane/lane_framer.sv",
+    "rtl/lane/lane_scrambler.sv",
+    "rtl/lane/lane_packer.sv",
+    "rtl/lane/pktz_lane.sv",
+    "rtl/top/pktz_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_line",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
+  ],
+  "reset": {
+    "port": "rst_line_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "hresetn",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "pktz_tb",
+    "files": [
+      "tb/pktz_model_pkg.sv",
+      "tb/pktz_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=phase",
+      "+test=groups",
+      "+test=registers",
+      "+test=lengths",
+      "+test=drops",
+      "+test=config",
+      "+test=races"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": null,
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64",
+    "fakeregfile_64x64",
+    "pktz_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/pktz_top.mk",
+    "sdc": [
+      "constraints/pktz_top_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
