@@ -41,7 +41,12 @@ module pktz_clkrst (
   );
 
   // LINE RESET SYNCHRONIZER
-  pktz_rstsync u_rstsync_line (
+  // Eight stages hold line_in_reset until the divided resets have asserted
+  // and the ingress ready register has fallen, so that s_axis_tready, which
+  // line_in_reset gates, never rises at its release.
+  pktz_rstsync #(
+    .STAGES (8)
+  ) u_rstsync_line (
     .clk         (clk_line_root),
     .rst_n_async (rst_line_n),
     .rst_sync    (line_in_reset)

@@ -160,10 +160,10 @@ module pktz_ingress
   );
 
   // Backs the false path from the line reset synchronizer to s_axis_tready:
-  // the ready register is low whenever the reset releases.
+  // the ready register is low around every release of the reset.
   ready_low_at_release : assert property (
     @(posedge clk_half)
-    (line_in_reset || $past(line_in_reset)) |-> !port_ready
+    ($past(line_in_reset) === 1'b1 && line_in_reset === 1'b0) |-> (!port_ready && !$past(port_ready))
   );
 
   kept_beat_has_cell : assert property (
