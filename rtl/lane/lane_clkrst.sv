@@ -99,13 +99,17 @@ module lane_clkrst (
   // ASSERTIONS
   // release_count is 0 from reset to the cycle after the alignment edge,
   // which also keeps the first clock tick of a simulation out of the check.
+  // Written without disable iff, so that every simulator takes the enabling
+  // terms from the same samples as the checked ones.
   count_steps : assert property (
-    @(posedge clk_line_root) disable iff (test_mode || reset_input || release_count == 3'd0)
+    @(posedge clk_line_root)
+    test_mode !== 1'b0 || reset_input !== 1'b0 || release_count == 3'd0 ||
     divider_count == $past(divider_count) + 2'd1
   );
 
   count_aligned : assert property (
-    @(posedge clk_line_root) disable iff (test_mode || reset_input)
+    @(posedge clk_line_root)
+    test_mode !== 1'b0 || reset_input !== 1'b0 ||
     release_count == 3'd7 || divider_count == release_count[1:0]
   );
 endmodule

@@ -645,15 +645,15 @@ module pktz_dequeue
   // ASSERTIONS
   // staging is never loaded while it holds unsent words
   for (genvar i = 0; i < LANES; i++) begin : g_stage
-    assert property (@(posedge clk_half) disable iff (rst_half)
+    assert property (@(posedge clk_half) disable iff (rst_half !== 1'b0)
       !(lane_load[i] && first_half) || (stage_count[i] == 3'd0));
-    assert property (@(posedge clk_half) disable iff (rst_half)
+    assert property (@(posedge clk_half) disable iff (rst_half !== 1'b0)
       !(lane_bypass[i]) || (stage_count[i] == 3'd0));
   end
 
   // grants only to a group with a cell ready
   for (genvar c = 0; c < 2; c++) begin : g_grant
-    assert property (@(posedge clk_half) disable iff (rst_half)
+    assert property (@(posedge clk_half) disable iff (rst_half !== 1'b0)
       !(granted_now[c]) || (cell_ready[grant_group[c]]));
   end
 
@@ -676,7 +676,7 @@ module pktz_dequeue
     end
   end
 
-  assert property (@(posedge clk_qtr) disable iff (rst_qtr)
+  assert property (@(posedge clk_qtr) disable iff (rst_qtr !== 1'b0)
     (expect_two & ~dq_valid) == '0);
 
   // no cell released twice: a released cell must have entered a walk since its last release
@@ -703,7 +703,7 @@ module pktz_dequeue
     end
   end
 
-  assert property (@(posedge clk_half) disable iff (rst_half)
+  assert property (@(posedge clk_half) disable iff (rst_half !== 1'b0)
     !(rel_valid) || (cell_walked[rel_cell]));
 
 endmodule

@@ -462,22 +462,22 @@ module pktz_regs
   end
 
   // LANE FORMAT
-  // Each lane takes the format of the enabled or busy group that covers it.
-  // A disabled group stays busy until its packet in flight is granted, so its
-  // lanes see the enable fall only after the last transfer. With no such group
-  // the lane is disabled and keeps its last format, which it needs to drain to
-  // the end of its frame.
+  // Each lane takes the format of the enabled group that covers it. With no
+  // such group the lane keeps its last format, which it needs to drain to the
+  // end of its frame, and stays enabled while its last group is busy: a
+  // disabled group stays busy until its packet in flight is granted, so its
+  // lanes see the enable fall only after the last transfer.
   logic [LANES-1:0]      lane_covered;
   logic [LANES-1:0][2:0] lane_cover;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
       lane_covered[i] = 1'b1;
-      if ((group_enable[i] || group_busy[i]) && group_width[i] == WIDTH_1) begin
+      if (group_enable[i] && group_width[i] == WIDTH_1) begin
         lane_cover[i] = 3'(i);
-      end else if ((group_enable[i & ~1] || group_busy[i & ~1]) && group_width[i & ~1] == WIDTH_2) begin
+      end else if (group_enable[i & ~1] && group_width[i & ~1] == WIDTH_2) begin
         lane_cover[i] = 3'(i & ~1);
-      end else if ((group_enable[i & ~3] || group_busy[i & ~3]) && group_width[i & ~3] == WIDTH_4) begin
+      end else if (group_enable[i & ~3] && group_width[i & ~3] == WIDTH_4) begin
         lane_cover[i] = 3'(i & ~3);
       end else begin
         lane_covered[i] = 1'b0;
@@ -496,7 +496,9 @@ module pktz_regs
       lane_owned        <= '0;
       lane_owner        <= '0;
     end else begin
-      cfg_enable <= lane_covered;
+      for (int i = 0; i < LANES; i++) begin
+        cfg_enable[i] <= lane_covered[i] | (lane_owned[i] & group_busy[lane_owner[i]]);
+      end
       for (int i = 0; i < LANES; i++) begin
         if (lane_covered[i]) begin
           cfg_mod[i]           <= group_mod[lane_cover[i]];
