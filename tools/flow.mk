@@ -11,13 +11,16 @@ SLOW_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*) \
   $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
-results_dir  = $(BUILD)/$(1)/orfs/results/asap7/$(1)/base
+
+# A level's folder is build/LEVEL unless WORK_LEVEL names another, as for a trial on a copy.
+level_dir    = $(or $(WORK_$(1)),$(BUILD)/$(1))
+results_dir  = $(call level_dir,$(1))/orfs/results/asap7/$(1)/base
 
 # ORFS with laypnr as its OpenROAD. The do- steps run without ORFS's own dependency checks, which
 # would otherwise redo every stage; the rules below keep the stages in order.
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/$(1).mk \
-  WORK_HOME=$(CURDIR)/$(BUILD)/$(1)/orfs \
+  WORK_HOME=$(abspath $(call level_dir,$(1))/orfs) \
   OPENROAD_EXE=$(LAYPNR) \
   NUM_CORES=$(THREADS) \
   $(2)
@@ -57,25 +60,57 @@ $(BUILD)/$(1)/$(1)_place.def: $(call results_dir,$(1))/3_place.odb flow/place_ch
 
 endef
 
+# ROUTE RULES
+# $(1) level. Each stage starts from the database that the stage before it saved, and a change
+# to the level's route settings starts again at the clock tree.
+define route_rules
+
+# CLOCK TREE AND ITS REPAIR
+$(call results_dir,$(1))/4_cts.odb: $(call results_dir,$(1))/3_place.odb flow/$(1)_route.mk $(CTS_SCRIPTS_$(1))
+	$(call orfs,$(1),do-cts)
+
+# GLOBAL ROUTE AND ITS REPAIR
+$(call results_dir,$(1))/5_1_grt.odb: $(call results_dir,$(1))/4_cts.odb $(GRT_SCRIPTS_$(1))
+	$(call orfs,$(1),do-5_1_grt)
+
+# DETAILED ROUTE, ANTENNAS, FILLER CELLS
+$(call results_dir,$(1))/5_route.odb: $(call results_dir,$(1))/5_1_grt.odb $(ROUTE_SCRIPTS_$(1))
+	$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# FINAL DATABASE, DEF, NETLIST, PARASITICS AND GDS
+# The DEF is written before extraction, which drops the router's patches.
+$(call results_dir,$(1))/6_final.gds: $(call results_dir,$(1))/5_route.odb
+	$(call orfs,$(1),do-finish)
+	$(call orfs,$(1),do-gds)
+
+$(BUILD)/$(1)/$(1)_final.def $(BUILD)/$(1)/$(1)_final.v $(BUILD)/$(1)/$(1).gds &: $(call results_dir,$(1))/6_final.gds
+	cp $(call results_dir,$(1))/6_final.def $(BUILD)/$(1)/$(1)_final.def
+	cp $(call results_dir,$(1))/6_final.v $(BUILD)/$(1)/$(1)_final.v
+	cp $(call results_dir,$(1))/6_final.gds $(BUILD)/$(1)/$(1).gds
+
+endef
+
 # LANE VIEWS
-# From the placed lane until it is routed: an early abstract for the top.
+# From the routed lane, each corner in a session of its own.
 FAST_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_FF_nldm_211120.lib* $(LIB_DIR)/asap7sc7p5t_*_RVT_FF_nldm_22*.lib*) \
   $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
 TYPICAL_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_TT_nldm_2*.lib*) \
   $(LIB_DIR)/fakeram_256x128.lib $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
 
-lane_view = mkdir -p $(LANE_VIEWS) && PLACED_DB=$(call results_dir,pktz_lane)/3_place.odb \
+LANE_ROUTED_DB = $(call results_dir,pktz_lane)/6_final.odb
+
+lane_view = mkdir -p $(LANE_VIEWS) && VIEW_DB=$(LANE_ROUTED_DB) \
   VIEW_SDC=constraints/pktz_lane_func.sdc VIEW_STEM=$(LANE_VIEWS)/pktz_lane_$(1) VIEW_LIBS="$(2)" $(3) FLOW_HOME=$(FLOW_HOME) \
   $(LAYPNR) -exit -no_splash flow/lane_views.tcl > $(LANE_VIEWS)/pktz_lane_$(1).log 2>&1 || (tail -20 $(LANE_VIEWS)/pktz_lane_$(1).log; exit 1)
 
-$(LANE_VIEWS)/pktz_lane_slow.lib $(LANE_VIEWS)/pktz_lane.lef &: $(call results_dir,pktz_lane)/3_place.odb flow/lane_views.tcl constraints/pktz_lane_func.sdc
+$(LANE_VIEWS)/pktz_lane_slow.lib $(LANE_VIEWS)/pktz_lane.lef &: $(call results_dir,pktz_lane)/6_final.gds flow/lane_views.tcl constraints/pktz_lane_func.sdc
 	$(call lane_view,slow,$(SLOW_LIBS),VIEW_LEF=$(LANE_VIEWS)/pktz_lane.lef)
 
-$(LANE_VIEWS)/pktz_lane_typical.lib: $(call results_dir,pktz_lane)/3_place.odb flow/lane_views.tcl constraints/pktz_lane_func.sdc
+$(LANE_VIEWS)/pktz_lane_typical.lib: $(call results_dir,pktz_lane)/6_final.gds flow/lane_views.tcl constraints/pktz_lane_func.sdc
 	$(call lane_view,typical,$(TYPICAL_LIBS))
 
-$(LANE_VIEWS)/pktz_lane_fast.lib: $(call results_dir,pktz_lane)/3_place.odb flow/lane_views.tcl constraints/pktz_lane_func.sdc
+$(LANE_VIEWS)/pktz_lane_fast.lib: $(call results_dir,pktz_lane)/6_final.gds flow/lane_views.tcl constraints/pktz_lane_func.sdc
 	$(call lane_view,fast,$(FAST_LIBS))
 
 # EQUIVALENCE
@@ -102,3 +137,25 @@ equiv-lane: $(BUILD)/pktz_lane/pktz_lane_place.def tools/pktz_lane.eqcheck.yaml 
 
 # SIGN-OFF
 signoff_run = $(SIGNOFF) run signoff/$(1).toml $(2)
+
+# SCAN SHIFT SIMULATION
+# The final lane netlist with cell models that Yosys writes from the slow Liberty (flops with
+# nonblocking updates, so a clock tree of zero-delay buffers shifts without races) and the bench's
+# model of the clock gate, which Liberty leaves out. SCAN_NETLIST may name an edited copy.
+SCAN_DIR     = $(BUILD)/pktz_lane/scan
+SCAN_NETLIST ?= $(BUILD)/pktz_lane/pktz_lane_final.v
+SCAN_CELL_LIBS := $(filter $(LIB_DIR)/asap7sc7p5t_%,$(SLOW_LIBS))
+
+$(SCAN_DIR)/cells.v: $(SCAN_CELL_LIBS)
+	mkdir -p $(SCAN_DIR)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SCAN_CELL_LIBS); write_verilog -noattr $@" > $(SCAN_DIR)/cells.log 2>&1 || (tail -20 $(SCAN_DIR)/cells.log; exit 1)
+
+.PHONY: scan-lane
+
+scan-lane: $(SCAN_DIR)/cells.v $(SCAN_NETLIST) scripts/scan_shift.sv
+	printf '%s\n' --timescale 1ns/1ps rtl/common/pktz_pkg.sv $(SCAN_DIR)/cells.v tb/models/ICGx2_ASAP7_75t_R.sv \
+	  $(SCAN_NETLIST) scripts/scan_shift.sv > $(SCAN_DIR)/files.f
+	poppy sim -f $(SCAN_DIR)/files.f --top scan_shift --seed 1 --threads 1 --build-threads $(THREADS) \
+	  --cache $(SCAN_DIR)/cache +scan_flops=$$(grep -c '^ *SDFH' $(SCAN_NETLIST)) > $(SCAN_DIR)/run.log 2>&1; \
+	  status=$$?; grep -e '^chain' -e '^chains' -e 'SCAN' $(SCAN_DIR)/run.log; \
+	  grep -q '^SCAN PASS' $(SCAN_DIR)/run.log && [ $$status -eq 0 ]
