@@ -8,11 +8,17 @@ FLOORPLAN_SCRIPTS_pktz_lane := flow/scan_swap.tcl flow/lane_pdn.tcl
 PLACE_SCRIPTS_pktz_lane     := flow/lane_pins.tcl flow/scan_stitch.tcl
 FLOORPLAN_SCRIPTS_pktz_top  := flow/scan_swap.tcl flow/top_floorplan.tcl flow/top_pdn.tcl $(LANE_VIEWS)/pktz_lane.lef $(LANE_VIEWS)/pktz_lane_fast.lib
 PLACE_SCRIPTS_pktz_top      := flow/top_pins.tcl flow/scan_stitch.tcl
+CTS_SCRIPTS_pktz_lane       := flow/cts_setup.tcl flow/cts_repair.tcl flow/shift_mode.tcl constraints/pktz_lane_func.sdc constraints/pktz_lane_shift.sdc
+GRT_SCRIPTS_pktz_lane       := flow/shift_mode.tcl
+CTS_SCRIPTS_pktz_top        := flow/cts_setup.tcl flow/cts_repair.tcl flow/shift_mode.tcl flow/top_cts_after.tcl constraints/pktz_top_func.sdc constraints/pktz_top_shift.sdc
+GRT_SCRIPTS_pktz_top        := flow/shift_mode.tcl
 
 $(eval $(call level_rules,pktz_lane,,))
 $(eval $(call level_rules,pktz_top,pktz_lane,$(LANE_VIEWS)/pktz_lane_slow.lib))
+$(eval $(call route_rules,pktz_lane))
+$(eval $(call route_rules,pktz_top))
 
-.PHONY: all synth-lane synth-top place-lane place-top views-lane early early-lane early-top check ci
+.PHONY: all synth-lane synth-top place-lane place-top cts-lane grt-lane route-lane final-lane cts-top grt-top route-top gds-top final-top views-lane early early-lane early-top check ci
 
 all: place-lane place-top early check equiv-lane
 
@@ -23,6 +29,19 @@ synth-top: $(BUILD)/pktz_top/synth/pktz_top.v
 # PLACEMENT
 place-lane: $(BUILD)/pktz_lane/pktz_lane_place.def
 place-top: $(BUILD)/pktz_top/pktz_top_place.def
+
+# CLOCK TREE AND ROUTING
+cts-lane: $(call results_dir,pktz_lane)/4_cts.odb
+grt-lane: $(call results_dir,pktz_lane)/5_1_grt.odb
+route-lane: $(call results_dir,pktz_lane)/5_route.odb
+cts-top: $(call results_dir,pktz_top)/4_cts.odb
+grt-top: $(call results_dir,pktz_top)/5_1_grt.odb
+route-top: $(call results_dir,pktz_top)/5_route.odb
+
+# FINAL DEF, NETLIST AND GDS
+final-lane: $(BUILD)/pktz_lane/pktz_lane_final.def $(BUILD)/pktz_lane/pktz_lane.gds
+gds-top: $(call results_dir,pktz_top)/6_final.gds
+final-top: $(BUILD)/pktz_top/pktz_top_final.def $(BUILD)/pktz_top/pktz_top.gds
 
 # LANE VIEWS FOR THE TOP
 views-lane: $(LANE_VIEWS)/pktz_lane.lef $(LANE_VIEWS)/pktz_lane_slow.lib $(LANE_VIEWS)/pktz_lane_typical.lib $(LANE_VIEWS)/pktz_lane_fast.lib

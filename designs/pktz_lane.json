@@ -59,12 +59,15 @@
       "+test=resets",
       "+test=phase",
       "+test=groups",
+      "+test=groups +seed=2",
       "+test=registers",
       "+test=lengths",
       "+test=drops",
+      "+test=drops +seed=2",
       "+test=config",
       "+test=races"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": null,

@@ -28,3 +28,7 @@ export PRE_GLOBAL_PLACE_TCL   = $(DESIGN_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
+
+# CLOCK TREE, ROUTING, FILL
+# In a file of their own, so that a change there restarts the flow at the clock tree.
+include $(dir $(DESIGN_CONFIG))pktz_lane_route.mk

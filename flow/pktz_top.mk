@@ -45,3 +45,8 @@ export PRE_GLOBAL_PLACE_TCL   = $(DESIGN_DIR)/scan_stitch.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export SKIP_REPORT_METRICS    = 1
+
+# CLOCK TREE, ROUTING, GDS
+# In a file of their own, so that a change there restarts the flow at the clock tree.
+LANE_GDS ?= $(DESIGN_DIR)/../build/pktz_lane/pktz_lane.gds
+include $(dir $(DESIGN_CONFIG))pktz_top_route.mk

@@ -1,0 +1,20 @@
+# PORT BUDGETS ON THE TREE
+# The constraints count port delays from the registers' mean clock arrival, which exists only
+# once the tree is built, so they are read again before the repair.
+set ::clock_tree_built 1
+read_sdc $::env(POST_CTS_SDC)
+set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] shift_mode.tcl]
+estimate_parasitics -placement
+
+# REPAIR
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# TREE
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
