@@ -349,6 +349,9 @@ module pktz_tb;
         return;
       end
     end
+    // An address phase driven at once may start after a rising edge, so it
+    // is held over the next rising edge rather than to the next falling one.
+    @(posedge hclk);
     @(negedge hclk);
     ahb_hsel = 1'b0;
     ahb_htrans = 2'b00;
