@@ -30,7 +30,7 @@ Findings on the plan
      - serious
      - A group of N lanes is granted at most once every 4/N ``clk_qtr``
        cycles, the rate at which its lane ports empty the staging register.
-     - ``test=corner_cases``, assertion in ``pktz_dequeue``
+     - ``test=lengths`` (65 bytes to an idle lane), staging assertion in ``pktz_dequeue``
    * - R2
      - With the queue tables on ``clk_half``, 64-byte packets at full rate
        need two read-modify-writes per ``clk_half`` cycle and get one, so the
@@ -47,7 +47,7 @@ Findings on the plan
      - ``pktz_queue`` alone owns queue state, applies a leaf's operations in
        order (commit first), forwards from writes in flight and frees a tail
        cell only after its link entry is handled.
-     - ``test=corner_cases``, assertion in ``pktz_queue``
+     - ``test=races`` (second packet swept over 32 offsets), departure assertions in ``pktz_queue``
    * - R4
      - A 9,000-byte packet has written 128 cells when it is found too long,
        and nothing returns them. A few such packets leave the free list empty
@@ -55,14 +55,14 @@ Findings on the plan
      - serious
      - The cells of a packet dropped part way go to a discard queue, which
        the dequeue releases without sending.
-     - ``test=corner_cases`` (``FREE_CELLS`` back to 512 when idle)
+     - ``test=drops`` (``FREE_CELLS`` back to 512 when idle)
    * - R5
      - A 13-bit length cannot hold 8,192 bytes, and low-order bits alone give
        the same code for 1 and 129 bytes.
      - serious
      - The linking entry has a one-cell flag and the last cell's bytes less
        one, and the first cell's entry the cell count less one.
-     - ``test=corner_cases`` (1, 64, 65, 129, 1,518 and 8,192 bytes)
+     - ``test=lengths`` (1, 64, 65, 129, 1,518 and 8,192 bytes)
    * - R6
      - A 9-stage credit loop needs all 12 FIFO words to keep a 16QAM lane at
        36 Gb/s. One late grant then empties the FIFO mid-packet, and 10 or 11
@@ -71,9 +71,10 @@ Findings on the plan
      - The loop is planned at 7 ``clk_qtr`` cycles, so 10 words sustain
        36 Gb/s. Parts keep a late grant from putting idle words in a packet
        (S1).
-     - ``test=workload``, also at ``LANE_FIFO_WORDS`` = 10, and assertions in
-       ``pktz_dequeue`` (loop bound) and ``lane_framer`` (no idle word in a
-       part)
+     - ``test=workload``; the grant-to-port latency assertion in
+       ``pktz_dequeue`` and ``part_never_dry`` in ``lane_infifo``. No run at
+       ``LANE_FIFO_WORDS`` = 10: the depth is a package constant that the
+       bench cannot override, and the design is set at 14.
    * - R7
      - A line reset stopped the dividers. No synchronous reset acted in the
        divided domains, ``s_axis_tready`` stayed high and the lanes kept
@@ -83,7 +84,7 @@ Findings on the plan
        ``clk_line`` edge. Each divided reset lasts a fixed number of its own
        cycles. ``s_axis_tready``, ``sym_valid`` and the AHB response follow
        the synchronized line reset directly.
-     - ``test=resets``, assertions in ``pktz_clkrst`` and ``lane_clkrst``
+     - ``test=resets``, ``test=phase``; ``divider_phase`` in ``pktz_clkrst``, ``count_aligned`` in ``lane_clkrst``, ``ready_low_at_release`` in ``pktz_ingress``
        (divider phase)
    * - R8
      - The ``clk_half`` stream had no clock or phase at the boundary. A host
@@ -101,7 +102,7 @@ Findings on the plan
      - After ``hresetn`` the ``hclk`` side starts no request until the
        synchronized acknowledge is low. A write in flight may or may not take
        effect, never twice.
-     - ``test=resets``, assertion in ``pktz_regs``
+     - ``test=resets``, ``command_stable`` in ``pktz_regs``
    * - R10
      - Configuration changed mid-packet. A remapped leaf resends freed cells,
        a group disabled mid-packet loses or resends cells, and a width or
@@ -110,7 +111,7 @@ Findings on the plan
      - Changes act at packet boundaries. A disabled group finishes its
        packet, drains to a frame end and reports idle. A format write to a
        busy group gets ERROR. A remap acts at the leaf's next packet.
-     - ``test=groups``, ``test=registers``
+     - ``test=config``, ``test=registers``
    * - R11
      - On a 4-lane group, 16 then 32 bytes and 32 then 16 bytes give the same
        lane streams, and a lane that gets no words cannot learn the share
@@ -126,14 +127,14 @@ Findings on the plan
      - serious
      - Ingress drops packets of a disabled leaf, a per-leaf cell limit
        protects the buffer, and packets already queued are flushed (S6).
-     - ``test=groups``
+     - ``test=drops`` (a disabled and an over-limit leaf among live traffic)
    * - R13
      - In shift only the divided clocks reached ``scan_clk``. Chains with
        ``clk_line`` flops did not shift and their endpoints were unconstrained.
      - serious
      - Scan clock muxes at the ``clk_line`` and ``hclk`` roots of each level,
        and ``test_mode`` forces the divider gates open.
-     - scan shift simulation, signoff timing in shift
+     - scan shift simulation (lane), sign-off timing in shift
    * - R14
      - Flip-flop dividers need about 335 ps of delay on the ``clk_line``
        sinks to balance the divided trees for hold, which breaks the 100 ps
@@ -157,14 +158,14 @@ Findings on the plan
      - serious
      - The top is re-estimated at about 22,000 cells, and 10 words are safe
        after R6.
-     - first synthesis cell count
+     - first synthesis cell count (run ``synth-1``)
    * - R17
      - The kit's memory models OR new data into the old word and lack the
        write mask, so a reused cell reads back wrong.
      - minor
      - Our own simulation models of the three macros stand behind the
        wrappers.
-     - ``test=workload`` (every cell reused at least twice)
+     - ``test=drops`` (at least three times 512 cells written)
    * - R18
      - An IR split of 1% and 2% adds up to the 3% limit instead of staying
        under it.
@@ -177,7 +178,7 @@ Findings on the plan
      - none
      - Shares cross frame boundaries, so a credit is plain FIFO room. The
        frame header points past the carried-over words.
-     - ``test=corner_cases`` (shares across a frame boundary)
+     - ``test=groups``, ``test=lengths`` (16-word frames, shares across frame boundaries)
    * - R20
      - With the lane's ``clk_line`` pin on its west face, the clock runs from
        the top's east-edge port west past the lanes and back east to the
@@ -206,7 +207,7 @@ A second review of the plan, made in the same way, found the six cases below.
      - fixed
      - A share is sent as parts that cover only the bytes already in the
        FIFO, and idle words stand only between parts.
-     - ``test=workload``, assertion in ``lane_framer``
+     - ``test=races`` (late grants), ``words_without_gap`` in ``pktz_lane`` and ``part_never_dry`` in ``lane_infifo``
    * - S2
      - ``s_axis_phase`` is a ``clk_half`` output with an 889 ps budget, one
        full ``clk_line`` period, so across corners the host cannot tell from
@@ -221,24 +222,24 @@ A second review of the plan, made in the same way, found the six cases below.
      - fixed
      - Idle words count as headers, and the pointer names the first header
        after the carried-over words, which is known at frame start.
-     - ``test=corner_cases``
+     - ``test=groups`` (the decoder checks every frame's pointer in every run)
    * - S4
      - A departure reads the link entry of a tail cell whose write is still
        waiting in the shared write queue.
      - fixed
      - Link reads are forwarded from the writes in flight, and the two
        writers have fixed slots.
-     - ``test=workload``, assertion in ``pktz_linkmem``
+     - ``test=races``, departure assertions in ``pktz_queue``
    * - S5
      - The queue tables have no slot left for leaf selection or deficit
        updates.
      - fixed
      - Each group holds its leaf in registers, checked out at selection and
        checked in when its service ends.
-     - ``test=workload``, assertion in ``pktz_sched``
+     - ``test=workload`` (64-byte packets on eight lanes), ``test=races``
    * - S6
      - Packets of a disabled leaf or group hold their cells for as long as
        the leaf stays disabled.
      - fixed
      - They are flushed through the discard path and counted as dropped.
-     - ``test=groups``
+     - ``test=config`` (group disabled and quantum 0 with packets queued)

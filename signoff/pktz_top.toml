@@ -71,7 +71,31 @@ reason = "held while the acknowledge is high"
 
 # SCAN
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement; test_mode, which only shift uses, is held low as in functional mode"
+
+# SUPPLY FEED
+# The chip feeds the block from its bumps, through its own grid above M7. Each rail has a bump
+# every 54 um across and 50.4 um along the lane column, the two rails offset by half a pitch, and
+# each bump is one feed point on the M7 strap of its rail beneath it: 28 points a rail.
+[power]
+sources.VDD = [
+  ["M7", 26.656, 25.2], ["M7", 80.656, 25.2], ["M7", 134.656, 25.2], ["M7", 188.656, 25.2],
+  ["M7", 26.656, 75.6], ["M7", 80.656, 75.6], ["M7", 134.656, 75.6], ["M7", 188.656, 75.6],
+  ["M7", 26.656, 126.0], ["M7", 80.656, 126.0], ["M7", 134.656, 126.0], ["M7", 188.656, 126.0],
+  ["M7", 26.656, 176.4], ["M7", 80.656, 176.4], ["M7", 134.656, 176.4], ["M7", 188.656, 176.4],
+  ["M7", 26.656, 226.8], ["M7", 80.656, 226.8], ["M7", 134.656, 226.8], ["M7", 188.656, 226.8],
+  ["M7", 26.656, 277.2], ["M7", 80.656, 277.2], ["M7", 134.656, 277.2], ["M7", 188.656, 277.2],
+  ["M7", 26.656, 327.6], ["M7", 80.656, 327.6], ["M7", 134.656, 327.6], ["M7", 188.656, 327.6],
+]
+sources.VSS = [
+  ["M7", 4.16, 50.4], ["M7", 58.16, 50.4], ["M7", 112.16, 50.4], ["M7", 166.16, 50.4],
+  ["M7", 4.16, 100.8], ["M7", 58.16, 100.8], ["M7", 112.16, 100.8], ["M7", 166.16, 100.8],
+  ["M7", 4.16, 151.2], ["M7", 58.16, 151.2], ["M7", 112.16, 151.2], ["M7", 166.16, 151.2],
+  ["M7", 4.16, 201.6], ["M7", 58.16, 201.6], ["M7", 112.16, 201.6], ["M7", 166.16, 201.6],
+  ["M7", 4.16, 252.0], ["M7", 58.16, 252.0], ["M7", 112.16, 252.0], ["M7", 166.16, 252.0],
+  ["M7", 4.16, 302.4], ["M7", 58.16, 302.4], ["M7", 112.16, 302.4], ["M7", 166.16, 302.4],
+  ["M7", 4.16, 352.8], ["M7", 58.16, 352.8], ["M7", 112.16, 352.8], ["M7", 166.16, 352.8],
+]
