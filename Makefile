@@ -10,8 +10,8 @@ FLOORPLAN_SCRIPTS_pktz_top  := flow/scan_swap.tcl flow/top_floorplan.tcl flow/to
 PLACE_SCRIPTS_pktz_top      := flow/top_pins.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS_pktz_lane       := flow/cts_setup.tcl flow/cts_repair.tcl flow/shift_mode.tcl constraints/pktz_lane_func.sdc constraints/pktz_lane_shift.sdc
 GRT_SCRIPTS_pktz_lane       := flow/shift_mode.tcl
-CTS_SCRIPTS_pktz_top        := flow/cts_setup.tcl flow/cts_repair.tcl flow/shift_mode.tcl flow/top_cts_after.tcl constraints/pktz_top_func.sdc constraints/pktz_top_shift.sdc
-GRT_SCRIPTS_pktz_top        := flow/shift_mode.tcl
+CTS_SCRIPTS_pktz_top        := flow/cts_setup.tcl flow/cts_repair.tcl flow/shift_mode.tcl flow/top_cts_after.tcl constraints/pktz_top_func.sdc
+GRT_SCRIPTS_pktz_top        := tools/crosstalk_off.tcl
 
 $(eval $(call level_rules,pktz_lane,,))
 $(eval $(call level_rules,pktz_top,pktz_lane,$(LANE_VIEWS)/pktz_lane_slow.lib))
@@ -63,10 +63,29 @@ check: $(BUILD)/pktz_lane/pktz_lane_place.def
 	  LEVEL=pktz_top DEF=$(BUILD)/pktz_top/pktz_top_place.def LANE_LEF=$(LANE_VIEWS)/pktz_lane.lef FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash scripts/check_floorplan.tcl; \
 	fi
 
+# LAYOUT PICTURES
+# From each level's final DEF, each under 300 KB for the README.
+MACRO_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram_256x128.lef fakeregfile_128x64.lef fakeregfile_64x64.lef)
+
+.PHONY: pictures
+
+pictures: doc/images/pktz_lane.png doc/images/pktz_top.png
+
+doc/images/pktz_lane.png: $(BUILD)/pktz_lane/pktz_lane_final.def scripts/layout_picture.tcl
+	$(call layout_picture,$<,,720)
+
+doc/images/pktz_top.png: $(BUILD)/pktz_top/pktz_top_final.def $(LANE_VIEWS)/pktz_lane.lef scripts/layout_picture.tcl
+	$(call layout_picture,$<,$(MACRO_LEFS) $(LANE_VIEWS)/pktz_lane.lef,420)
+
+layout_picture = rm -f $@ && mkdir -p doc/images && QT_QPA_PLATFORM=offscreen FLOW_HOME=$(FLOW_HOME) PICTURE_DEF=$(1) \
+  PICTURE_LEFS="$(2)" PICTURE_WIDTH=$(3) PICTURE_PNG=$@ openroad -exit -no_splash scripts/layout_picture.tcl \
+  > $(BUILD)/$(notdir $@).log 2>&1 && test -s $@ || (tail -5 $(BUILD)/$(notdir $@).log; exit 1); \
+  test $$(stat -c %s $@) -lt 300000 || (echo "$@ is over 300 KB"; exit 1)
+
 # CONTINUOUS INTEGRATION
 ci:
-	$(call signoff_run,pktz_lane,--only lock,design,bench)
-	$(call signoff_run,pktz_top,--only lock,design,bench)
+	$(call signoff_run,pktz_lane,--only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_pktz_lane)
+	$(call signoff_run,pktz_top,--only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_pktz_top)
 	$(MAKE) place-lane
 	$(MAKE) equiv-lane
 	$(MAKE) early
