@@ -260,16 +260,18 @@ Floorplan and clocking
 Lane
 ~~~~
 
-The lane core is planned at about 4,500 um2 and 136 x 34 um (126 rows of
-0.27 um), at 62% utilization and an aspect of 4:1. The outline comes from the
-estimate under Sizes and margins, is fixed from the first synthesis and will be
-updated then. Data enters on the west edge and leaves on the east, in the unit
+The plan put the lane core at about 4,500 um2 and 136 x 34 um, from the
+estimate under Sizes and margins. The first synthesis gave 6,365 cells, so the
+outline is 97.5 x 25.9 um (96 rows of 0.27 um), 62% utilization at the
+floorplan and an aspect of 3.8:1. Repairs and hold buffers bring the routed
+lane to 71% (run ``lane-signoff``). Data enters on the west edge and leaves on the east, in the unit
 order of the table above. Signals route on M1 to M6.
 
 Top
 ~~~
 
-The top die is planned at about 270 um wide and 370 um tall.
+The top die is 210.1 um wide and 370.4 um tall, narrower than the plan's
+270 um because the lane is.
 
 - The eight lanes stand in one column on the east edge, lane 0 at the north,
   with plain channels of at most 10 um between them.
@@ -366,8 +368,8 @@ first global placement, with at most 2,000 flops a chain. The top has 8 chains
 (``scan_in`` and ``scan_out`` bits 0 to 7) and each lane 3 chains on its own
 ports, which the top brings out as bits 8+3i to 10+3i, so that each level can
 be flushed alone. That gives room for 16,000 flops at the top and 6,000 in
-each lane. The top's named registers come to about 9,000 flops and a lane's
-FIFO to 1,536 at 12 words. Scan outputs are tied low in the RTL until the
+each lane. The first synthesis has 12,632 flops at the top and 2,608 in a
+lane, and the placed chains hold at most 1,791. Scan outputs are tied low in the RTL until the
 chains are stitched.
 
 Sizes and margins
@@ -450,10 +452,12 @@ grant takes 4 at once. The FIFO must therefore hold 7 + 3 = 10 words to
 sustain 36 Gb/s. In a group of N lanes the term is 4/N - 1, so 2-lane and
 4-lane groups need 8 and 7 words.
 
-We plan 12 words, and the range is 10 to 14. Beyond the minimum, 12 words
-leave 2 spare words, which cover a grant late by 2 ``clk_qtr`` cycles at 16QAM,
-about 2.7 at 8QAM and 4 at QPSK without a gap in the lane's output. At the
-9-cycle bound 12 words still sustain 36 Gb/s with no spare. Depth sets how long
+The plan took 12 words, and the range is 10 to 14. The first synthesis set
+the depth to 14, the value that brings the block nearest its planned size
+(see Outlines and cell counts). Beyond the minimum, 14 words leave 4 spare
+words, which cover a grant late by 4 ``clk_qtr`` cycles at 16QAM, about 5.3
+at 8QAM and 8 at QPSK without a gap in the lane's output. At the 9-cycle bound
+14 words still leave 2 spare. Depth sets how long
 a lane covers a scheduler gap, not the throughput. A late grant never puts an
 idle word inside a part (see Changes from the plan).
 
@@ -513,6 +517,12 @@ block at about 182,000. Each FIFO word is about 1,600 cells over the eight
 lanes (128 flops and their share of the read select in each). The first
 synthesis reports the total against 176,000 and sets ``LANE_FIFO_WORDS``
 within 10 to 14 to bring it nearest.
+
+The first synthesis (run ``synth-1``) gave 6,365 cells a lane at 14 words and
+57,969 at the top, 108,889 in all. The lane is a third of its estimate, since
+its datapath is 64 bits wide, and the top is 2.6 times its estimate, since on
+ASAP7 each of its 12,632 registers costs a flop, an inverter and an enable
+multiplexer. No depth in the range reaches 176,000, so the depth is 14.
 
 Changes from the plan
 ---------------------
