@@ -84,8 +84,8 @@ layout_picture = rm -f $@ && mkdir -p doc/images && QT_QPA_PLATFORM=offscreen FL
 
 # CONTINUOUS INTEGRATION
 ci:
-	$(call signoff_run,pktz_lane,--only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_pktz_lane)
-	$(call signoff_run,pktz_top,--only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_pktz_top)
+	$(SIGNOFF) run signoff/pktz_lane.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_pktz_lane
+	$(SIGNOFF) run signoff/pktz_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_pktz_top
 	$(MAKE) place-lane
 	$(MAKE) equiv-lane
 	$(MAKE) early
