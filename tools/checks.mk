@@ -1,0 +1,85 @@
+# PROJECT CHECKS
+# What the sign-off command does not measure. Each check fails when its tool, an input or its
+# verdict line is missing.
+
+CHECKS_DIR    := $(BUILD)/checks
+CHECK_THREADS := 4
+
+# FOUR-STATE RESET CHECK
+# poppy simulates in four states from all registers unknown. XCHECK_RTL may name an edited copy.
+XCHECK_RTL ?= rtl
+XCHECK_DIR  = $(CHECKS_DIR)/xcheck$(if $(filter-out rtl,$(XCHECK_RTL)),_copy)
+XCHECK_FILES = $(wildcard tb/models/*.sv) \
+               $(XCHECK_RTL)/common/pktz_pkg.sv \
+               $(filter-out %/pktz_pkg.sv,$(wildcard $(XCHECK_RTL)/common/*.sv)) \
+               $(wildcard $(XCHECK_RTL)/lane/*.sv) \
+               $(wildcard $(XCHECK_RTL)/top/*.sv) \
+               tests/pktz_xcheck_tb.sv
+
+.PHONY: xcheck
+
+xcheck:
+	@test -d $(XCHECK_RTL)/top || { echo "XCHECK FAIL: no RTL in $(XCHECK_RTL)"; exit 1; }
+	@mkdir -p $(XCHECK_DIR)
+	@printf '%s\n' --timescale 1ns/1ps $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
+	@timeout 600 poppy sim -f $(XCHECK_DIR)/files.f --top pktz_xcheck_tb --seed 1 --threads 1 \
+	  --build-threads $(CHECK_THREADS) --cache $(XCHECK_DIR)/cache > $(XCHECK_DIR)/run.log 2>&1; \
+	  status=$$?; grep -m 10 -e '^ERROR' -e 'samples' $(XCHECK_DIR)/run.log; \
+	  grep -q '^XCHECK PASS' $(XCHECK_DIR)/run.log && [ $$status -eq 0 ] && echo "XCHECK PASS" || { echo "XCHECK FAIL (exit $$status, $(XCHECK_DIR)/run.log)"; exit 1; }
+
+# FLAT TIMING
+# laypnr times the top with every lane's own netlist and parasitics, one mode and corner a
+# session. The inputs default to the sign-off runs' final netlists and parasitics; CORNER in a
+# parasitics name stands for SS or FF. FLAT_TOP_SPEF=none times the top without parasitics,
+# which gives figures but never a pass.
+CHECK_LIB_DIR     := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_DIR          := $(CHECKS_DIR)/flat
+FLAT_LANE_RUN     ?= $(BUILD)/signoff/pktz_lane
+FLAT_TOP_RUN      ?= $(BUILD)/signoff/pktz_top
+FLAT_LANE_NETLIST ?= $(FLAT_LANE_RUN)/layout/final.v
+FLAT_TOP_NETLIST  ?= $(FLAT_TOP_RUN)/layout/final.v
+FLAT_LANE_SPEF    ?= $(FLAT_LANE_RUN)/parasitics/CORNER.spef
+FLAT_TOP_SPEF     ?= $(FLAT_TOP_RUN)/parasitics/CORNER.spef
+FLAT_MODES        := func shift
+FLAT_CORNERS      := SS FF
+
+# OpenSTA passes no edge through an ICG whose enable or test enable is held at 1, which would
+# leave every register behind the dividers untimed in shift. The copies drop the ICG cells'
+# when conditions.
+FLAT_SEQ_LIBS := $(foreach corner,$(FLAT_CORNERS),$(foreach vt,RVT LVT SLVT,$(FLAT_DIR)/libs/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+flat_libs = $(filter-out %SEQ_$(1)_$(2)_nldm_220123.lib,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_*_$(1)_$(2)_nldm_2[12]*.lib*))
+
+$(FLAT_DIR)/libs/%.lib: $(CHECK_LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
+
+flat_session_libs = $(foreach vt,RVT LVT SLVT,$(call flat_libs,$(vt),$(1)) $(FLAT_DIR)/libs/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib) \
+  $(CHECK_LIB_DIR)/fakeram_256x128.lib $(CHECK_LIB_DIR)/fakeregfile_128x64.lib $(CHECK_LIB_DIR)/fakeregfile_64x64.lib
+
+# $(1) mode, $(2) corner
+define flat_session
+log=$(FLAT_DIR)/$(1)_$(2).log; \
+FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_WORK=$(FLAT_DIR)/$(1)_$(2) \
+FLAT_LIBS="$(strip $(call flat_session_libs,$(2)))" FLAT_SDC=constraints/pktz_top_$(1).sdc \
+TOP_NETLIST=$(FLAT_TOP_NETLIST) LANE_NETLIST=$(FLAT_LANE_NETLIST) \
+TOP_SPEF=$(subst CORNER,$(2),$(FLAT_TOP_SPEF)) LANE_SPEF=$(subst CORNER,$(2),$(FLAT_LANE_SPEF)) \
+FLAT_SKEW_PS=$(SKEW_LIMIT_PS) FLAT_LINE_INSERTION_PS=$(LINE_INSERTION_LIMIT_PS) \
+FLAT_DIVIDED_INSERTION_PS=$(DIVIDED_INSERTION_LIMIT_PS) FLAT_BOUNDARY_PS=$(BOUNDARY_LIMIT_PS) \
+timeout 1800 $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/flat_timing.tcl > $$log 2>&1; \
+status=$$?; \
+if grep -q '^mode ' $$log; then \
+  sed -n '/^mode /,$$p' $$log | grep -v -e '^\[' -e '^read ' -e '^generated-by'; \
+else \
+  grep -h -e '^FLAT FAIL' -e '^Error' $$log; \
+fi; \
+grep -q -e '^FLAT FAIL' -e '^FLAT PASS' $$log || echo "FLAT FAIL: $(1) $(2): no verdict (exit $$status, $$log)"; \
+grep -q '^FLAT PASS: $(1) $(2)' $$log && [ $$status -eq 0 ] || failed=1; \
+echo;
+endef
+
+.PHONY: flat-timing
+
+flat-timing: $(FLAT_SEQ_LIBS)
+	@failed=0; \
+	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
+	exit $$failed
