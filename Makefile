@@ -10,7 +10,7 @@ FLOORPLAN_SCRIPTS_pktz_top  := flow/scan_swap.tcl flow/top_floorplan.tcl flow/to
 PLACE_SCRIPTS_pktz_top      := flow/top_pins.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS_pktz_lane       := flow/cts_setup.tcl flow/cts_repair.tcl flow/shift_mode.tcl constraints/pktz_lane_func.sdc constraints/pktz_lane_shift.sdc
 GRT_SCRIPTS_pktz_lane       := flow/shift_mode.tcl
-CTS_SCRIPTS_pktz_top        := flow/cts_setup.tcl flow/cts_repair.tcl flow/shift_mode.tcl flow/top_cts_after.tcl constraints/pktz_top_func.sdc
+CTS_SCRIPTS_pktz_top        := flow/cts_setup.tcl flow/cts_repair.tcl flow/shift_mode.tcl flow/top_cts_before.tcl flow/top_cts_after.tcl constraints/pktz_top_func.sdc
 GRT_SCRIPTS_pktz_top        := tools/crosstalk_off.tcl
 
 $(eval $(call level_rules,pktz_lane,,))
@@ -90,3 +90,24 @@ ci:
 	$(MAKE) equiv-lane
 	$(MAKE) early
 	$(MAKE) check
+
+# PROJECT CHECKS
+# Targets of the specification that sign-off does not measure.
+SLVT_LIMIT_PCT             := 32
+SKEW_LIMIT_PS              := 100
+LINE_INSERTION_LIMIT_PS    := 595
+DIVIDED_INSERTION_LIMIT_PS := 714
+BOUNDARY_LIMIT_PS          := 100
+
+include tools/checks.mk
+
+# Each level's final netlist, or its placed one until sign-off has written it.
+SLVT_LANE_NETLIST ?= $(firstword $(wildcard $(BUILD)/signoff/pktz_lane/layout/final.v) $(BUILD)/pktz_lane/pktz_lane_place.v)
+SLVT_TOP_NETLIST  ?= $(firstword $(wildcard $(BUILD)/signoff/pktz_top/layout/final.v) $(BUILD)/pktz_top/pktz_top_place.v)
+
+.PHONY: checks slvt
+
+checks: xcheck slvt flat-timing
+
+slvt:
+	tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) pktz_lane $(SLVT_LANE_NETLIST) pktz_top $(SLVT_TOP_NETLIST)

@@ -1,0 +1,227 @@
+proc fail {message} {
+    puts "FLAT FAIL: $message"
+    exit 1
+}
+
+proc input {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} { fail "$name is not set" }
+    return $::env($name)
+}
+
+# INPUTS
+set mode [input FLAT_MODE]
+set corner [input FLAT_CORNER]
+set work [input FLAT_WORK]
+set libs [input FLAT_LIBS]
+set sdc [input FLAT_SDC]
+set top_netlist [input TOP_NETLIST]
+set lane_netlist [input LANE_NETLIST]
+set top_spef [input TOP_SPEF]
+set lane_spef [input LANE_SPEF]
+set skew_limit [input FLAT_SKEW_PS]
+set line_insertion_limit [input FLAT_LINE_INSERTION_PS]
+set divided_insertion_limit [input FLAT_DIVIDED_INSERTION_PS]
+set boundary_limit [input FLAT_BOUNDARY_PS]
+
+set files [list {*}$libs $sdc $top_netlist $lane_netlist $lane_spef]
+if {$top_spef ne "none"} { lappend files $top_spef }
+foreach file $files {
+    if {![file readable $file]} { fail "no file $file" }
+}
+file mkdir $work
+
+# DESIGN
+foreach lib $libs { read_liberty $lib }
+read_verilog $lane_netlist
+read_verilog $top_netlist
+link_design pktz_top
+
+set lanes {}
+foreach cell [get_cells -quiet *] {
+    if {[get_property $cell ref_name] eq "pktz_lane"} { lappend lanes [get_name $cell] }
+}
+if {![llength $lanes]} { fail "$top_netlist instantiates no pktz_lane" }
+
+# PARASITICS
+# Without the top's parasitics the figures are estimates, and the run cannot pass.
+if {$top_spef ne "none"} { read_spef $top_spef }
+foreach lane $lanes { read_spef -path $lane $lane_spef }
+
+# CONSTRAINTS
+set ::clock_tree_built 1
+read_sdc $sdc
+
+# LANE DIVIDERS
+# The top's constraints define the divided clocks at the top's own dividers only. Each lane's
+# dividers sit at the same instance path and get a copy of the top's clock, named CLOCK_LANE,
+# with the same edges and uncertainty.
+write_sdc $work/top.sdc
+set written [open $work/top.sdc]
+set top_sdc [read $written]
+close $written
+
+set families {}
+foreach {line name source master edges target} [regexp -all -inline -line \
+        {^create_generated_clock -name (\S+) -source \[get_pins \{(\S+)\}\] -master_clock \[get_clocks \{(\S+)\}\] -edges \{([0-9 ]+)\} \[get_pins \{(\S+)\}\]} $top_sdc] {
+    dict set families $name $name
+    foreach lane $lanes {
+        set lane_source [get_pins -quiet $lane/$source]
+        set lane_target [get_pins -quiet $lane/$target]
+        if {![llength $lane_source] || ![llength $lane_target]} { fail "$lane has no divider at $source" }
+        create_generated_clock -name ${name}_$lane -master_clock $master -source $lane_source -edges $edges $lane_target
+        dict set families ${name}_$lane $name
+        foreach {line check value} [regexp -all -inline -line "^set_clock_uncertainty -(setup|hold) (\\S+) $name\$" $top_sdc] {
+            set_clock_uncertainty -$check $value [get_clocks ${name}_$lane]
+        }
+    }
+}
+foreach clock [all_clocks] {
+    set name [get_name $clock]
+    if {![dict exists $families $name]} { dict set families $name $name }
+}
+set_propagated_clock [all_clocks]
+puts "mode $mode, corner $corner, [llength $lanes] lanes, clocks [lsort -unique [dict values $families]]"
+if {$top_spef eq "none"} { puts "no parasitics for pktz_top" }
+
+# SLACK
+proc worst_slack {delay args} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -group_path_count 1 {*}$args] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+
+set failed 0
+proc judge {label value limit above} {
+    set verdict ""
+    if {$value eq ""} {
+        set shown "none"
+    } else {
+        set shown [format %.1f $value]
+        if {$limit ne "" && (($above && $value < $limit) || (!$above && $value > $limit))} {
+            set verdict "FAIL"
+            set ::failed 1
+        }
+    }
+    puts [format "%-48s %10s ps  %s" $label $shown $verdict]
+}
+
+puts "\nSLACK"
+foreach delay {max min} check {setup hold} {
+    set slack [worst_slack $delay]
+    if {$slack eq ""} { fail "no constrained $check path" }
+    judge "$check, all paths" $slack 0 1
+}
+
+# PATHS BETWEEN THE RATIOS
+set ratios [lsort -unique [dict values $families]]
+set ratios [lmap name {clk_line clk_half clk_qtr} { if {$name in $ratios} { set name } else { continue } }]
+foreach from $ratios {
+    foreach to $ratios {
+        if {$from eq $to} continue
+        set launch [get_clocks [dict keys [dict filter $families value $from]]]
+        set capture [get_clocks [dict keys [dict filter $families value $to]]]
+        foreach delay {max min} check {setup hold} {
+            judge "$check, $from to $to" [worst_slack $delay -from $launch -to $capture] 0 1
+        }
+    }
+}
+
+# CLOCK ARRIVALS
+# The rising arrival at every kit register's clock pin, from the clk_line port, early and late.
+# Skew and the boundary take the midpoint of the two, insertion the late arrival.
+set registers {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+    set ref [get_property [get_property $pin instance] ref_name]
+    if {![string match *_ASAP7_75t_* $ref] || [string match ICG* $ref]} continue
+    lappend registers $pin
+    set register([get_full_name $pin]) 1
+}
+foreach pin $registers {
+    set name [get_full_name $pin]
+    with_output_to_variable text [list report_arrival $name]
+    foreach {line clock early late} [regexp -all -inline -line {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+        if {![dict exists $families $clock]} continue
+        set family [dict get $families $clock]
+        dict set arrival $name [list $family $early $late]
+        lappend middle($family) [expr {($early + $late) / 2.0}]
+        lappend latest($family) $late
+    }
+}
+if {![info exists arrival]} { fail "no register clock arrival found" }
+
+puts "\nCLOCKS"
+foreach family [lsort [array names middle]] {
+    set count [llength $middle($family)]
+    set skew [expr {[tcl::mathfunc::max {*}$middle($family)] - [tcl::mathfunc::min {*}$middle($family)]}]
+    set insertion [tcl::mathfunc::max {*}$latest($family)]
+    switch $family {
+        clk_line { set limits [list $skew_limit $line_insertion_limit] }
+        clk_half - clk_qtr { set limits [list $skew_limit $divided_insertion_limit] }
+        hclk { set limits [list $skew_limit ""] }
+        default { set limits {"" ""} }
+    }
+    judge "skew, $family, $count registers" $skew [lindex $limits 0] 0
+    judge "insertion, $family" $insertion [lindex $limits 1] 0
+}
+
+# LANE BOUNDARY
+# Each lane's dq_ input registers and cap_ output registers against the top's registers at the
+# other end of the same ports, clock by clock.
+proc register_clock_pins {pins} {
+    set found {}
+    foreach pin $pins {
+        set instance [get_property $pin instance]
+        foreach clock_pin [get_pins -quiet -of_objects $instance] {
+            if {[info exists ::register([get_full_name $clock_pin])]} { lappend found [get_full_name $clock_pin] }
+        }
+    }
+    lsort -unique $found
+}
+
+proc boundary_gap {lane_pins top_pins} {
+    set gaps {}
+    foreach lane_pin $lane_pins {
+        lassign [dict get $::arrival $lane_pin] family early late
+        set lane_time [expr {($early + $late) / 2.0}]
+        set top_times {}
+        foreach top_pin $top_pins {
+            lassign [dict get $::arrival $top_pin] top_family top_early top_late
+            if {$top_family eq $family} { lappend top_times [expr {($top_early + $top_late) / 2.0}] }
+        }
+        foreach top_time $top_times { dict lappend gaps $family [expr {abs($lane_time - $top_time)}] }
+    }
+    return $gaps
+}
+
+puts "\nLANE BOUNDARY"
+set boundary {}
+foreach lane $lanes {
+    set lane_inputs [register_clock_pins [get_fanout -flat -endpoints_only -from [get_pins $lane/dq_*]]]
+    set top_inputs [register_clock_pins [get_fanin -flat -startpoints_only -to [get_pins $lane/dq_*]]]
+    set lane_outputs [register_clock_pins [get_fanin -flat -startpoints_only -to [get_pins $lane/cap_*]]]
+    set top_outputs [register_clock_pins [get_fanout -flat -endpoints_only -from [get_pins $lane/cap_*]]]
+    foreach {side count} [list "$lane dq_ lane" [llength $lane_inputs] "$lane dq_ top" [llength $top_inputs] \
+                              "$lane cap_ lane" [llength $lane_outputs] "$lane cap_ top" [llength $top_outputs]] {
+        if {!$count} { fail "no registers found on $side side" }
+    }
+    foreach gaps [list [boundary_gap $lane_inputs $top_inputs] [boundary_gap $lane_outputs $top_outputs]] {
+        dict for {family values} $gaps {
+            dict lappend boundary $family {*}$values
+        }
+    }
+}
+set divided [dict filter $boundary key clk_half clk_qtr]
+if {![dict size $divided]} { puts "no divided clock at the lane ports in this mode" }
+dict for {family gaps} $divided {
+    judge "arrival at lane boundary, $family" [tcl::mathfunc::max {*}$gaps] $boundary_limit 0
+}
+
+if {$top_spef eq "none"} {
+    puts "\nFLAT FAIL: $mode $corner: estimate without the top's parasitics"
+    exit 1
+}
+puts "\nFLAT [expr {$failed ? "FAIL" : "PASS"}]: $mode $corner"
+exit $failed
