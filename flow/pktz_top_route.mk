@@ -5,21 +5,30 @@
 # clock pins stay sinks of the same tree: taken off it and joined to its leaves after, they landed
 # 20 to 220 ps late, and as sinks within 15 ps. Skew is bounded, because the tree builder otherwise
 # spends it on timing.
-export PRE_CTS_TCL            = $(DESIGN_DIR)/cts_setup.tcl
+export PRE_CTS_TCL            = $(DESIGN_DIR)/top_cts_before.tcl
 export CTS_ARGS               = -max_skew 30
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/top_cts_after.tcl
 export POST_CTS_SDC           = $(SDC_FILE)
+# The scan inputs run straight to flops and to the lanes' scan pins, and the scan enable is a
+# constant to the repairs, so none of them gets a port buffer in placement.
+export PORT_BUFFERS           = scan_en scan_in*
 
 # TIMING REPAIR
-# Both corners and both modes repair: shift adds the scan ports and the scan enable. Hold keeps
-# 15 ps in hand: the flow reads hold some 5 ps better than the flat timing of both levels, and the
-# boundary paths to the lanes have about 40 ps at FF. Hold buffers on the lane ports go in the
-# top's own netlist, on the top's side of the port.
-export SHIFT_SDC            = $(DESIGN_DIR)/../constraints/pktz_top_shift.sdc
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/shift_mode.tcl
-export HOLD_SLACK_MARGIN    = 15
-export SETUP_SLACK_MARGIN   = 0
+# Both corners repair, in the functional mode alone: in shift the scan clock reaches the line
+# tree some 300 ps after the hclk tree, and hold repair across the two does not close. Hold keeps
+# 15 ps in hand, since the flow reads hold some 5 ps better than the flat timing of both levels
+# and the boundary paths to the lanes have about 40 ps at FF. Hold buffers on the lane ports go
+# in the top's own netlist, on the top's side of the port.
+export HOLD_SLACK_MARGIN  = 15
+# Setup keeps 40 ps in hand, because extraction read the lanes' symbol outputs 42 ps later than
+# the global routes had: those paths wind round the lane column to the rows west of it and back.
+export SETUP_SLACK_MARGIN = 40
+
+# GLOBAL ROUTE
+# The router's repair would otherwise buffer every net into or over the lanes against crosstalk,
+# which no limit asks for.
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/../tools/crosstalk_off.tcl
 
 # DETAILED ROUTE
 export DETAILED_ROUTE_END_ITERATION = 64

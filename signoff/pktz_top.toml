@@ -76,26 +76,81 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; test_mode, which only shift uses, is held low as in functional mode"
 
+
 # SUPPLY FEED
-# The chip feeds the block from its bumps, through its own grid above M7. Each rail has a bump
-# every 54 um across and 50.4 um along the lane column, the two rails offset by half a pitch, and
-# each bump is one feed point on the M7 strap of its rail beneath it: 28 points a rail.
+# The chip feeds the block through its own M8 straps, which run across the lane column above the
+# block's M7 straps, seven for each rail over the die's height (52.9 um apart, the rails offset by
+# half of that). Each crossing with an M7 strap of the same rail is a feed point.
 [power]
 sources.VDD = [
-  ["M7", 26.656, 25.2], ["M7", 80.656, 25.2], ["M7", 134.656, 25.2], ["M7", 188.656, 25.2],
-  ["M7", 26.656, 75.6], ["M7", 80.656, 75.6], ["M7", 134.656, 75.6], ["M7", 188.656, 75.6],
-  ["M7", 26.656, 126.0], ["M7", 80.656, 126.0], ["M7", 134.656, 126.0], ["M7", 188.656, 126.0],
-  ["M7", 26.656, 176.4], ["M7", 80.656, 176.4], ["M7", 134.656, 176.4], ["M7", 188.656, 176.4],
-  ["M7", 26.656, 226.8], ["M7", 80.656, 226.8], ["M7", 134.656, 226.8], ["M7", 188.656, 226.8],
-  ["M7", 26.656, 277.2], ["M7", 80.656, 277.2], ["M7", 134.656, 277.2], ["M7", 188.656, 277.2],
-  ["M7", 26.656, 327.6], ["M7", 80.656, 327.6], ["M7", 134.656, 327.6], ["M7", 188.656, 327.6],
+  ["M7", 5.056, 13.23], ["M7", 15.856, 13.23], ["M7", 26.656, 13.23], ["M7", 37.456, 13.23],
+  ["M7", 48.256, 13.23], ["M7", 59.056, 13.23], ["M7", 69.856, 13.23], ["M7", 80.656, 13.23],
+  ["M7", 91.456, 13.23], ["M7", 102.256, 13.23], ["M7", 113.056, 13.23], ["M7", 123.856, 13.23],
+  ["M7", 134.656, 13.23], ["M7", 145.456, 13.23], ["M7", 156.256, 13.23], ["M7", 167.056, 13.23],
+  ["M7", 177.856, 13.23], ["M7", 188.656, 13.23], ["M7", 199.456, 13.23], ["M7", 5.056, 66.15],
+  ["M7", 15.856, 66.15], ["M7", 26.656, 66.15], ["M7", 37.456, 66.15], ["M7", 48.256, 66.15],
+  ["M7", 59.056, 66.15], ["M7", 69.856, 66.15], ["M7", 80.656, 66.15], ["M7", 91.456, 66.15],
+  ["M7", 102.256, 66.15], ["M7", 113.056, 66.15], ["M7", 123.856, 66.15], ["M7", 134.656, 66.15],
+  ["M7", 145.456, 66.15], ["M7", 156.256, 66.15], ["M7", 167.056, 66.15], ["M7", 177.856, 66.15],
+  ["M7", 188.656, 66.15], ["M7", 199.456, 66.15], ["M7", 5.056, 119.07], ["M7", 15.856, 119.07],
+  ["M7", 26.656, 119.07], ["M7", 37.456, 119.07], ["M7", 48.256, 119.07], ["M7", 59.056, 119.07],
+  ["M7", 69.856, 119.07], ["M7", 80.656, 119.07], ["M7", 91.456, 119.07], ["M7", 102.256, 119.07],
+  ["M7", 113.056, 119.07], ["M7", 123.856, 119.07], ["M7", 134.656, 119.07], ["M7", 145.456, 119.07],
+  ["M7", 156.256, 119.07], ["M7", 167.056, 119.07], ["M7", 177.856, 119.07], ["M7", 188.656, 119.07],
+  ["M7", 199.456, 119.07], ["M7", 5.056, 171.99], ["M7", 15.856, 171.99], ["M7", 26.656, 171.99],
+  ["M7", 37.456, 171.99], ["M7", 48.256, 171.99], ["M7", 59.056, 171.99], ["M7", 69.856, 171.99],
+  ["M7", 80.656, 171.99], ["M7", 91.456, 171.99], ["M7", 102.256, 171.99], ["M7", 113.056, 171.99],
+  ["M7", 123.856, 171.99], ["M7", 134.656, 171.99], ["M7", 145.456, 171.99], ["M7", 156.256, 171.99],
+  ["M7", 167.056, 171.99], ["M7", 177.856, 171.99], ["M7", 188.656, 171.99], ["M7", 199.456, 171.99],
+  ["M7", 5.056, 224.91], ["M7", 15.856, 224.91], ["M7", 26.656, 224.91], ["M7", 37.456, 224.91],
+  ["M7", 48.256, 224.91], ["M7", 59.056, 224.91], ["M7", 69.856, 224.91], ["M7", 80.656, 224.91],
+  ["M7", 91.456, 224.91], ["M7", 102.256, 224.91], ["M7", 113.056, 224.91], ["M7", 123.856, 224.91],
+  ["M7", 134.656, 224.91], ["M7", 145.456, 224.91], ["M7", 156.256, 224.91], ["M7", 167.056, 224.91],
+  ["M7", 177.856, 224.91], ["M7", 188.656, 224.91], ["M7", 199.456, 224.91], ["M7", 5.056, 277.83],
+  ["M7", 15.856, 277.83], ["M7", 26.656, 277.83], ["M7", 37.456, 277.83], ["M7", 48.256, 277.83],
+  ["M7", 59.056, 277.83], ["M7", 69.856, 277.83], ["M7", 80.656, 277.83], ["M7", 91.456, 277.83],
+  ["M7", 102.256, 277.83], ["M7", 113.056, 277.83], ["M7", 123.856, 277.83], ["M7", 134.656, 277.83],
+  ["M7", 145.456, 277.83], ["M7", 156.256, 277.83], ["M7", 167.056, 277.83], ["M7", 177.856, 277.83],
+  ["M7", 188.656, 277.83], ["M7", 199.456, 277.83], ["M7", 5.056, 330.75], ["M7", 15.856, 330.75],
+  ["M7", 26.656, 330.75], ["M7", 37.456, 330.75], ["M7", 48.256, 330.75], ["M7", 59.056, 330.75],
+  ["M7", 69.856, 330.75], ["M7", 80.656, 330.75], ["M7", 91.456, 330.75], ["M7", 102.256, 330.75],
+  ["M7", 113.056, 330.75], ["M7", 123.856, 330.75], ["M7", 134.656, 330.75], ["M7", 145.456, 330.75],
+  ["M7", 156.256, 330.75], ["M7", 167.056, 330.75], ["M7", 177.856, 330.75], ["M7", 188.656, 330.75],
+  ["M7", 199.456, 330.75],
 ]
 sources.VSS = [
-  ["M7", 4.16, 50.4], ["M7", 58.16, 50.4], ["M7", 112.16, 50.4], ["M7", 166.16, 50.4],
-  ["M7", 4.16, 100.8], ["M7", 58.16, 100.8], ["M7", 112.16, 100.8], ["M7", 166.16, 100.8],
-  ["M7", 4.16, 151.2], ["M7", 58.16, 151.2], ["M7", 112.16, 151.2], ["M7", 166.16, 151.2],
-  ["M7", 4.16, 201.6], ["M7", 58.16, 201.6], ["M7", 112.16, 201.6], ["M7", 166.16, 201.6],
-  ["M7", 4.16, 252.0], ["M7", 58.16, 252.0], ["M7", 112.16, 252.0], ["M7", 166.16, 252.0],
-  ["M7", 4.16, 302.4], ["M7", 58.16, 302.4], ["M7", 112.16, 302.4], ["M7", 166.16, 302.4],
-  ["M7", 4.16, 352.8], ["M7", 58.16, 352.8], ["M7", 112.16, 352.8], ["M7", 166.16, 352.8],
+  ["M7", 4.160, 39.69], ["M7", 14.960, 39.69], ["M7", 25.760, 39.69], ["M7", 36.560, 39.69],
+  ["M7", 47.360, 39.69], ["M7", 58.160, 39.69], ["M7", 68.960, 39.69], ["M7", 79.760, 39.69],
+  ["M7", 90.560, 39.69], ["M7", 101.360, 39.69], ["M7", 112.160, 39.69], ["M7", 122.960, 39.69],
+  ["M7", 133.760, 39.69], ["M7", 144.560, 39.69], ["M7", 155.360, 39.69], ["M7", 166.160, 39.69],
+  ["M7", 176.960, 39.69], ["M7", 187.760, 39.69], ["M7", 198.560, 39.69], ["M7", 4.160, 92.61],
+  ["M7", 14.960, 92.61], ["M7", 25.760, 92.61], ["M7", 36.560, 92.61], ["M7", 47.360, 92.61],
+  ["M7", 58.160, 92.61], ["M7", 68.960, 92.61], ["M7", 79.760, 92.61], ["M7", 90.560, 92.61],
+  ["M7", 101.360, 92.61], ["M7", 112.160, 92.61], ["M7", 122.960, 92.61], ["M7", 133.760, 92.61],
+  ["M7", 144.560, 92.61], ["M7", 155.360, 92.61], ["M7", 166.160, 92.61], ["M7", 176.960, 92.61],
+  ["M7", 187.760, 92.61], ["M7", 198.560, 92.61], ["M7", 4.160, 145.53], ["M7", 14.960, 145.53],
+  ["M7", 25.760, 145.53], ["M7", 36.560, 145.53], ["M7", 47.360, 145.53], ["M7", 58.160, 145.53],
+  ["M7", 68.960, 145.53], ["M7", 79.760, 145.53], ["M7", 90.560, 145.53], ["M7", 101.360, 145.53],
+  ["M7", 112.160, 145.53], ["M7", 122.960, 145.53], ["M7", 133.760, 145.53], ["M7", 144.560, 145.53],
+  ["M7", 155.360, 145.53], ["M7", 166.160, 145.53], ["M7", 176.960, 145.53], ["M7", 187.760, 145.53],
+  ["M7", 198.560, 145.53], ["M7", 4.160, 198.45], ["M7", 14.960, 198.45], ["M7", 25.760, 198.45],
+  ["M7", 36.560, 198.45], ["M7", 47.360, 198.45], ["M7", 58.160, 198.45], ["M7", 68.960, 198.45],
+  ["M7", 79.760, 198.45], ["M7", 90.560, 198.45], ["M7", 101.360, 198.45], ["M7", 112.160, 198.45],
+  ["M7", 122.960, 198.45], ["M7", 133.760, 198.45], ["M7", 144.560, 198.45], ["M7", 155.360, 198.45],
+  ["M7", 166.160, 198.45], ["M7", 176.960, 198.45], ["M7", 187.760, 198.45], ["M7", 198.560, 198.45],
+  ["M7", 4.160, 251.37], ["M7", 14.960, 251.37], ["M7", 25.760, 251.37], ["M7", 36.560, 251.37],
+  ["M7", 47.360, 251.37], ["M7", 58.160, 251.37], ["M7", 68.960, 251.37], ["M7", 79.760, 251.37],
+  ["M7", 90.560, 251.37], ["M7", 101.360, 251.37], ["M7", 112.160, 251.37], ["M7", 122.960, 251.37],
+  ["M7", 133.760, 251.37], ["M7", 144.560, 251.37], ["M7", 155.360, 251.37], ["M7", 166.160, 251.37],
+  ["M7", 176.960, 251.37], ["M7", 187.760, 251.37], ["M7", 198.560, 251.37], ["M7", 4.160, 304.29],
+  ["M7", 14.960, 304.29], ["M7", 25.760, 304.29], ["M7", 36.560, 304.29], ["M7", 47.360, 304.29],
+  ["M7", 58.160, 304.29], ["M7", 68.960, 304.29], ["M7", 79.760, 304.29], ["M7", 90.560, 304.29],
+  ["M7", 101.360, 304.29], ["M7", 112.160, 304.29], ["M7", 122.960, 304.29], ["M7", 133.760, 304.29],
+  ["M7", 144.560, 304.29], ["M7", 155.360, 304.29], ["M7", 166.160, 304.29], ["M7", 176.960, 304.29],
+  ["M7", 187.760, 304.29], ["M7", 198.560, 304.29], ["M7", 4.160, 357.21], ["M7", 14.960, 357.21],
+  ["M7", 25.760, 357.21], ["M7", 36.560, 357.21], ["M7", 47.360, 357.21], ["M7", 58.160, 357.21],
+  ["M7", 68.960, 357.21], ["M7", 79.760, 357.21], ["M7", 90.560, 357.21], ["M7", 101.360, 357.21],
+  ["M7", 112.160, 357.21], ["M7", 122.960, 357.21], ["M7", 133.760, 357.21], ["M7", 144.560, 357.21],
+  ["M7", 155.360, 357.21], ["M7", 166.160, 357.21], ["M7", 176.960, 357.21], ["M7", 187.760, 357.21],
+  ["M7", 198.560, 357.21],
 ]
