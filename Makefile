@@ -111,3 +111,20 @@ checks: xcheck slvt flat-timing
 
 slvt:
 	tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) pktz_lane $(SLVT_LANE_NETLIST) pktz_top $(SLVT_TOP_NETLIST)
+
+# WHOLE SIGN-OFF
+# Every level from the sources to GDS, the sign-off command on each, then the
+# project's own checks, which read the sign-off runs' final netlists and
+# parasitics. Each step runs even when an earlier one fails, and the target
+# fails if any did.
+.PHONY: signoff
+
+signoff:
+	status=0; \
+	$(MAKE) final-lane || status=1; \
+	$(MAKE) views-lane final-top || status=1; \
+	$(SIGNOFF) run signoff/pktz_lane.toml -j 8 || status=1; \
+	$(SIGNOFF) run signoff/pktz_top.toml -j 8 || status=1; \
+	$(MAKE) scan-lane || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status

@@ -8,3 +8,14 @@ lane-route,pktz_lane,GDS and whole sign-off,213,0,-50,0,0,1565.5,lane_route.rst
 lane-signoff,pktz_lane,GDS and whole sign-off,139,0,8,0,0,1602.5,lane_signoff.rst
 mut-1,pktz_top,mutants,,,,,,,mutants.rst
 mut-lane-1,pktz_lane,mutants,,,,,,,mutants.rst
+top-cts-1,pktz_top,clock tree (trial),-26.3,-700,9.5,,,,top_clock_tree.rst
+top-cts-2,pktz_top,clock tree (trial),33.9,0,15.0,,,,top_clock_tree.rst
+top-cts-4,pktz_top,clock tree (trial),14.1,0,15.0,,,,top_clock_tree.rst
+top-cts-5,pktz_top,clock tree (trial),30.8,0,15.0,,,,top_clock_tree.rst
+top-cts-6,pktz_top,clock tree (trial),1.6,0,-221.7,,,,top_clock_tree.rst
+top-grt-1,pktz_top,global route (trial),34.3,0,15.0,0,,,top_route.rst
+top-grt-2,pktz_top,global route (trial),18.9,0,15.0,0,,,top_route.rst
+top-route-1,pktz_top,GDS,-35.5,-35.5,5.9,0,0,10955,top_route.rst
+top-route-2,pktz_top,GDS,36.3,0,3.3,0,0,11046,top_route.rst
+top-route-3,pktz_top,GDS,-37.9,-37.9,5.7,0,0,10962,top_route.rst
+top-route-4,pktz_top,GDS,72.8,0,7.1,0,0,10789,top_route.rst
