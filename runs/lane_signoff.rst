@@ -85,3 +85,24 @@ Still failing
   with ``--record``.
 - The lane's utilization is 71%, against 62% planned, because every input
   port carries a minimum delay of 0 and takes hold buffers inside the lane.
+
+Recorded run
+------------
+
+Run ``lane-signoff-2`` repeated the whole sign-off on the same layout, after
+the top's bench and RTL had settled, and wrote its figures to
+``runs/signoff.csv``. Every check passed but one:
+
+.. code-block:: text
+
+   FAIL  gatesim      0 of 22 items passed, 740 s
+         fail synth/test=workload: fails from seed1, seed3: %Error: pktz_queue.sv:664:
+         Assertion failed in pktz_tb.dut.u_queue
+
+Gate simulation runs the lane's netlist inside the top's RTL from three random
+starts. Two of the top's RTL assertions, in ``pktz_queue`` and
+``pktz_dequeue``, are evaluated on the first clock edges (0 and 1 ns) before
+the line reset has reached their registers, and fail on the random values.
+The runs from all ones, and every run on the RTL, pass. A guard on simulation
+time fixed it in the simulators but is not accepted by the netlist reader that
+the mutant check uses, so it was taken out again and the item stays open.
