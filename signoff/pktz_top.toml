@@ -154,3 +154,14 @@ sources.VSS = [
   ["M7", 155.360, 357.21], ["M7", 166.160, 357.21], ["M7", 176.960, 357.21], ["M7", 187.760, 357.21],
   ["M7", 198.560, 357.21],
 ]
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "AHB-Lite: bit 1 alone tells a transfer from idle and busy; sequential and non-sequential transfers are served alike"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "no writable register has a field above bit 27"
