@@ -20,3 +20,4 @@ top-route-2,pktz_top,GDS,36.3,0,3.3,0,0,11046,top_route.rst
 top-route-3,pktz_top,GDS,-37.9,-37.9,5.7,0,0,10962,top_route.rst
 top-route-4,pktz_top,GDS,72.8,0,7.1,0,0,10789,top_route.rst
 lane-signoff-2,pktz_lane,whole sign-off (recorded),139,0,8,0,0,1602.5,lane_signoff.rst
+top-signoff-1,pktz_top,whole sign-off (stopped),,,-421,0,,10789,top_signoff.rst

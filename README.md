@@ -34,8 +34,8 @@ named as in `runs/runs.csv`, with a record for each in `runs/`.
 | lane aspect | about 4:1 | 97.5 x 25.9 um, 3.8:1 | `lane-signoff-2` |
 | channels between lanes | at most 10 um | held by the floorplan check | `place-2` |
 | lane setup and hold, every mode and corner | not negative | +139 ps setup (SS), +7.8 ps hold (FF) | `lane-signoff-2` |
-| top setup and hold, func | not negative | +72.8 ps setup (SS), +7.1 ps hold (FF), extracted | `top-route-4` |
-| top hold, shift | not negative | -499 ps | `top-route-4`, open |
+| top setup and hold, func | not negative | passes at SS, TT and FF | `top-signoff-1` |
+| top hold, shift | not negative | -421 ps (SS), -253 ps (FF) | `top-signoff-1`, open |
 | routing layers | M1 to M6 lane, M1 to M7 top | as set; 0 router and DRC markers in the lane | `lane-signoff-2` |
 | SLVT share | at most 32% | 0% (RVT only) | `make slvt` on `lane-signoff-2` and `top-route-4` |
 | lane clock skew and insertion | part of 100 ps and 595 ps over both levels | 12 ps, 363 ps | `lane-signoff-2` |
@@ -43,7 +43,7 @@ named as in `runs/runs.csv`, with a record for each in `runs/`.
 | clock skew over both levels | at most 100 ps | 135 to 162 ps | `top-route-4`, open |
 | divided clocks at the lane boundary | within 100 ps of the top | not measured yet | open |
 | lane static IR drop | at most 0.8% | 0.22% | `lane-signoff-2` |
-| top static IR drop | at most 2.0% | 5.9% in the flow's own estimate | `top-route-4`, open |
+| top static IR drop | at most 2.0% | 5.85% VDD, 3.08% VSS | `top-signoff-1`, open |
 | lane power on the workload | | 1.64 mW at TT | `lane-signoff-2` |
 | scan chains | at most 2,000 flops | lane 870, top 1,791 at most; lane chains flushed | `lane-scan` |
 
