@@ -45,8 +45,11 @@ both gates open. ``line_phase`` is bit 0 of the counter, and the free list and
 the cell buffer use it to pick the ``clk_line`` edge of their macro accesses.
 
 ``rst_line_n`` goes through the reset synchronizer ``u_rstsync_line`` to
-``line_in_reset``, which rises at once and falls on the second ``clk_line`` edge
-after the release. ``lane_rst`` is a register copy of ``line_in_reset`` and goes
+``line_in_reset``, which rises at once and falls on the eighth ``clk_line`` edge
+after the release. Eight stages, not two, keep even the shortest pulse on
+``rst_line_n`` asserted until ``rst_half`` has cleared the ingress ready
+register, so ``s_axis_tready``, which ``line_in_reset`` gates, never rises at
+the release. ``lane_rst`` is a register copy of ``line_in_reset`` and goes
 to all eight lanes. The top registers ``lane_rst`` once more (``align_rst``), as
 every lane does at its input. The edge at which this copy falls is the
 alignment edge A, the same edge at the top and in every lane. ``rst_line`` is
@@ -69,7 +72,7 @@ pulse of one ``clk_line`` cycle reaches both divided domains.
      - divided edges
      - ``rst_half``
      - ``rst_qtr``
-   * - e1, first after the release
+   * - e7, the seventh after the release
      - 1
      - 1
      - 1
@@ -77,7 +80,7 @@ pulse of one ``clk_line`` cycle reaches both divided domains.
      -
      - 1
      - 1
-   * - e2
+   * - e8
      - 0
      - 1
      - 1
@@ -85,7 +88,7 @@ pulse of one ``clk_line`` cycle reaches both divided domains.
      -
      - 1
      - 1
-   * - e3
+   * - e9
      - 0
      - 0
      - 1
@@ -93,7 +96,7 @@ pulse of one ``clk_line`` cycle reaches both divided domains.
      -
      - 1
      - 1
-   * - A = e4
+   * - A = e10
      - 0
      - 0
      - 0
