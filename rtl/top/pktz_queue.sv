@@ -158,6 +158,7 @@ module pktz_queue
   logic [SETS-1:0]    set_succ_valid;
   logic [SETS-1:0]    set_walking;
   logic [GROUPS-1:0]  set_config_ok;
+  logic [LEAVES-1:0]  leaf_deficit_written; // checked in since reset
 
   // CHECKOUT ACCEPT
   // A request is taken when its set is idle and its leaf is neither owned nor
@@ -281,7 +282,8 @@ module pktz_queue
   // FORWARDING
   // The commit read misses the writes of the two previous apply cycles; the
   // checkout read also misses the check-in write of the third. The tables are
-  // never initialised: a leaf without queued packets reads as zero.
+  // never initialised: an entry counts only while its leaf is queued, and a
+  // deficit only once the leaf has been checked in since the last reset.
   queue_entry_t commit_forward;
   queue_entry_t checkout_forward;
   logic [13:0]  checkout_deficit_forward;
@@ -291,7 +293,8 @@ module pktz_queue
 
   assign commit_current           = leaf_queued[commit_s_leaf] ? commit_forward : '0;
   assign checkout_current         = leaf_queued[checkout_s_leaf] ? checkout_forward : '0;
-  assign checkout_deficit_current = leaf_queued[checkout_s_leaf] ? checkout_deficit_forward : 14'd0;
+  assign checkout_deficit_current = leaf_queued[checkout_s_leaf] && leaf_deficit_written[checkout_s_leaf]
+                                  ? checkout_deficit_forward : 14'd0;
 
   always_comb begin
     commit_forward = commit_table_s;
@@ -591,15 +594,17 @@ module pktz_queue
   // LEAF VECTORS
   always_ff @(posedge clk_half) begin
     if (rst_half) begin
-      leaf_owned  <= '0;
-      leaf_queued <= '0;
+      leaf_owned           <= '0;
+      leaf_queued          <= '0;
+      leaf_deficit_written <= '0;
     end else begin
       if (commit_s_valid && !commit_s_discard) begin
         leaf_queued[commit_s_leaf] <= 1'b1;
       end
       if (checkin_valid) begin
-        leaf_owned[set_leaf[checkin_set]]  <= 1'b0;
-        leaf_queued[set_leaf[checkin_set]] <= checkin_entry.count != 10'd0;
+        leaf_owned[set_leaf[checkin_set]]           <= 1'b0;
+        leaf_queued[set_leaf[checkin_set]]          <= checkin_entry.count != 10'd0;
+        leaf_deficit_written[set_leaf[checkin_set]] <= 1'b1;
       end
       if (accept_valid) begin
         leaf_owned[accept_leaf] <= 1'b1;
