@@ -332,3 +332,80 @@ outline were reviewed by working cases at SS and FF.
        Utilization is the synthesized cell area over the outline at the
        floorplan, and the routed cell area over the core is given beside it.
      - README targets table
+
+Findings after the first release
+--------------------------------
+
+The top's gate simulation of release-1 failed ``test=workload`` from a random
+start. The cause was traced in the RTL, and every read of storage without a
+reset was then checked against the rule in the Resets section of
+:doc:`specification`. Three findings came out of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - E1
+     - In the top's gate simulation of release-1, ``test=workload`` from a
+       random start (seed 2) carried 34.34 Gb/s on lane 0 with the
+       synthesized netlist and 33.93 Gb/s with the final one, under the
+       35.6 Gb/s target. The scheduler table is written only at check-in,
+       and the checkout masked its deficit with ``leaf_queued`` alone. A
+       leaf's first checkout after power-up therefore took the entry's random
+       content, and after a line reset in mid-traffic the negative deficit it
+       had checked in before the reset. The quantum added to random content
+       wraps in 14 bits. The leaf either returns at once with nothing sent
+       and checks in a negative deficit, which loses up to 8,192 / quantum
+       visits, or is served up to about 8 KB beyond its quantum.
+     - serious
+     - ``leaf_deficit_written``, 64 flops beside ``leaf_queued``, is cleared
+       by the ``clk_half`` line reset and set as a check-in is registered.
+       The checkout takes the table's deficit only when both bits of its leaf
+       are high, and the check-in forwarding covers a write not yet in the
+       table (commit 7859f85). An initialisation sweep was not chosen,
+       because it stalls checkouts for 64 write slots after every line reset
+       and needs the write port of the check-ins.
+     - ``test=deficit_reset``; ``test=workload`` from a random start over
+       several seeds (``make bench``); the sign-off gate simulation of run
+       ``release-2``
+   * - E2
+     - Every bench run started from zero, so every memory model and every
+       unreset flop began at 0. That is exactly the deficit that the
+       scheduler assumed for a leaf never checked in, so no RTL run of the
+       bench loaded a power-up deficit other than 0, and E1 showed first in a
+       gate simulation from a random start.
+     - serious
+     - Every bench run starts from random initial state with its own seed,
+       and ``make bench`` runs over several seeds. A bench test of the
+       deficit across resets and a four-state traffic run are added. Every
+       read of unreset storage is listed with its guard under Resets in
+       :doc:`specification`.
+     - ``make bench`` over several seeds from random initial state;
+       ``test=deficit_reset``; ``make xtraffic``
+   * - E3
+     - After power-up with ``rst_line_n`` applied and ``hresetn`` not yet
+       applied, ``line_linked``, ``line_execute`` and ``line_ack`` in
+       ``pktz_regs`` keep their power-up values, because only
+       ``host_reset_qtr``, the ``clk_qtr`` copy of the synchronized
+       ``hresetn``, resets them. ``host_reset_last`` and the stages of
+       ``u_sync_request`` and ``u_sync_host_reset`` have no reset at all.
+       ``host_state`` also waits for ``rst_hclk``, so a power-up
+       ``HOST_WAIT`` can raise a request with the unreset ``access_address``
+       and ``access_write``, which the line side then executes.
+     - minor
+     - No change. The specification requires an AHB reset before the first
+       register access, and ``hresetn`` clears ``host_state`` through
+       ``rst_hclk`` and the three flops through ``host_reset_qtr``. They stay
+       out of the line reset so that the handshake runs through it and an
+       access during a line reset is still answered, with ERROR. The start-up
+       sequence of :doc:`integration` holds ``hresetn`` low from power-up
+       together with ``rst_line_n``, so no request starts from power-up
+       state.
+     - ``test=resets`` (an access in the first cycle after each reset);
+       ``make xcheck`` (both resets from an all-unknown start);
+       ``make xtraffic``

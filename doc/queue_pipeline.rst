@@ -91,11 +91,15 @@ Queue state
      - packet count, 0 to 512
 
 The scheduler table holds the deficit in bits [13:0], a signed byte count
-from -8,192 to 8,191. Neither table is initialised. A leaf whose bit in
-``leaf_queued`` is low reads as all zeros, and every write that leaves a leaf
-empty clears its deficit, so the tables need no initialisation pass.
+from -8,192 to 8,191. Neither table is initialised, and no reset writes them.
+A queue table entry counts only while the leaf's bit in ``leaf_queued`` is
+high, and reads as all zeros otherwise. A deficit counts only while the leaf's
+bit in ``leaf_deficit_written`` is high as well, and reads as 0 otherwise (see
+Deficit after a reset). With these two masks the tables need no
+initialisation pass.
 
 Flops beside the tables: ``leaf_queued`` (the leaf holds packets),
+``leaf_deficit_written`` (the leaf has been checked in since the last reset),
 ``leaf_owned`` (the leaf is checked out or on its way to a set), and
 ``leaf_cells`` (cells held by the leaf: plus the packet's cells one
 ``clk_half`` cycle after its commit, minus one for every released cell of the
@@ -177,6 +181,42 @@ stays owned and commits go to the set, so a commit in the cycle of the
 check-in is written back with it. From the next cycle commits go to the
 table, and the forwarding above covers the write in flight.
 
+Deficit after a reset
+~~~~~~~~~~~~~~~~~~~~~
+
+A check-in that leaves its leaf empty writes a deficit of 0, but only a
+check-in writes the scheduler table, and a reset writes neither table. After
+power-up an entry holds random content. After a line reset in mid-traffic a
+leaf keeps the negative deficit that it checked in before the reset, because
+the reset empties its queue without a table write. Until commit 7859f85 the
+checkout masked the deficit with ``leaf_queued`` alone, so a leaf's first
+checkout after a reset loaded that old value. Random content plus the quantum
+wraps in 14 bits. A sum of 0 or below returned the leaf at once with nothing
+served and checked in a negative deficit, which costs up to 8,192 / quantum
+visits. A positive sum served the leaf up to about 8 KB beyond its quantum.
+
+``leaf_deficit_written`` holds one bit per leaf. The ``clk_half`` line reset
+clears it, and a check-in sets its leaf's bit in the apply cycle in which the
+check-in is registered, beside the check-in's update of ``leaf_queued``.
+The checkout load adds the quantum to the table's deficit only when both bits
+of its leaf are high, and to 0 otherwise.
+
+The bit is set when the check-in is registered, not when its table write
+lands a cycle later, so that it changes in the same edge as ``leaf_queued``
+for the same check-in and needs no phase of its own. A checkout whose read
+was made before the write landed takes the deficit from the check-in
+forwarding (``checkin_write[0]`` to ``[2]``), which holds the check-ins of the
+three apply cycles before its load. A leaf also stays owned until its
+check-in is applied, so its next checkout is accepted one cycle later at the
+earliest and reads the table one ``clk_half`` cycle after the write.
+
+Two fixes were weighed: this vector, and an initialisation sweep that writes
+0 to all 64 entries after every reset and holds checkouts until it ends. We
+built the vector. It costs 64 flops and no new state machine, and checkouts
+go on from the first cycle after a reset. The sweep would stall checkouts for
+64 write slots after every line reset, and it would need the scheduler
+table's write port, which the check-ins use.
+
 Packets and departures
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -225,9 +265,9 @@ Deficit round robin
 Each visit adds the quantum to the deficit. The group serves whole packets
 while the deficit is above 0 and the queue is not empty, and each packet is
 charged its length at its departure. The deficit may go negative by up to one
-packet, so no length is needed before the first grant. Stored deficits lie
-in -8,191 to 0, and a visit that finds the deficit still 0 or below after the
-quantum checks the leaf back in at once.
+packet, so no length is needed before the first grant. Deficits written at
+check-in lie in -8,191 to 0, and a visit that finds the deficit still 0 or
+below after the quantum checks the leaf back in at once.
 
 Grants
 ~~~~~~

@@ -338,6 +338,235 @@ its stream at a packet boundary.
 After scan shift every flop holds shifted data. A line reset must be applied
 before functional traffic, and an AHB reset before the first register access.
 
+Reads of unreset storage
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+No reset writes the twelve macros, and most data registers have no reset, so
+they hold random values after power-up and what they held before after a line
+reset. One rule covers every read of them:
+
+- No read of an entry of a memory or of an unreset register array reaches a
+  grant, pointer, count, credit or output unless the entry has been written
+  since the last reset of its domain, or a reset flop replaces the read by the
+  reset value.
+
+The two tables list every such read at both levels, what guards it and the
+RTL lines that show the guard. They come from a line-by-line reading of all 26
+RTL files at commit 7859f85, which we read in full: the eleven files of the
+top, the seven of the lane, and the eight that both share (package, wrappers
+and synchronizers). Line numbers are those of that commit. No simulation was run for
+the tables. Data registers of a pipeline stage that act only under the stage's
+reset valid bit are grouped in one row per unit.
+
+.. list-table:: Reads of unreset storage in ``pktz_top``
+   :header-rows: 1
+   :widths: 22 18 40 20
+
+   * - storage
+     - read
+     - guard
+     - RTL lines
+   * - cell buffer, ``pktz_cellbuf`` ``u_bank0_slice0`` to
+       ``u_bank1_slice3`` (eight 256x128)
+     - cell read to ``rd_data``, then staging and the lane ports
+     - A cell is read only for a grant to a walker that took a packet from an
+       active set (``walk_active``, ``packet_ready``), and every cell of a
+       packet committed since the reset was written at its beat. ``rd_data``
+       is used only under ``stage_data.valid``. ``read_bank`` has no reset and
+       is set by every read. The macro enables are reset by ``rst_line``.
+     - ``pktz_enqueue`` 43-46; ``pktz_dequeue`` 304, 319-328, 352-353, 566;
+       ``pktz_cellbuf`` 32-40, 54-58, 138-142
+   * - free-cell store, ``pktz_freelist`` ``u_store`` (128x64)
+     - refill of the ready queue, then ``free_cell``
+     - A refill from the store needs ``store_count`` above 0, and
+       ``store_write``, ``store_read`` and ``store_count`` are reset to 0
+       together, so only slots written since the reset are read. A slot is
+       written in the cycle after its release, when the ready queue is full
+       and no refill is made (``no_read_of_written_slot``).
+     - ``pktz_freelist`` 59-65, 102-124, 143-152, 166-169
+   * - ready queue, ``pktz_freelist`` ``ready_cell`` (4 x 9 bits)
+     - ``free_cell`` to the enqueue
+     - Reset to cells 0 to 3 with ``ready_count`` at 4. Only entry 0 is read,
+       and only with ``free_valid`` (``ready_count`` above 0), which every
+       kept beat needs.
+     - ``pktz_freelist`` 76-99; ``pktz_ingress`` 95, 98, 101
+   * - link table, ``pktz_linkmem`` ``u_store`` (128x64)
+     - send and drain reads: next cell, cell count, next packet's head
+     - A walker reads the links of its packet's cells c0 to ck-1, which the
+       enqueue wrote through slot A before the commit, and the link of ck only
+       on ``successor_read``. That needs a count above 1, which only a commit
+       that has requested the slot B write can give. Writes not yet in the
+       macro are forwarded, each under its reset valid bit. Read data is used
+       only under ``result_valid`` and in ``DRAIN_DATA``.
+     - ``pktz_enqueue`` 113-127; ``pktz_queue`` 584-592, 657;
+       ``pktz_dequeue`` 237-248, 265-276, 404-431; ``pktz_linkmem`` 58-69,
+       106-120, 139-151
+   * - queue table, ``pktz_queue`` ``u_queue_table`` (64x64)
+     - commit and checkout reads: head, tail, packet count
+     - The entry counts only while the leaf's ``leaf_queued`` bit is high, and
+       reads as 0 otherwise. ``leaf_queued`` is reset. A commit sets it and
+       either registers its table write in the same edge or goes to the set
+       that owns the leaf, which writes the table at its check-in before the
+       leaf is free. A check-in with packets sets it and registers its write.
+       Writes not yet in the macro are forwarded.
+     - ``pktz_queue`` 294-295, 299-331, 416-432, 553-572, 595-613
+   * - scheduler table, ``pktz_queue`` ``u_sched_table`` (64x64)
+     - checkout read: deficit, loaded into ``set_deficit``
+     - ``leaf_queued`` and ``leaf_deficit_written`` of the leaf. The second is
+       cleared by ``rst_half`` and set as a check-in is registered. Check-in
+       writes not yet in the macro are forwarded from ``checkin_write[0]`` to
+       ``[2]``. Unguarded before commit 7859f85 (E1 in :doc:`design_review`).
+     - ``pktz_queue`` 248-257, 296-297, 315-331, 595-613
+   * - table write history and read captures, ``pktz_queue``
+       ``commit_write``, ``checkin_write`` (3 each), ``commit_table_s``,
+       ``checkout_table_line``, ``checkout_deficit_line``,
+       ``checkout_table_s``, ``checkout_deficit_s``
+     - macro writes, forwarding, set and table updates
+     - History entries act only under their ``valid`` bits, reset by
+       ``rst_half``. Captures are used only through the masks of the two rows
+       above, under ``commit_s_valid`` and ``checkout_s_valid``.
+     - ``pktz_queue`` 138-143, 201-210, 235-257, 266-280, 553-581
+   * - set registers, ``pktz_queue`` ``set_leaf``, ``set_head``,
+       ``set_tail``, ``set_deficit``, ``set_succ`` (10 sets)
+     - commit routing, check-in, departures, ``packet_head`` and
+       ``packet_leaf`` to the walkers
+     - ``set_state``, ``set_count`` and ``set_succ_valid`` are reset. A group
+       or flush set becomes active only at a checkout load, which writes leaf,
+       head, tail, count and deficit. The discard set is reset active with a
+       count of 0. Head and tail count only with a count above 0, the
+       successor only with ``set_succ_valid`` or a count of 1. ``set_leaf`` of
+       the discard set is never written, and reaches ``release_leaf`` only
+       with ``release_leaf_valid`` low.
+     - ``pktz_queue`` 404-461, 463-497, 531-550, 651-660; ``pktz_dequeue``
+       490-504
+   * - ``pktz_queue`` ``set_config_ok`` (8 flops)
+     - decision to leave the leaf
+     - Loaded in every cycle from ``set_leaf``, which is written at accept,
+       and read only for an active set, whose load comes three cycles after
+       the accept.
+     - ``pktz_queue`` 201-210, 342-346, 513-519, 524-528
+   * - packet state, ``pktz_enqueue`` ``head_cell``, ``second_cell``,
+       ``prev_cell``, ``cells_m1``, ``leaf``
+     - slot A link writes and the commit: cell numbers, cell count, leaf
+     - Read on a beat that is not a packet's first, at an abort or at the
+       packet end. ``beat_first`` is the inverse of ``in_packet`` (reset), and
+       a later beat is kept or aborts only after a kept first beat, which
+       writes all of them but ``second_cell``. That one is written at the
+       second beat and used only with a cell count above 0.
+     - ``pktz_enqueue`` 55-69, 92-106, 113-127; ``pktz_ingress`` 94-101,
+       121-136
+   * - ``pktz_enqueue`` end, hold and commit registers, ``lwa_cell``,
+       ``lwa_data``
+     - commit to the queue manager, slot A write
+     - Used only under ``end_valid``, ``hold_valid``, ``commit_valid`` and
+       ``lwa_valid``, all reset.
+     - ``pktz_enqueue`` 85-90, 113-119, 138-145
+   * - ``pktz_ingress`` ``in_data``, ``in_keep``, ``in_last``, ``in_user``,
+       ``leaf_admit`` (64 flops)
+     - beats to the enqueue, admission of a first beat
+     - Used only under ``in_valid`` (reset). ``leaf_admit`` is loaded in every
+       cycle, reset cycles included, from reset registers.
+     - ``pktz_ingress`` 47-63, 72-78, 94-101
+   * - ``pktz_sched`` ``checkout_set``, ``checkout_leaf``, ``grant_group``
+     - checkout accept, grants to the walkers
+     - Used only under ``checkout_valid`` and ``grant_valid``, reset by
+       ``rst_qtr``.
+     - ``pktz_sched`` 119-144, 229-262; ``pktz_queue`` 171-185;
+       ``pktz_dequeue`` 150, 170-180
+   * - send walkers, ``pktz_dequeue`` ``walk_cell`` (3 per group),
+       ``walk_leaf``, ``walk_one_cell``, ``walk_last_bytes_m1``,
+       ``walk_cells_m1``, ``walk_cells_known``, ``walk_index``,
+       ``walk_known``, ``walk_successor_done``
+     - ``cell_ready``, grants (cell, flags, bytes, leaf), link reads
+     - ``walk_active`` (reset) is set only at ``packet_take``, which writes
+       all of them. ``cell_ready`` and every link read need ``walk_active``,
+       only cells below ``walk_known`` are read, and a read result is written
+       at ``walk_known``.
+     - ``pktz_dequeue`` 131-137, 170-263, 265-297
+   * - ``pktz_dequeue`` ``dispatch_second``, ``stage_read``, ``stage_data``
+     - buffer read, departure, release, staging load
+     - Each acts only under its stage's ``valid``, reset by ``rst_half``.
+     - ``pktz_dequeue`` 319-357, 490-504, 566
+   * - drain walker, ``pktz_dequeue`` ``drain_flush``, ``drain_leaf``,
+       ``drain_cell``, ``drain_next``, ``drain_one_cell``,
+       ``drain_cells_m1``, ``drain_cells_known``, ``drain_index``,
+       ``drain_successor``, ``drain_successor_done``
+     - drain reads, releases, departures, successors
+     - Loaded in every ``DRAIN_IDLE`` cycle, and ``drain_state`` (reset)
+       leaves ``DRAIN_IDLE`` only at ``packet_take``. ``drain_cells_m1`` is
+       read only with ``drain_cells_known``, and ``drain_next`` only in the
+       ``DRAIN_RELEASE`` that follows the ``DRAIN_DATA`` cycle that wrote it.
+     - ``pktz_dequeue`` 388-402, 404-484, 490-504
+   * - staging and lane port registers, ``pktz_dequeue`` ``stage_word``,
+       ``stage_bytes``, ``stage_first``, ``stage_last`` (4 per lane),
+       ``dq_data``, ``dq_bytes``, ``dq_first``, ``dq_last``
+     - words to the lane ports
+     - ``stage_count`` (reset) is above 0 only after a load, which writes all
+       four words, and a port register takes a staging word only while it is.
+       The lane takes the port registers only with ``dq_valid``, reset by
+       ``rst_qtr``.
+     - ``pktz_dequeue`` 582-622; ``lane_infifo`` 135-143, 165-169
+   * - AHB command and response, ``pktz_regs`` ``command_reject``,
+       ``command_address``, ``command_write``, ``command_wdata``,
+       ``line_rdata``, ``line_error``, ``host_address``, ``host_write``,
+       ``host_wdata``, ``access_address``, ``access_write``
+     - configuration writes, ``ahb_hrdata``, ``ahb_hresp``
+     - The command is loaded as a request starts (``line_start``) and used in
+       the next cycle (``line_execute``), and the response is taken on the
+       acknowledge that follows. ``line_linked``, ``line_execute`` and
+       ``line_ack`` are reset only by ``host_reset_qtr``, and ``host_state``
+       only by ``rst_hclk``, so the guard holds once ``hresetn`` has been
+       applied (E3). A request seen before it has been seen low after a line
+       reset is rejected (``line_fresh``).
+     - ``pktz_regs`` 159-212, 253-293, 400-403, 432-437
+
+.. list-table:: Reads of unreset storage in ``pktz_lane``
+   :header-rows: 1
+   :widths: 22 18 40 20
+
+   * - storage
+     - read
+     - guard
+     - RTL lines
+   * - FIFO entries, ``lane_infifo`` ``entry_data``, ``entry_bytes``,
+       ``entry_first``, ``entry_last`` (``LANE_FIFO_WORDS`` each)
+     - data words to the encapsulation and the CRC, part window (bytes,
+       first and last flags, length)
+     - ``written_total``, ``read_total`` and ``part_end_total`` are reset. The
+       window takes only offsets below ``ahead``, the entries written beyond
+       the part end, which is 0 while ``rst_qtr`` is high. The window
+       registers are used only with ``window_valid`` (``window_held``,
+       reset), and a data word only at ``word_read``, which needs
+       ``part_remaining`` (reset) above 0, set from the window.
+     - ``lane_infifo`` 171-179, 212-215, 225-293, 297-316, 319-353;
+       ``lane_encap`` 103-105, 114-134
+   * - ``lane_infifo`` ``dq_data_q``, ``dq_bytes_q``, ``dq_first_q``,
+       ``dq_last_q``
+     - entry writes
+     - Written into an entry only with ``dq_valid_q``, reset.
+     - ``lane_infifo`` 135-149, 165-169
+   * - ``lane_infifo`` ``format_mod``, ``format_width``,
+       ``format_position``, ``format_payload_words``
+     - frame length, frame header, label packing
+     - Loaded in every ``clk_qtr`` cycle, reset cycles included, from the
+       top's ``cfg_*`` registers, which ``rst_qtr`` resets. The framer starts
+       only on ``start_enable`` (``format_enable``, reset, and not
+       ``rst_qtr``).
+     - ``lane_infifo`` 135-154, 215; ``lane_framer`` 60-70;
+       ``pktz_regs`` 489-497
+
+The encapsulation, framer, scrambler and packer of the lane reset every
+register of their own. The phase registers that pick macro slots and grant
+halves (``line_seen`` and ``phase_one`` in ``pktz_linkmem`` and
+``pktz_queue``, ``half_seen`` in ``pktz_dequeue``) have no reset. They follow
+reset toggles and are right from the second ``clk_half`` cycle after their
+domain's reset ends, and no access is requested before then.
+
+At commit 7859f85 we found no unguarded read in the line clocks' logic. Before
+it the scheduler table's deficit was masked by ``leaf_queued`` alone (E1). The
+AHB handshake guards hold only once ``hresetn`` has been applied, so the rule
+above of an AHB reset before the first register access stands (E3).
+
 Line format
 -----------
 
