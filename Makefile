@@ -129,19 +129,29 @@ slvt:
 
 # WHOLE SIGN-OFF
 # Every level from the sources to GDS, the sign-off command on each (the top at
-# four jobs, for memory), recording its figures in runs/signoff.csv, then the
-# project's own checks, which read the sign-off runs' final netlists and
-# parasitics, and the hand-off views. Each step runs even when an earlier one
-# fails, and the target fails if any did.
-.PHONY: signoff
+# four jobs, for memory) with the release bars, then the project's own checks,
+# which read the sign-off runs' final netlists and parasitics, and the hand-off
+# views. Each step runs even when an earlier one fails, and the target fails if
+# any did. A release run compares its figures with runs/signoff.csv and cannot
+# write it, so after a change that moves them, make record renews the file from
+# the same build (RECORD_CHECKS limits it to some checks, as a comma list).
+.PHONY: signoff record
+
+SIGNOFF_MODE ?= --release
 
 signoff:
 	status=0; \
 	$(MAKE) final-lane || status=1; \
 	$(MAKE) views-lane final-top || status=1; \
-	$(SIGNOFF) run signoff/pktz_lane.toml --record -j 8 || status=1; \
-	$(SIGNOFF) run signoff/pktz_top.toml --record -j 4 || status=1; \
+	$(SIGNOFF) run signoff/pktz_lane.toml $(SIGNOFF_MODE) -j 8 || status=1; \
+	$(SIGNOFF) run signoff/pktz_top.toml $(SIGNOFF_MODE) -j 4 || status=1; \
 	$(MAKE) scan-lane || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) views ratio-slack || status=1; \
 	exit $$status
+
+RECORD_CHECKS ?=
+
+record:
+	$(SIGNOFF) run signoff/pktz_lane.toml --record -j 8 $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS) --out $(BUILD)/record/pktz_lane)
+	$(SIGNOFF) run signoff/pktz_top.toml --record -j 4 $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS) --out $(BUILD)/record/pktz_top)
