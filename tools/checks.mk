@@ -27,6 +27,30 @@ xcheck:
 	  status=$$?; grep -m 10 -e '^ERROR' -e 'samples' $(XCHECK_DIR)/run.log; \
 	  grep -q '^XCHECK PASS' $(XCHECK_DIR)/run.log && [ $$status -eq 0 ] && echo "XCHECK PASS" || { echo "XCHECK FAIL (exit $$status, $(XCHECK_DIR)/run.log)"; exit 1; }
 
+# FOUR-STATE TRAFFIC CHECK
+# poppy runs traffic, a line reset in mid-traffic and traffic again, with the register files and
+# buffer macros unknown at the start. No unknown may reach a deficit, a set state, a grant or an
+# output. XTRAFFIC_RTL may name an edited copy.
+XTRAFFIC_RTL ?= rtl
+XTRAFFIC_DIR  = $(CHECKS_DIR)/xtraffic$(if $(filter-out rtl,$(XTRAFFIC_RTL)),_copy)
+XTRAFFIC_FILES = $(wildcard tb/models/*.sv) \
+                 $(XTRAFFIC_RTL)/common/pktz_pkg.sv \
+                 $(filter-out %/pktz_pkg.sv,$(wildcard $(XTRAFFIC_RTL)/common/*.sv)) \
+                 $(wildcard $(XTRAFFIC_RTL)/lane/*.sv) \
+                 $(wildcard $(XTRAFFIC_RTL)/top/*.sv) \
+                 tests/pktz_xtraffic_tb.sv
+
+.PHONY: xtraffic
+
+xtraffic:
+	@test -d $(XTRAFFIC_RTL)/top || { echo "XTRAFFIC FAIL: no RTL in $(XTRAFFIC_RTL)"; exit 1; }
+	@mkdir -p $(XTRAFFIC_DIR)
+	@printf '%s\n' --timescale 1ns/1ps $(XTRAFFIC_FILES) > $(XTRAFFIC_DIR)/files.f
+	@timeout 600 poppy sim -f $(XTRAFFIC_DIR)/files.f --top pktz_xtraffic_tb --seed 1 --threads 1 \
+	  --build-threads $(CHECK_THREADS) --cache $(XTRAFFIC_DIR)/cache > $(XTRAFFIC_DIR)/run.log 2>&1; \
+	  status=$$?; grep -e '^ERROR' -e '^line samples' -e '^unknown samples' $(XTRAFFIC_DIR)/run.log; \
+	  grep -q '^XTRAFFIC PASS' $(XTRAFFIC_DIR)/run.log && [ $$status -eq 0 ] && echo "XTRAFFIC PASS" || { echo "XTRAFFIC FAIL (exit $$status, $(XTRAFFIC_DIR)/run.log)"; exit 1; }
+
 # FLAT TIMING
 # laypnr times the top with every lane's own netlist and parasitics, one mode and corner a
 # session. The inputs default to the sign-off runs' final netlists and parasitics; CORNER in a
