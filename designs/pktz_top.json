@@ -63,17 +63,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=resets",
-      "+test=phase",
-      "+test=groups",
-      "+test=groups +seed=2",
-      "+test=registers",
-      "+test=lengths",
-      "+test=drops",
-      "+test=drops +seed=2",
-      "+test=config",
-      "+test=races"
+      "+test=workload +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=phase +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=groups +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=groups +seed=2 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=registers +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=lengths +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=drops +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=drops +seed=2 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=config +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=races +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=deficit_reset +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "timescale": "1ns/1ps"
   },

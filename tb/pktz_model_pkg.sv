@@ -636,6 +636,138 @@ package pktz_model_pkg;
     endfunction
   endclass
 
+  // FIRST ROUND OF DEFICIT ROUND ROBIN
+  // A reset leaves every deficit at 0, so a leaf's first visit starts from its quantum and serves
+  // whole packets while the deficit is above 0: at least one packet, and fewer bytes than the
+  // quantum before the last one. A group serves one leaf at a time and selects round robin, so
+  // while every leaf of the round holds packets, no leaf is visited twice before each has been
+  // visited once. Consecutive packets of one leaf on the group are taken as one visit.
+  class pktz_first_round;
+    int group;
+    bit armed;
+    bit member[LEAVES];
+    int quantum[LEAVES];
+    int members;
+    int run_leaf[$];
+    int run_bytes[$];
+    int run_packets[$];
+    int run_last[$];
+
+    function new(int group);
+      this.group = group;
+      clear();
+    endfunction
+
+    function void clear();
+      armed = 1'b0;
+      members = 0;
+      foreach (member[l]) begin
+        member[l] = 1'b0;
+        quantum[l] = 0;
+      end
+      run_leaf.delete();
+      run_bytes.delete();
+      run_packets.delete();
+      run_last.delete();
+    endfunction
+
+    // Leaves that hold packets before the group's first grant of the round.
+    function void start(int leaves[$], int quanta[$]);
+      clear();
+      foreach (leaves[i]) begin
+        member[leaves[i]] = 1'b1;
+        quantum[leaves[i]] = quanta[i];
+        members++;
+      end
+      armed = 1'b1;
+    endfunction
+
+    function void record(int leaf, int length);
+      if (!armed) begin
+        return;
+      end
+      if (run_leaf.size() > 0 && run_leaf[$] == leaf) begin
+        run_bytes[$] += length;
+        run_packets[$]++;
+        run_last[$] = length;
+      end else begin
+        run_leaf.push_back(leaf);
+        run_bytes.push_back(length);
+        run_packets.push_back(1);
+        run_last.push_back(length);
+      end
+    endfunction
+
+    function string order(int runs);
+      string text;
+      text = "";
+      for (int i = 0; i < run_leaf.size() && i < runs; i++) begin
+        if (i > 0) begin
+          text = {text, ", "};
+        end
+        text = {text, $sformatf("leaf %0d x%0d", run_leaf[i], run_packets[i])};
+      end
+      if (run_leaf.size() > runs) begin
+        text = {text, ", ..."};
+      end
+      return text;
+    endfunction
+
+    function string unseen(bit seen[LEAVES]);
+      string text;
+      int count;
+      text = "";
+      count = 0;
+      foreach (member[l]) begin
+        if (member[l] && !seen[l]) begin
+          if (count > 0) begin
+            text = {text, ", "};
+          end
+          text = {text, $sformatf("%0d", l)};
+          count++;
+        end
+      end
+      if (count == 1) begin
+        return {"leaf ", text};
+      end
+      return {"leaves ", text};
+    endfunction
+
+    function void check(string label);
+      bit seen[LEAVES];
+      int left;
+      int leaf;
+      left = members;
+      foreach (seen[l]) begin
+        seen[l] = 1'b0;
+      end
+      $display("%s: group %0d served %s", label, group, order(2 * members));
+      for (int i = 0; i < run_leaf.size() && left > 0; i++) begin
+        leaf = run_leaf[i];
+        if (!member[leaf]) begin
+          fail($sformatf("%s: group %0d served leaf %0d, which holds no packet of the round", label, group, leaf));
+          continue;
+        end
+        if (seen[leaf]) begin
+          fail($sformatf("%s: group %0d served leaf %0d a second time before any packet of %s, so their first visits were starved",
+                         label, group, leaf, unseen(seen)));
+          left = 0;
+          break;
+        end
+        seen[leaf] = 1'b1;
+        left--;
+        if (run_bytes[i] - run_last[i] >= quantum[leaf]) begin
+          fail($sformatf("%s: group %0d served leaf %0d %0d bytes in %0d packets at its first visit, over its quantum of %0d bytes and one packet",
+                         label, group, leaf, run_bytes[i], run_packets[i], quantum[leaf]));
+        end
+      end
+      if (left > 0) begin
+        fail($sformatf("%s: group %0d never served %s", label, group, unseen(seen)));
+      end
+      armed = 1'b0;
+    endfunction
+  endclass
+
   // SCOREBOARD
   // Ingress drop rules, per-leaf expected queues, group rebuild and the counters.
   class pktz_scoreboard;
@@ -657,12 +789,17 @@ package pktz_model_pkg;
     int used_bound;
     int leaf_cells_bound[LEAVES];
     int leaf_drops[LEAVES];
+    int leaf_sent[LEAVES];
     longint uncertain_count;
+    pktz_first_round rounds[GROUPS];
 
     function new(pktz_config config_shadow);
       this.config_shadow = config_shadow;
       for (int i = 0; i < LANES; i++) begin
         decoders[i] = new(i);
+      end
+      for (int g = 0; g < GROUPS; g++) begin
+        rounds[g] = new(g);
       end
       line_reset();
     endfunction
@@ -672,6 +809,7 @@ package pktz_model_pkg;
         pending[l].delete();
         leaf_cells_bound[l] = 0;
         leaf_drops[l] = 0;
+        leaf_sent[l] = 0;
       end
       foreach (decoders[i]) begin
         decoders[i].reset();
@@ -836,6 +974,8 @@ package pktz_model_pkg;
         end
         if (same) begin
           pending[leaf].delete(i);
+          rounds[group].record(leaf, candidate.length);
+          leaf_sent[leaf]++;
           delivered++;
           cells_delivered += candidate.beats;
           used_bound -= candidate.beats;

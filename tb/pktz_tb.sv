@@ -26,6 +26,8 @@ module pktz_tb;
   localparam real LANE_GBPS_MIN = 35.6;   // 16QAM lane on 64-byte packets, 36 Gb/s less 1%
   localparam int DRAIN_ROUNDS = 4;        // over-length packets in the drain round
   localparam int DRAIN_SPREAD_WORDS = 600;  // idle words with a packet waiting, most less fewest
+  localparam int ROUND_GROUPS = 4;        // groups whose first round after a reset is checked
+  localparam int BACKGROUND_LEAF = 36;    // leaf 36+g keeps group g busy in the deficit test
 
   // CLOCKS AND RESETS
   logic clk_line;
@@ -1604,6 +1606,110 @@ module pktz_tb;
     quiet("late grants", 40000);
   endtask
 
+  // TEST: DEFICITS ACROSS A LINE RESET
+  // Quantum 64 with 1,518-byte packets leaves every leaf checked in after its first packet with a
+  // deficit of about -1,454, climbing by 64 per visit. The line reset asserts while each of these
+  // carried leaves still holds a packet, so the scheduler table keeps its negative deficit. After
+  // the reset, each group first serves one 1,518-byte packet of an opening leaf, while 64-byte
+  // packets of two carried and two new leaves queue behind it. From a deficit of 0 every visit
+  // then serves exactly one 64-byte packet, and a leaf that took an old deficit is passed over
+  // for many rounds while the new leaves are served.
+  function automatic void first_rounds(string label);
+    for (int g = 0; g < ROUND_GROUPS; g++) begin
+      sb.rounds[g].check(label);
+    end
+  endfunction
+
+  task automatic test_deficit_reset();
+    int carried[$];
+    int leaves[$];
+    int quanta[$];
+    int waited;
+    bit served;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_enable(g, WIDTH_1, MOD_16QAM, 120);
+    end
+    for (int g = 0; g < ROUND_GROUPS; g++) begin
+      carried.push_back(g + ROUND_GROUPS);
+    end
+    for (int g = 0; g < ROUND_GROUPS; g++) begin
+      carried.push_back(g + 3 * ROUND_GROUPS);
+    end
+    foreach (carried[i]) begin
+      leaf_config(carried[i], carried[i] % ROUND_GROUPS, 64, 1023);
+    end
+    for (int g = ROUND_GROUPS; g < GROUPS; g++) begin
+      leaf_config(BACKGROUND_LEAF + g, g, 64, 1023);
+    end
+
+    // first round after power-up, each leaf's two packets back to back
+    for (int g = 0; g < ROUND_GROUPS; g++) begin
+      sb.rounds[g].start('{g + ROUND_GROUPS, g + 3 * ROUND_GROUPS}, '{64, 64});
+    end
+    foreach (carried[i]) begin
+      void'(send(carried[i], 1518));
+      void'(send(carried[i], 1518));
+    end
+    waited = 0;
+    do begin
+      wait_line(8);
+      waited += 8;
+      served = 1'b1;
+      foreach (carried[i]) begin
+        if (sb.leaf_sent[carried[i]] == 0) begin
+          served = 1'b0;
+        end
+      end
+    end while (!served && waited < 20000);
+    first_rounds("first round after power-up");
+
+    // line reset in mid-traffic, every carried leaf still holding a packet
+    for (int g = ROUND_GROUPS; g < GROUPS; g++) begin
+      void'(send(BACKGROUND_LEAF + g, 1518));
+    end
+    wait_mid_traffic(4000);
+    foreach (carried[i]) begin
+      if (sb.pending[carried[i]].size() == 0) begin
+        $display("leaf %0d holds no packet at the line reset", carried[i]);
+      end
+    end
+    line_reset_assert(line_low_ns + HOST_DELAY_NS + 0.05);
+    if (symbols_at_reset != 8'hFF || !beat_at_reset) begin
+      fail($sformatf("line reset not in mid-traffic: sym_valid %b, beat on the bus %b", symbols_at_reset, beat_at_reset));
+    end
+    wait_line(40);
+    line_reset_release();
+    wait_line_ready();
+
+    // registers again: opening leaf g, carried g+4 and g+12, new g+8 and g+16
+    for (int g = 0; g < GROUPS; g++) begin
+      group_enable(g, WIDTH_1, MOD_16QAM, 120);
+    end
+    for (int g = 0; g < ROUND_GROUPS; g++) begin
+      leaves.delete();
+      quanta.delete();
+      for (int k = 0; k < 5; k++) begin
+        leaves.push_back(g + k * ROUND_GROUPS);
+        quanta.push_back(64);
+        leaf_config(g + k * ROUND_GROUPS, g, 64, 1023);
+      end
+      sb.rounds[g].start(leaves, quanta);
+    end
+
+    // The opening packet holds the group for about 300 ns, against 20 ns for the 64-byte
+    // packets of its group to arrive behind it.
+    for (int g = 0; g < ROUND_GROUPS; g++) begin
+      void'(send(g, 1518));
+      for (int n = 0; n < 3; n++) begin
+        for (int k = 1; k < 5; k++) begin
+          void'(send(g + k * ROUND_GROUPS, 64, (n == 0 && k == 1) ? 4 : 0));
+        end
+      end
+    end
+    quiet("after the line reset in mid-traffic", 40000);
+    first_rounds("first round after the line reset");
+  endtask
+
   // WATCHDOG
   initial begin
     #1;
@@ -1672,16 +1778,17 @@ module pktz_tb;
     wait_line_ready();
 
     case (test_name)
-      "workload":  test_workload();
-      "resets":    test_resets();
-      "phase":     test_phase();
-      "groups":    test_groups();
-      "registers": test_registers();
-      "lengths":   test_lengths();
-      "drops":     test_drops();
-      "config":    test_config();
-      "races":     test_races();
-      default:     fail($sformatf("no test named %s", test_name));
+      "workload":      test_workload();
+      "resets":        test_resets();
+      "phase":         test_phase();
+      "groups":        test_groups();
+      "registers":     test_registers();
+      "lengths":       test_lengths();
+      "drops":         test_drops();
+      "config":        test_config();
+      "races":         test_races();
+      "deficit_reset": test_deficit_reset();
+      default:         fail($sformatf("no test named %s", test_name));
     endcase
     if (!clock_check_on || aclk_rises - ready_rise < 100) begin
       fail("the ingress clock monitor did not run");
