@@ -84,7 +84,7 @@ layout_picture = rm -f $@ && mkdir -p doc/images && QT_QPA_PLATFORM=offscreen FL
 # CONTINUOUS INTEGRATION
 # Three independent parts side by side: the top's and the lane's function checks, and the lane
 # through placement with equivalence, early sign-off at both levels, the floorplan check and the
-# RTL phase check. The top's mutants set the time.
+# RTL phase and four-state traffic checks. The top's mutants set the time.
 .PHONY: ci-parts ci-top-function ci-lane-function ci-layout
 
 ci:
@@ -103,7 +103,7 @@ ci-layout:
 	$(MAKE) equiv-lane
 	$(MAKE) early
 	$(MAKE) check
-	$(MAKE) phase-rtl phase-selftest-rtl
+	$(MAKE) phase-rtl phase-selftest-rtl xtraffic
 
 # PROJECT CHECKS
 # Targets of the specification that sign-off does not measure.
@@ -122,7 +122,7 @@ SLVT_TOP_NETLIST  ?= $(firstword $(wildcard $(BUILD)/signoff/pktz_top/layout/fin
 
 .PHONY: checks slvt
 
-checks: xcheck slvt flat-timing phase
+checks: xcheck xtraffic slvt flat-timing phase
 
 slvt:
 	tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) pktz_lane $(SLVT_LANE_NETLIST) pktz_top $(SLVT_TOP_NETLIST)
