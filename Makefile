@@ -12,7 +12,7 @@ PLACE_SCRIPTS_pktz_top      := flow/top_pins.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS_pktz_lane       := flow/lane_clock_tree.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/shift_mode.tcl constraints/pktz_lane_func.sdc constraints/pktz_lane_shift.sdc
 GRT_SCRIPTS_pktz_lane       := flow/shift_mode.tcl
 CTS_SCRIPTS_pktz_top        := flow/cts_setup.tcl flow/top_clock_tree.tcl flow/shift_mode.tcl flow/top_cts_before.tcl flow/top_cts_after.tcl constraints/pktz_top_func.sdc constraints/pktz_top_shift.sdc tools/crosstalk_off.tcl
-GRT_SCRIPTS_pktz_top        := flow/shift_mode.tcl
+GRT_SCRIPTS_pktz_top        := flow/shift_mode.tcl flow/top_grt_after.tcl
 
 $(eval $(call level_rules,pktz_lane,,))
 $(eval $(call level_rules,pktz_top,pktz_lane,$(LANE_VIEWS)/pktz_lane_slow.lib))

@@ -30,8 +30,10 @@ export SETUP_SLACK_MARGIN   = 40
 
 # GLOBAL ROUTE
 # The shift scenes join the repair after global routing too. The crosstalk setting, made in the
-# clock tree step, stays in the database.
+# clock tree step, stays in the database. Slew is repaired once more after the hold repair, which
+# can leave a small buffer on a wide memory pin bus.
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/shift_mode.tcl
+export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/top_grt_after.tcl
 
 # DETAILED ROUTE
 export DETAILED_ROUTE_END_ITERATION = 64
