@@ -1,5 +1,6 @@
 # TOOLS
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 GATESYN   ?= gatesyn
 LAYPNR    ?= /usr/local/bin/laypnr
 EQCHECK   ?= eqcheck
