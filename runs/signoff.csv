@@ -10,7 +10,7 @@ pktz_lane,excepted_endpoints,0
 pktz_lane,exceptions,4
 pktz_lane,hold_slack_ns,0.005712
 pktz_lane,period_ns,0.8889
-pktz_lane,power_mw,1.56263
+pktz_lane,power_mw,1.56267
 pktz_lane,setup_slack_ns,0.12008
 pktz_lane,synth_cells,6449
 pktz_lane,timed_endpoints,13146
@@ -19,16 +19,16 @@ pktz_top,bench_buffer_read_gbps,224.67
 pktz_top,bench_ingress_gbps,287.96
 pktz_top,bench_lane_gbps,36
 pktz_top,bench_lane_mixed_gbps,30.37
-pktz_top,cell_area_um2,10865.2
+pktz_top,cell_area_um2,10969.2
 pktz_top,core_area_um2,75325.5
 pktz_top,die_area_um2,77814.6
 pktz_top,excepted_endpoints,180
 pktz_top,exceptions,16
-pktz_top,hold_slack_ns,0.010989
+pktz_top,hold_slack_ns,0.004372
 pktz_top,max_delays_ns,4.8889
 pktz_top,period_ns,0.8889
-pktz_top,power_mw,109.481
-pktz_top,setup_slack_ns,0.09554
-pktz_top,synth_cells,58097
-pktz_top,timed_endpoints,69219
-pktz_top,wire_length_um,1.07765e+06
+pktz_top,power_mw,96.5956
+pktz_top,setup_slack_ns,0.099036
+pktz_top,synth_cells,58175
+pktz_top,timed_endpoints,69539
+pktz_top,wire_length_um,1.02438e+06
