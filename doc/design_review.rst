@@ -370,9 +370,11 @@ reset was then checked against the rule in the Resets section of
        table (commit 7859f85). An initialisation sweep was not chosen,
        because it stalls checkouts for 64 write slots after every line reset
        and needs the write port of the check-ins.
-     - ``test=deficit_reset``; ``test=workload`` from a random start over
-       several seeds (``make bench``); the sign-off gate simulation of run
-       ``release-2``
+     - ``test=deficit_reset`` (run ``bench-e1``: fails at seeds 1 to 30 and
+       from zero start before the fix, passes at all after it);
+       ``test=workload`` from random starts (``bench-e1``: 30.53 to 36.00
+       Gb/s over seeds 1 to 30 before, 35.92 to 36.00 after); the sign-off
+       gate simulation of runs ``top-e1`` and ``release-2``
    * - E2
      - Every bench run started from zero, so every memory model and every
        unreset flop began at 0. That is exactly the deficit that the
@@ -385,8 +387,10 @@ reset was then checked against the rule in the Resets section of
        deficit across resets and a four-state traffic run are added. Every
        read of unreset storage is listed with its guard under Resets in
        :doc:`specification`.
-     - ``make bench`` over several seeds from random initial state;
-       ``test=deficit_reset``; ``make xtraffic``
+     - ``make bench`` over seeds 1 to 5 from random initial state (run
+       ``bench-e1``: 55 of 60 runs pass before the fix, 60 of 60 after);
+       ``test=deficit_reset``; ``make xtraffic`` (5,260 unknown deficit
+       samples before the fix, none after)
    * - E3
      - After power-up with ``rst_line_n`` applied and ``hresetn`` not yet
        applied, ``line_linked``, ``line_execute`` and ``line_ack`` in

@@ -46,3 +46,7 @@ top-clk-4,pktz_top,clock structure (trial) no buffer after the mux,-13.5,,14.9,0
 top-clk-6,pktz_top,clock structure (trial) routed and extracted,53.6,0,10.5,0,0,,closure.rst
 top-clk-7,pktz_top,clock structure (trial) routed and extracted,,,,0,0,,closure.rst
 release-1-top2,pktz_top,sign-off repeated with the new pending list (stopped),,,,,,,closure.rst
+bench-e1,pktz_top,bench before and after the deficit fix from random starts,,,,,,,release.rst
+top-e1,pktz_top,rebuilt after the deficit fix: GDS and timing and gate simulation checks,95.1,0,4.4,0,,10969.1,release.rst
+top-e1-cts24,pktz_top,clock tree and global route (trial) 24 sinks a leaf; flow estimates,82.6,,20.0,0,,,release.rst
+top-e1b,pktz_top,GDS and timing checks with slew repair after the hold repair,99.0,0,4.4,0,,10969.2,release.rst
