@@ -18,3 +18,4 @@ as a top and a lane partition placed eight times.
    lane
    design_review
    integration
+   release_notes

@@ -98,8 +98,8 @@ that captures an output shares no clock path with the block's reference
 register. A reference pin that the constraints name themselves, the port
 ``s_axis_aclk`` for the ingress, stays in the file with its credit.
 
-The present hand-off files come from run ``top-c1``. Each file's
-first line names the database it was measured on.
+The present hand-off files come from run ``release-2`` (commit 3600b3d).
+Each file's first line names the database it was measured on.
 
 The committed constraints stay the sign-off's. The hand-off files hold
 measured arrivals and are never used as the project's own constraints, since
@@ -325,7 +325,11 @@ clock-to-output, and the data's flight back to the block's pins. A host across
 the die must fit those four in 889 ps. Inside the block the input wire and the
 port register's setup have the rest of the ``clk_half`` period, 1,778 - 889 -
 27 = 862 ps, less the forwarded clock's delay from the register branch to the
-pin (Specification, Port margins).
+pin (Specification, Port margins). The figures below are the worst port
+slacks that ``make views`` measured with the committed constraints while it
+wrote the stand-alone files. The input setup slack fell from +478.2 ps on the
+layout of ``release-1`` as the stream inputs took about 1,000 more hold
+buffers (run record Release 1.0, Rebuild after the fix).
 
 .. list-table:: Room left inside the block on the ingress inputs
    :header-rows: 1
@@ -334,11 +338,11 @@ pin (Specification, Port margins).
      - value
    * - input setup slack that the ingress registers leave, SS, ``func``
        (how much more input delay the block could take)
-     - +517.3 ps (``s_axis_tdata[20]``), run ``top-c1``
+     - +370.3 ps (``s_axis_tdata[86]``), run ``release-2``
    * - input hold slack, FF, ``func``
-     - +46.0 ps (``s_axis_tdata[213]``), run ``top-c1``
+     - +44.8 ps (``s_axis_tdata[392]``), run ``release-2``
    * - ``s_axis_tready`` output setup slack, SS, and hold slack, FF
-     - +613.7 ps and +64.6 ps, run ``top-c1``
+     - +623.6 ps and +76.8 ps, run ``release-2``
 
 Resets
 ------
@@ -467,7 +471,7 @@ At the top with the lanes as views, the top-to-lane paths therefore appear as
 boundary, from the top's ``clk_qtr`` to the lanes' ``clk_qtr`` and back.
 
 The tables below were written by ``make ratio-slack`` on the routed layouts
-of run ``top-c1`` and its lane, and are pasted here unchanged.
+of run ``release-2`` (commit 3600b3d) and are pasted here unchanged.
 
 Slack between the line clocks, ``func``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -533,116 +537,116 @@ Slack between the line clocks, ``func``
      - +12.7 (537)
    * - top, lanes by their views
      - ``clk_line`` to ``clk_half``
-     - +168.7 (924)
-     - +71.3 (924)
-     - +379.8 (924)
-     - +42.3 (924)
-     - +423.3 (924)
-     - +23.0 (924)
+     - +184.3 (875)
+     - +61.1 (875)
+     - +355.2 (875)
+     - +39.5 (875)
+     - +425.8 (875)
+     - +25.8 (875)
    * - top, lanes by their views
      - ``clk_half`` to ``clk_line``
-     - +87.3 (1142)
-     - +44.4 (1142)
-     - +332.9 (1142)
-     - +32.5 (1142)
-     - +448.2 (1142)
-     - +23.8 (1142)
+     - +110.5 (1097)
+     - +33.6 (1097)
+     - +342.1 (1097)
+     - +27.8 (1097)
+     - +469.3 (1097)
+     - +21.0 (1097)
    * - top, lanes by their views
      - ``clk_line`` to ``clk_qtr``
-     - +333.8 (61)
-     - +77.3 (61)
-     - +519.8 (61)
-     - +44.8 (61)
-     - +618.6 (61)
-     - +23.4 (61)
+     - +420.8 (22)
+     - +89.5 (22)
+     - +560.9 (22)
+     - +55.5 (22)
+     - +640.2 (22)
+     - +32.7 (22)
    * - top, lanes by their views
      - ``clk_qtr`` to ``clk_line``
-     - +139.8 (1301)
-     - +75.0 (1301)
-     - +375.0 (1301)
-     - +50.3 (1301)
-     - +505.1 (1301)
-     - +35.6 (1301)
+     - +89.1 (1256)
+     - +115.2 (1256)
+     - +352.5 (1256)
+     - +76.7 (1256)
+     - +497.6 (1256)
+     - +51.9 (1256)
    * - top, lanes by their views
      - ``clk_half`` to ``clk_qtr``
-     - +119.2 (1586)
-     - +56.8 (1586)
-     - +657.7 (1586)
-     - +34.2 (1586)
-     - +948.4 (1586)
-     - +17.9 (1586)
+     - +110.0 (1688)
+     - +47.6 (1688)
+     - +645.8 (1688)
+     - +37.3 (1688)
+     - +940.5 (1688)
+     - +27.0 (1688)
    * - top, lanes by their views
      - ``clk_qtr`` to ``clk_half``
-     - +147.4 (4944)
-     - +71.5 (4944)
-     - +674.7 (4944)
-     - +48.2 (4944)
-     - +961.6 (4944)
-     - +29.5 (4944)
+     - +90.4 (5052)
+     - +46.2 (5052)
+     - +659.1 (5052)
+     - +27.1 (5052)
+     - +969.9 (5052)
+     - +16.7 (5052)
    * - flat, both levels
      - ``clk_line`` to ``clk_half``
-     - +168.7 (1012)
-     - +56.5 (1012)
-     - +379.8 (1012)
-     - +32.3 (1012)
-     - +423.3 (1012)
-     - +17.2 (1012)
+     - +184.3 (963)
+     - +56.5 (963)
+     - +355.2 (963)
+     - +32.3 (963)
+     - +425.8 (963)
+     - +17.2 (963)
    * - flat, both levels
      - ``clk_half`` to ``clk_line``
-     - +87.3 (1486)
-     - +44.4 (1486)
-     - +332.9 (1486)
-     - +32.5 (1486)
-     - +448.2 (1486)
-     - +22.6 (1486)
+     - +110.5 (1441)
+     - +33.6 (1441)
+     - +342.1 (1441)
+     - +27.8 (1441)
+     - +469.3 (1441)
+     - +21.0 (1441)
    * - flat, both levels
      - ``clk_line`` to ``clk_qtr``
-     - +402.7 (53)
-     - +77.3 (53)
-     - +558.5 (53)
-     - +44.8 (53)
-     - +646.9 (53)
-     - +23.4 (53)
+     - +402.7 (14)
+     - +89.5 (14)
+     - +558.5 (14)
+     - +55.5 (14)
+     - +640.2 (14)
+     - +32.7 (14)
    * - flat, both levels
      - ``clk_qtr`` to ``clk_line``
-     - +139.8 (69)
-     - +75.0 (69)
-     - +375.0 (69)
-     - +50.3 (69)
-     - +505.1 (69)
-     - +35.6 (69)
+     - +89.1 (24)
+     - +121.2 (24)
+     - +352.5 (24)
+     - +77.7 (24)
+     - +497.6 (24)
+     - +52.2 (24)
    * - flat, both levels
      - ``clk_half`` to ``clk_qtr``
-     - +119.2 (1914)
-     - +43.0 (1914)
-     - +657.7 (1914)
-     - +24.7 (1914)
-     - +948.4 (1914)
-     - +11.6 (1914)
+     - +110.0 (2016)
+     - +43.0 (2016)
+     - +645.8 (2016)
+     - +24.7 (2016)
+     - +940.5 (2016)
+     - +11.6 (2016)
    * - flat, both levels
      - ``clk_qtr`` to ``clk_half``
-     - +147.4 (9240)
-     - +45.1 (9240)
-     - +674.7 (9240)
-     - +27.6 (9240)
-     - +961.6 (9240)
-     - +12.7 (9240)
+     - +90.4 (9348)
+     - +45.1 (9348)
+     - +659.1 (9348)
+     - +27.1 (9348)
+     - +969.9 (9348)
+     - +12.7 (9348)
    * - flat, both levels
      - the top's ``clk_qtr`` to the lanes' ``clk_qtr``
-     - +3063.6 (1240)
-     - +125.0 (1240)
-     - +3212.4 (1240)
-     - +87.2 (1240)
-     - +3294.5 (1240)
-     - +64.1 (1240)
+     - +3109.2 (1240)
+     - +115.1 (1240)
+     - +3242.9 (1240)
+     - +76.7 (1240)
+     - +3318.4 (1240)
+     - +51.9 (1240)
    * - flat, both levels
      - the lanes' ``clk_qtr`` to the top's ``clk_qtr``
-     - +3000.9 (16)
-     - +142.5 (16)
-     - +3186.2 (16)
-     - +91.6 (16)
-     - +3284.8 (16)
-     - +60.4 (16)
+     - +3099.2 (16)
+     - +104.0 (16)
+     - +3250.5 (16)
+     - +62.5 (16)
+     - +3333.2 (16)
+     - +37.7 (16)
 
 Slack between the line clocks, ``shift``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

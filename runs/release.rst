@@ -194,3 +194,110 @@ lane at the 1.563 mW of its own sign-off. The top's own cells and memories
 gave the same 69.6 mW either way. A second record run of the power check
 alone, with the lane's whole run of ``top-e1`` (identical lane) in place,
 wrote the corrected figure, 109.1 mW.
+
+Release sign-off (``release-2``)
+--------------------------------
+
+A clean clone with an empty build folder at commit a3814b5 built both levels
+with ``make final-lane`` and ``make views-lane final-top``, the first steps of
+``make signoff``. Its top DEF and netlists equal those of ``top-e1b`` byte for
+byte, and its GDS differs in the date stamps only. The checkout was then
+brought to 657196a, which adds the record of ``top-e1b``, and ``make signoff``
+ran there: its flow steps found every layout up to date, and the sign-off
+command ran on both levels with ``--release``, then the lane's scan shift, the
+project's checks, the views and the slack table. While the top's sign-off ran,
+the checkout was brought to 3600b3d, which corrects the record's power row
+(above); the command reads the record at the end of its run, as a probe on
+the lane showed (a row changed after the start was read). No other file
+changed between a3814b5 and 3600b3d. The verdicts:
+
+.. code-block:: text
+
+   SIGNOFF PASS pktz_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS pktz_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+``make signoff`` ended with status 0. ``--release`` refused nothing that an
+ordinary run accepts; the pending list held only ``fifo10_throughput``, a row
+of the project's own for a bench build that sign-off does not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``pktz_lane``
+     - ``pktz_top``
+   * - setup, SS (func)
+     - +120.1 ps
+     - +99.0 ps
+   * - hold, FF (func / shift)
+     - +5.7 ps
+     - +16.8 / +4.4 ps
+   * - gate simulation, synthesized and final netlists, each from three
+       random starts and all ones
+     - 24 of 24 items
+     - 24 of 24 items
+   * - mutants, all / control logic
+     - 29 of 30 / 18 of 20 (2 proved equivalent)
+     - 26 of 30 (1 set aside) / 19 of 20 (1 proved equivalent)
+   * - coverage, lines / branches
+     - 100% / 100%
+     - 100% / 99.8% (551 of 552)
+   * - static IR drop, VDD / VSS
+     - 0.241% / 0.230%
+     - 1.374% / 1.390%
+   * - power on the workload, TT
+     - 1.563 mW
+     - 109.1 mW, lanes included
+   * - placed cells, without fill and taps
+     - 8,385
+     - 80,271
+   * - synthesized cells
+     - 6,449
+     - 58,175
+
+The project's checks in the same run (``flat-3`` and ``phase-3`` are its
+flat timing and divider phase parts): SCAN PASS (the lane's chains of 869
+flops), XCHECK PASS, XTRAFFIC PASS, SLVT PASS (0 of 147,351 cells), FLAT PASS
+in func and shift at SS and FF, PHASE PASS in RTL and gates with each
+selftest failing as it must, HANDOFF PASS for all twelve stand-alone
+constraint files, and the slack table written. The feed points (FEED PASS,
+385 VDD and 392 VSS points) and the floorplan check of both levels
+(FLOORPLAN CHECK PASSED, top chains of 1,800 flops at most) were run on the
+same build after it.
+
+.. list-table:: Flat timing, ``flat-3`` against ``flat-2``
+   :header-rows: 1
+
+   * - figure
+     - ``flat-2``
+     - ``flat-3``
+   * - insertion at SS, ``clk_line`` / ``clk_half`` / ``clk_qtr``
+     - 507.1 / 514.0 / 523.3 ps
+     - 499.4 / 506.3 / 515.5 ps
+   * - skew at SS, ``clk_line`` / ``clk_half`` / ``clk_qtr``
+     - 24.0 / 30.7 / 32.8 ps
+     - 22.8 / 27.0 / 49.4 ps
+   * - ``clk_qtr`` at the lane boundary, SS / FF
+     - 10.3 / 22.9 ps
+     - 24.0 / 17.5 ps
+   * - hold on the 1,256 boundary bits, FF (func)
+     - +60.6 ps
+     - +38.3 ps
+
+The ``clk_qtr`` skew rose by 16.6 ps and the boundary hold fell by 22.3 ps
+with the tree's new leaf clustering (above); both stay within their limits.
+
+Mutants not caught, by their draw's text:
+
+- Top 5, queue: the scheduler table read moved to the other ``clk_line``
+  slot. Top 16 and 23: ``clk_line`` inverted at a macro's clock pin, which a
+  simulation without delays cannot see. Top 100: the free list's write enable
+  held at 1, whose extra write lands in an empty slot. These four survived
+  ``mut-2`` too.
+- Top 2 and lane 96 hold ``share_open`` of a lane's encapsulation low, which
+  only the framer's drain after a group is disabled reads. Lane 98 inverts
+  ``lane_rst`` into the lane's divider alignment, and lane 27 holds the FIFO's
+  run of full entries at 1.
+
+No better test was written for them in this pass. The bars hold at both
+levels, and the eight are listed as open.

@@ -50,3 +50,7 @@ bench-e1,pktz_top,bench before and after the deficit fix from random starts,,,,,
 top-e1,pktz_top,rebuilt after the deficit fix: GDS and timing and gate simulation checks,95.1,0,4.4,0,,10969.1,release.rst
 top-e1-cts24,pktz_top,clock tree and global route (trial) 24 sinks a leaf; flow estimates,82.6,,20.0,0,,,release.rst
 top-e1b,pktz_top,GDS and timing checks with slew repair after the hold repair,99.0,0,4.4,0,,10969.2,release.rst
+release-2,pktz_lane,make signoff from a clean checkout with the release bars,120.1,0,5.7,0,0,1582.3,release.rst
+release-2,pktz_top,make signoff from a clean checkout with the release bars,99.0,0,4.4,0,0,10969.2,release.rst
+flat-3,both,flat timing on the release-2 layouts,99.2,0,5.7,,,,release.rst
+phase-3,both,divider phase check on the release-2 netlists,,,,,,,release.rst

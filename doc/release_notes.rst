@@ -1,0 +1,89 @@
+Release notes
+=============
+
+Release 1.0
+-----------
+
+Release 1.0 is the block at commit 3600b3d, signed off by run ``release-2``:
+``make signoff`` on a clean checkout, with the sign-off command's release bars
+(``--release``) on both levels. The layouts were built into an empty build
+folder by the make rules that ``make signoff`` runs first, at commit a3814b5,
+and the sign-off steps followed on the same checkout brought to 3600b3d, which
+changes only the sign-off record (the run record Release 1.0 gives the
+sequence). Every own check of the project passed in the same run.
+
+.. list-table:: Verdicts of ``release-2``
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, SS
+     - hold, FF
+   * - ``pktz_lane``
+     - SIGNOFF PASS (28 passed)
+     - +120.1 ps
+     - +5.7 ps
+   * - ``pktz_top``
+     - SIGNOFF PASS (30 passed)
+     - +99.0 ps
+     - +16.8 ps (func), +4.4 ps (shift)
+
+What the release holds
+~~~~~~~~~~~~~~~~~~~~~~
+
+The repository holds the sources and the means to build every result; the
+build folder is never committed.
+
+- RTL of both levels (``rtl/``), frozen at f1aada7 with one change after the
+  freeze, 7859f85 (design review E1).
+- Constraints for the functional and shift modes of each level
+  (``constraints/``), the flow settings and scripts (``flow/``, ``tools/``),
+  and the sign-off configurations with the locked limits (``signoff/``).
+- The testbench and its reference model (``tb/``), and the project's own
+  checks (``tests/``, ``scripts/``).
+- The documents in ``doc/``, and the run records in ``runs/`` with the
+  sign-off record ``runs/signoff.csv``.
+
+``make views`` writes the hand-off views into ``build/views/LEVEL/`` for both
+levels: GDS, LEF abstract, Liberty at SS, TT and FF (each written in a
+session of its own), the final netlist, SPEF at each corner, the pin list and
+stand-alone constraints per mode and corner. The integration notes describe
+them, with their limits.
+
+Rebuilding it
+~~~~~~~~~~~~~
+
+From a clean checkout of the release commit, with the tools that ``tools/``
+names and the ASAP7 kit as installed on the build machine:
+
+.. code-block:: sh
+
+   make signoff
+
+This builds both levels from the sources to GDS, runs the sign-off command on
+each with the release bars (the lane first, since the top's sign-off reads the
+lane's), then the project's own checks, the hand-off views and the table of
+slack between the line clocks. It takes about three hours on 15 cores and needs
+up to 36 GB for the top's sign-off. The layouts repeat exactly at the pinned
+thread counts; the GDS files differ from run to run only in their date stamps.
+``make ci`` runs the checks that need no layout of the top, in about ten
+minutes.
+
+Open in this release
+~~~~~~~~~~~~~~~~~~~~
+
+- A bench build at 10 FIFO words (design review R6) carries 35.13 Gb/s on a
+  16QAM lane with all eight lanes backlogged, under 35.6 Gb/s. The design has
+  14 words, and 12 are the least that meet the target.
+- The lane's ``clk_half`` takes 252.3 ps from the lane pin to its registers,
+  2.3 ps over its 250 ps share of the insertion budget. The flat insertion of
+  the divided clocks, 506.3 and 515.5 ps at SS, meets its 714 ps.
+- Each lane's boundary registers are not clocked from their own trunk tap
+  (design review D2). The flat check of hold on every boundary bit stands in
+  (+38.3 ps at FF).
+- The top has 11,329 hold buffers, about half on scan stitches between
+  neighbours on different branches of the tree. Ordering the chains by branch
+  was not tried.
+- Mutants that the bench does not catch: five at the top and three in the
+  lane (run record Release 1.0). Both levels meet the bars, but no better
+  test was written for them in this release.
