@@ -563,7 +563,12 @@ reset toggles and are right from the second ``clk_half`` cycle after their
 domain's reset ends, and no access is requested before then.
 
 At commit 7859f85 we found no unguarded read in the line clocks' logic. Before
-it the scheduler table's deficit was masked by ``leaf_queued`` alone (E1). The
+it the scheduler table's deficit was masked by ``leaf_queued`` alone (E1). Its
+guard is the 64-bit ``leaf_deficit_written`` vector and not an initialization
+sweep that writes 0 to all 64 entries after each reset. A sweep would hold
+checkouts for 64 write slots after every line reset and would need the
+table's one write port, which the check-ins use, while the vector costs 64
+flops and lets checkouts start in the first cycle after a reset. The
 AHB handshake guards hold only once ``hresetn`` has been applied, so the rule
 above of an AHB reset before the first register access stands (E3).
 
