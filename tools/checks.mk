@@ -5,51 +5,40 @@
 CHECKS_DIR    := $(BUILD)/checks
 CHECK_THREADS := 4
 
-# FOUR-STATE RESET CHECK
-# poppy simulates in four states from all registers unknown. XCHECK_RTL may name an edited copy.
+# FOUR-STATE CHECKS
+# poppy runs a testbench of the top in four states. Each check may run on an edited RTL copy.
+# $(1) check, $(2) its verdict word, $(3) testbench module in tests/, $(4) RTL folder, $(5) the
+# log lines to show, as grep options
+four_state_dir = $(CHECKS_DIR)/$(1)$(if $(filter-out rtl,$(4)),_copy)
+
+define four_state_check
+@test -d $(4)/top || { echo "$(2) FAIL: no RTL in $(4)"; exit 1; }
+@mkdir -p $(four_state_dir)
+@printf '%s\n' --timescale 1ns/1ps $(wildcard tb/models/*.sv) $(call rtl_files,$(4)) tests/$(3).sv > $(four_state_dir)/files.f
+@timeout 600 poppy sim -f $(four_state_dir)/files.f --top $(3) --seed 1 --threads 1 \
+  --build-threads $(CHECK_THREADS) --cache $(four_state_dir)/cache > $(four_state_dir)/run.log 2>&1; \
+  status=$$?; grep $(5) $(four_state_dir)/run.log; \
+  grep -q '^$(2) PASS' $(four_state_dir)/run.log && [ $$status -eq 0 ] && echo "$(2) PASS" || { echo "$(2) FAIL (exit $$status, $(four_state_dir)/run.log)"; exit 1; }
+endef
+
+# RESET
+# From all registers unknown, through both resets.
 XCHECK_RTL ?= rtl
-XCHECK_DIR  = $(CHECKS_DIR)/xcheck$(if $(filter-out rtl,$(XCHECK_RTL)),_copy)
-XCHECK_FILES = $(wildcard tb/models/*.sv) \
-               $(XCHECK_RTL)/common/pktz_pkg.sv \
-               $(filter-out %/pktz_pkg.sv,$(wildcard $(XCHECK_RTL)/common/*.sv)) \
-               $(wildcard $(XCHECK_RTL)/lane/*.sv) \
-               $(wildcard $(XCHECK_RTL)/top/*.sv) \
-               tests/pktz_xcheck_tb.sv
 
 .PHONY: xcheck
 
 xcheck:
-	@test -d $(XCHECK_RTL)/top || { echo "XCHECK FAIL: no RTL in $(XCHECK_RTL)"; exit 1; }
-	@mkdir -p $(XCHECK_DIR)
-	@printf '%s\n' --timescale 1ns/1ps $(XCHECK_FILES) > $(XCHECK_DIR)/files.f
-	@timeout 600 poppy sim -f $(XCHECK_DIR)/files.f --top pktz_xcheck_tb --seed 1 --threads 1 \
-	  --build-threads $(CHECK_THREADS) --cache $(XCHECK_DIR)/cache > $(XCHECK_DIR)/run.log 2>&1; \
-	  status=$$?; grep -m 10 -e '^ERROR' -e 'samples' $(XCHECK_DIR)/run.log; \
-	  grep -q '^XCHECK PASS' $(XCHECK_DIR)/run.log && [ $$status -eq 0 ] && echo "XCHECK PASS" || { echo "XCHECK FAIL (exit $$status, $(XCHECK_DIR)/run.log)"; exit 1; }
+	$(call four_state_check,xcheck,XCHECK,pktz_xcheck_tb,$(XCHECK_RTL),-m 10 -e '^ERROR' -e 'samples')
 
-# FOUR-STATE TRAFFIC CHECK
-# poppy runs traffic, a line reset in mid-traffic and traffic again, with the register files and
-# buffer macros unknown at the start. No unknown may reach a deficit, a set state, a grant or an
-# output. XTRAFFIC_RTL may name an edited copy.
+# TRAFFIC
+# Traffic, a line reset in mid-traffic and traffic again, with the register files and buffer
+# macros unknown at the start. No unknown may reach a deficit, a set state, a grant or an output.
 XTRAFFIC_RTL ?= rtl
-XTRAFFIC_DIR  = $(CHECKS_DIR)/xtraffic$(if $(filter-out rtl,$(XTRAFFIC_RTL)),_copy)
-XTRAFFIC_FILES = $(wildcard tb/models/*.sv) \
-                 $(XTRAFFIC_RTL)/common/pktz_pkg.sv \
-                 $(filter-out %/pktz_pkg.sv,$(wildcard $(XTRAFFIC_RTL)/common/*.sv)) \
-                 $(wildcard $(XTRAFFIC_RTL)/lane/*.sv) \
-                 $(wildcard $(XTRAFFIC_RTL)/top/*.sv) \
-                 tests/pktz_xtraffic_tb.sv
 
 .PHONY: xtraffic
 
 xtraffic:
-	@test -d $(XTRAFFIC_RTL)/top || { echo "XTRAFFIC FAIL: no RTL in $(XTRAFFIC_RTL)"; exit 1; }
-	@mkdir -p $(XTRAFFIC_DIR)
-	@printf '%s\n' --timescale 1ns/1ps $(XTRAFFIC_FILES) > $(XTRAFFIC_DIR)/files.f
-	@timeout 600 poppy sim -f $(XTRAFFIC_DIR)/files.f --top pktz_xtraffic_tb --seed 1 --threads 1 \
-	  --build-threads $(CHECK_THREADS) --cache $(XTRAFFIC_DIR)/cache > $(XTRAFFIC_DIR)/run.log 2>&1; \
-	  status=$$?; grep -e '^ERROR' -e '^line samples' -e '^unknown samples' $(XTRAFFIC_DIR)/run.log; \
-	  grep -q '^XTRAFFIC PASS' $(XTRAFFIC_DIR)/run.log && [ $$status -eq 0 ] && echo "XTRAFFIC PASS" || { echo "XTRAFFIC FAIL (exit $$status, $(XTRAFFIC_DIR)/run.log)"; exit 1; }
+	$(call four_state_check,xtraffic,XTRAFFIC,pktz_xtraffic_tb,$(XTRAFFIC_RTL),-e '^ERROR' -e '^line samples' -e '^unknown samples')
 
 # FLAT TIMING
 # laypnr times the top with every lane's own netlist and parasitics, one mode and corner a

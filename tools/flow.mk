@@ -13,6 +13,10 @@ SLOW_LIBS := $(wildcard $(LIB_DIR)/asap7sc7p5t_*_RVT_SS_nldm_2*.lib*) \
 
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
 
+# Every RTL file of both levels under folder $(1), the package first, for the simulators.
+rtl_files = $(1)/common/pktz_pkg.sv $(filter-out %/pktz_pkg.sv,$(wildcard $(1)/common/*.sv)) \
+  $(wildcard $(1)/lane/*.sv) $(wildcard $(1)/top/*.sv)
+
 # A level's folder is build/LEVEL unless WORK_LEVEL names another, as for a trial on a copy.
 level_dir    = $(or $(WORK_$(1)),$(BUILD)/$(1))
 results_dir  = $(call level_dir,$(1))/orfs/results/asap7/$(1)/base

@@ -13,13 +13,7 @@ BENCH_RUNS    := workload resets phase groups groups+seed=2 registers lengths dr
 BENCH_SEED    := 1
 BENCH_SEEDS   := 1 2 3 4 5
 BENCH_THREADS := 4
-BENCH_FILES   := $(wildcard tb/models/*.sv) \
-                 $(BENCH_RTL)/common/pktz_pkg.sv \
-                 $(filter-out %/pktz_pkg.sv,$(wildcard $(BENCH_RTL)/common/*.sv)) \
-                 $(wildcard $(BENCH_RTL)/lane/*.sv) \
-                 $(wildcard $(BENCH_RTL)/top/*.sv) \
-                 tb/pktz_model_pkg.sv \
-                 tb/pktz_tb.sv
+BENCH_FILES   := $(wildcard tb/models/*.sv) $(call rtl_files,$(BENCH_RTL)) tb/pktz_model_pkg.sv tb/pktz_tb.sv
 
 # Each run starts from random register and memory contents, once for each seed.
 random_start = +verilator+rand+reset+2 +verilator+seed+$(1)
