@@ -44,14 +44,16 @@ Open in the release, each with its figure:
 - The lane's `clk_half` takes 252.3 ps from the lane pin to its registers,
   2.3 ps over its 250 ps share of the insertion budget, while the flat
   insertion of the divided clocks, 506.3 and 515.5 ps at SS, meets 714 ps.
-  The two clock gates in series on the FIFO branch set it.
+  The two clock gates in series on the FIFO branch set it
+  (`signoff/pending`).
 - Each lane's boundary registers are not clocked from their own trunk tap
   (design review D2); the flat per-bit hold check of the boundary stands in.
 - The top has 11,329 hold buffers, about half on scan stitches between
   neighbours on different branches of the tree; ordering the chains by branch
   was not tried.
 - Five mutants at the top and three in the lane survive. Both levels meet the
-  bars, but no better test was written for them (`runs/release.rst`).
+  bars, but no better test was written for them (`runs/release.rst`,
+  `signoff/pending`).
 
 ## RTL freeze
 
