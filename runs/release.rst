@@ -192,8 +192,8 @@ output folder there was no whole lane run beside it, so each lane counted only
 what its Liberty view states, which is nothing, where a whole run counts each
 lane at the 1.563 mW of its own sign-off. The top's own cells and memories
 gave the same 69.6 mW either way. A second record run of the power check
-alone, with the lane's whole run of ``top-e1`` (identical lane) in place,
-wrote the corrected figure, 109.1 mW.
+alone (``top-e1b-power``), with the lane's whole run of ``top-e1`` (identical
+lane) in place, wrote the corrected figure, 109.1 mW.
 
 Release sign-off (``release-2``)
 --------------------------------
@@ -208,7 +208,8 @@ command ran on both levels with ``--release``, then the lane's scan shift, the
 project's checks, the views and the slack table. While the top's sign-off ran,
 the checkout was brought to 3600b3d, which corrects the record's power row
 (above); the command reads the record at the end of its run, as a probe on
-the lane showed (a row changed after the start was read). No other file
+the lane showed (``record-probe-1``: the lane's ``synth_cells`` row, changed
+to 9,999 a few seconds after the start, failed the record check). No other file
 changed between a3814b5 and 3600b3d. The verdicts:
 
 .. code-block:: text

@@ -50,6 +50,8 @@ bench-e1,pktz_top,bench before and after the deficit fix from random starts,,,,,
 top-e1,pktz_top,rebuilt after the deficit fix: GDS and timing and gate simulation checks,95.1,0,4.4,0,,10969.1,release.rst
 top-e1-cts24,pktz_top,clock tree and global route (trial) 24 sinks a leaf; flow estimates,82.6,,20.0,0,,,release.rst
 top-e1b,pktz_top,GDS and timing checks with slew repair after the hold repair,99.0,0,4.4,0,,10969.2,release.rst
+top-e1b-power,pktz_top,power check alone with the lane's whole run beside it (record),,,,,,,release.rst
+record-probe-1,pktz_lane,size and record checks with a record row changed after the start (fails as it must),,,,,,,release.rst
 release-2,pktz_lane,make signoff from a clean checkout with the release bars,120.1,0,5.7,0,0,1582.3,release.rst
 release-2,pktz_top,make signoff from a clean checkout with the release bars,99.0,0,4.4,0,0,10969.2,release.rst
 flat-3,both,flat timing on the release-2 layouts,99.2,0,5.7,,,,release.rst
