@@ -727,6 +727,14 @@ module pktz_tb;
     join_none
   endtask
 
+  // A line reset that must find every lane sending and a beat on the bus.
+  task automatic line_reset_in_traffic(real offset_ns, string label);
+    line_reset_assert(offset_ns);
+    if (symbols_at_reset != 8'hFF || !beat_at_reset) begin
+      fail($sformatf("%s not in mid-traffic: sym_valid %b, beat on the bus %b", label, symbols_at_reset, beat_at_reset));
+    end
+  endtask
+
   task automatic reset_symbol_check();
     @(posedge clk_line);
     if (sym_valid !== 8'd0 || sym_sof !== 8'd0) begin
@@ -965,10 +973,7 @@ module pktz_tb;
     // sending and a beat on the bus
     random_traffic(60, 16, 300, 1518, 0);
     wait_mid_traffic(4000);
-    line_reset_assert(line_low_ns + HOST_DELAY_NS + 0.05);
-    if (symbols_at_reset != 8'hFF || !beat_at_reset) begin
-      fail($sformatf("line reset not in mid-traffic: sym_valid %b, beat on the bus %b", symbols_at_reset, beat_at_reset));
-    end
+    line_reset_in_traffic(line_low_ns + HOST_DELAY_NS + 0.05, "line reset");
     wait_line(40);
     line_reset_release();
     wait_line_ready();
@@ -1082,11 +1087,7 @@ module pktz_tb;
       quiet($sformatf("phase offset %0d modulation %0d", offset, modes[m]));
       random_traffic(40, 8, 64, 600, 0);
       wait_mid_traffic(2000);
-      line_reset_assert(sweep_assert_ns(offset));
-      if (symbols_at_reset != 8'hFF || !beat_at_reset) begin
-        fail($sformatf("line reset at offset %0d not in mid-traffic: sym_valid %b, beat on the bus %b",
-                       offset, symbols_at_reset, beat_at_reset));
-      end
+      line_reset_in_traffic(sweep_assert_ns(offset), $sformatf("line reset at offset %0d", offset));
       wait_line(20 + 3 * offset);
       stretched_before = aclk_stretched;
       line_reset_release_after_edge(offset);
@@ -1673,10 +1674,7 @@ module pktz_tb;
         $display("leaf %0d holds no packet at the line reset", carried[i]);
       end
     end
-    line_reset_assert(line_low_ns + HOST_DELAY_NS + 0.05);
-    if (symbols_at_reset != 8'hFF || !beat_at_reset) begin
-      fail($sformatf("line reset not in mid-traffic: sym_valid %b, beat on the bus %b", symbols_at_reset, beat_at_reset));
-    end
+    line_reset_in_traffic(line_low_ns + HOST_DELAY_NS + 0.05, "line reset");
     wait_line(40);
     line_reset_release();
     wait_line_ready();
