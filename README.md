@@ -68,7 +68,7 @@ Figures are from run `release-2`, a whole `make signoff` with the release bars
 from a clean checkout (commit 3600b3d), and from `flat-3`, `top-e1`
 and `lane-clk-F`, built from the same sources. Runs are named as in
 `runs/runs.csv`, with a record for each in `runs/` (`runs/release.rst` for the
-last ones). CI took 9 min 39 s on commit ef57274, from a clean clone with an empty home folder.
+last ones). CI took 10 min 9 s on commit c244a6f, from a clean clone with an empty home folder.
 
 | target | specification | measured | run |
 |---|---|---|---|
