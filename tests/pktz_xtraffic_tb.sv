@@ -1,4 +1,4 @@
-// Four-state traffic check that no unwritten table entry makes a deficit, set state, grant or output unknown.
+// Four-state traffic check that no unwritten table entry or fill byte makes a deficit, grant, CRC or output unknown.
 module pktz_xtraffic_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -10,7 +10,8 @@ module pktz_xtraffic_tb;
   localparam int DRAIN_TIMEOUT = 60000;  // clk_line cycles
   localparam int MIN_GRANTS = 200;
   localparam int MIN_ACTIVE = 1000;      // samples of a group set holding a leaf
-  localparam int KINDS = 5;
+  localparam int KINDS = 7;
+  localparam int MIN_FILL = 1000;       // unknown fill bytes seen at the lanes' inputs
   localparam logic [11:0] REG_SENT  = 12'h018;
   localparam logic [11:0] REG_FREE  = 12'h01C;
   localparam logic [11:0] REG_GROUP = 12'h040;
@@ -72,7 +73,7 @@ module pktz_xtraffic_tb;
   // CHECKS
   // Sampled on the falling edge of clk_line, half a cycle after the registers change.
   // Each kind of unknown is reported at its first sample and counted after that.
-  typedef enum int {OUTPUT, SET_STATE, DEFICIT, GRANT, AHB} kind_t;
+  typedef enum int {OUTPUT, SET_STATE, DEFICIT, GRANT, AHB, LANE_WORD, CRC} kind_t;
   logic   check_on;
   int     unknowns;
   int     kind_count[KINDS];
@@ -81,6 +82,8 @@ module pktz_xtraffic_tb;
   int     active_samples;
   int     grants;
   longint symbols;
+  longint lane_words;
+  longint fill_unknown;          // unknown bytes at and above dq_bytes, which the lanes clear
 
   function automatic void unknown(kind_t kind, string what);
     unknowns++;
@@ -127,6 +130,50 @@ module pktz_xtraffic_tb;
   always @(posedge dut.clk_qtr) begin
     if (check_on) begin
       grants += $countones(dut.u_sched.grant_valid);
+    end
+  end
+
+  // LANE INPUTS AND CRCS
+  // The last beat of a packet carries unknown bytes beyond tkeep, and the buffer stores and reads
+  // them out. A lane word's bytes below dq_bytes must be known, and every lane's CRC.
+  logic [LANES-1:0][31:0] lane_crc;
+
+  assign lane_crc[0] = dut.u_lane0.u_encap.crc;
+  assign lane_crc[1] = dut.u_lane1.u_encap.crc;
+  assign lane_crc[2] = dut.u_lane2.u_encap.crc;
+  assign lane_crc[3] = dut.u_lane3.u_encap.crc;
+  assign lane_crc[4] = dut.u_lane4.u_encap.crc;
+  assign lane_crc[5] = dut.u_lane5.u_encap.crc;
+  assign lane_crc[6] = dut.u_lane6.u_encap.crc;
+  assign lane_crc[7] = dut.u_lane7.u_encap.crc;
+
+  always @(negedge dut.clk_qtr) begin
+    if (check_on) begin
+      for (int l = 0; l < LANES; l++) begin
+        if ($isunknown(lane_crc[l])) begin
+          unknown(CRC, $sformatf("CRC of lane %0d: %h", l, lane_crc[l]));
+        end
+        if ($isunknown(dut.u_dequeue.dq_valid[l])) begin
+          unknown(LANE_WORD, $sformatf("dq_valid of lane %0d", l));
+        end else if (dut.u_dequeue.dq_valid[l]) begin
+          lane_words++;
+          if ($isunknown({dut.u_dequeue.dq_bytes[l], dut.u_dequeue.dq_first[l], dut.u_dequeue.dq_last[l]})) begin
+            unknown(LANE_WORD, $sformatf("word of lane %0d: bytes %b first %b last %b", l, dut.u_dequeue.dq_bytes[l],
+                                dut.u_dequeue.dq_first[l], dut.u_dequeue.dq_last[l]));
+          end else begin
+            for (int b = 0; b < 16; b++) begin
+              if (5'(b) < dut.u_dequeue.dq_bytes[l]) begin
+                if ($isunknown(dut.u_dequeue.dq_data[l][8*b +: 8])) begin
+                  unknown(LANE_WORD, $sformatf("byte %0d of a %0d-byte word of lane %0d: %h", b,
+                                      dut.u_dequeue.dq_bytes[l], l, dut.u_dequeue.dq_data[l]));
+                end
+              end else if ($isunknown(dut.u_dequeue.dq_data[l][8*b +: 8])) begin
+                fill_unknown++;
+              end
+            end
+          end
+        end
+      end
     end
   end
 
@@ -193,6 +240,11 @@ module pktz_xtraffic_tb;
       s_axis_tkeep  = (bytes >= 64) ? '1 : ((64'd1 << bytes) - 64'd1);
       for (int w = 0; w < 16; w++) begin
         s_axis_tdata[32*w +: 32] = {8'(host_leaf[0]), 8'(sent_packets), 8'(host_beat), 8'(w + 1)};
+      end
+      for (int b = 0; b < 64; b++) begin
+        if (b >= bytes) begin
+          s_axis_tdata[8*b +: 8] = 8'bx;
+        end
       end
       host_beat++;
       if (bytes <= 64) begin
@@ -317,6 +369,8 @@ module pktz_xtraffic_tb;
     active_samples = 0;
     grants        = 0;
     symbols       = 0;
+    lane_words    = 0;
+    fill_unknown  = 0;
     host_beat     = 0;
     sent_packets  = 0;
 
@@ -363,8 +417,14 @@ module pktz_xtraffic_tb;
 
     $display("line samples %0d, group sets serving %0d, grants %0d, symbol cycles %0d, packets after the line reset %0d",
              line_samples, active_samples, grants, symbols, sent);
-    $display("unknown samples: outputs %0d, set states %0d, deficits %0d, grants %0d, AHB %0d",
-             kind_count[OUTPUT], kind_count[SET_STATE], kind_count[DEFICIT], kind_count[GRANT], kind_count[AHB]);
+    $display("lane words %0d, unknown fill bytes in them %0d", lane_words, fill_unknown);
+    $display("unknown samples: outputs %0d, set states %0d, deficits %0d, grants %0d, AHB %0d, lane words %0d, CRCs %0d",
+             kind_count[OUTPUT], kind_count[SET_STATE], kind_count[DEFICIT], kind_count[GRANT], kind_count[AHB],
+             kind_count[LANE_WORD], kind_count[CRC]);
+    if (fill_unknown < MIN_FILL) begin
+      faults++;
+      $error("only %0d unknown fill bytes reached the lanes, fewer than %0d", fill_unknown, MIN_FILL);
+    end
     if (unknowns == 0 && faults == 0 && grants >= MIN_GRANTS && active_samples >= MIN_ACTIVE && sent > 0) begin
       $display("XTRAFFIC PASS");
     end else begin

@@ -38,7 +38,7 @@ XTRAFFIC_RTL ?= rtl
 .PHONY: xtraffic
 
 xtraffic:
-	$(call four_state_check,xtraffic,XTRAFFIC,pktz_xtraffic_tb,$(XTRAFFIC_RTL),-e '^ERROR' -e '^line samples' -e '^unknown samples')
+	$(call four_state_check,xtraffic,XTRAFFIC,pktz_xtraffic_tb,$(XTRAFFIC_RTL),-e '^ERROR' -e '^line samples' -e '^lane words' -e '^unknown samples')
 
 # FLAT TIMING
 # laypnr times the top with every lane's own netlist and parasitics, one mode and corner a
