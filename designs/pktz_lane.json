@@ -55,18 +55,18 @@
     "seconds": 40,
     "instance": "dut.u_lane0",
     "plusargs": [
-      "+test=workload +verilator+rand+reset+2 +verilator+seed+1",
-      "+test=resets +verilator+rand+reset+2 +verilator+seed+2",
-      "+test=phase +verilator+rand+reset+2 +verilator+seed+3",
-      "+test=groups +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=groups +seed=2 +verilator+rand+reset+2 +verilator+seed+5",
-      "+test=registers +verilator+rand+reset+2 +verilator+seed+6",
-      "+test=lengths +verilator+rand+reset+2 +verilator+seed+7",
-      "+test=drops +verilator+rand+reset+2 +verilator+seed+8",
-      "+test=drops +seed=2 +verilator+rand+reset+2 +verilator+seed+9",
-      "+test=config +verilator+rand+reset+2 +verilator+seed+10",
-      "+test=races +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=deficit_reset +verilator+rand+reset+2 +verilator+seed+12"
+      "+test=workload +random_start=1 +verilator+rand+reset+2 +verilator+seed+1",
+      "+test=resets +random_start=2 +verilator+rand+reset+2 +verilator+seed+2",
+      "+test=phase +random_start=3 +verilator+rand+reset+2 +verilator+seed+3",
+      "+test=groups +random_start=4 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=groups +seed=2 +random_start=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=registers +random_start=6 +verilator+rand+reset+2 +verilator+seed+6",
+      "+test=lengths +random_start=7 +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=drops +random_start=8 +verilator+rand+reset+2 +verilator+seed+8",
+      "+test=drops +seed=2 +random_start=9 +verilator+rand+reset+2 +verilator+seed+9",
+      "+test=config +random_start=10 +verilator+rand+reset+2 +verilator+seed+10",
+      "+test=races +random_start=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=deficit_reset +random_start=12 +verilator+rand+reset+2 +verilator+seed+12"
     ],
     "timescale": "1ns/1ps"
   },

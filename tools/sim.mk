@@ -16,7 +16,7 @@ BENCH_THREADS := 4
 BENCH_FILES   := $(wildcard tb/models/*.sv) $(call rtl_files,$(BENCH_RTL)) tb/pktz_model_pkg.sv tb/pktz_tb.sv
 
 # Each run starts from random register and memory contents, once for each seed.
-random_start = +verilator+rand+reset+2 +verilator+seed+$(1)
+random_start = +random_start=$(1) +verilator+rand+reset+2 +verilator+seed+$(1)
 
 BENCH_PROGRAM := $(BENCH_DIR)/verilator/V$(BENCH_TOP)
 
