@@ -59,7 +59,7 @@
       "+test=resets +random_start=2 +verilator+rand+reset+2 +verilator+seed+2",
       "+test=phase +random_start=3 +verilator+rand+reset+2 +verilator+seed+3",
       "+test=groups +random_start=4 +verilator+rand+reset+2 +verilator+seed+4",
-      "+test=groups +seed=2 +random_start=5 +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=alignment +random_start=5 +verilator+rand+reset+2 +verilator+seed+5",
       "+test=registers +random_start=6 +verilator+rand+reset+2 +verilator+seed+6",
       "+test=lengths +random_start=7 +verilator+rand+reset+2 +verilator+seed+7",
       "+test=drops +random_start=8 +verilator+rand+reset+2 +verilator+seed+8",

@@ -366,7 +366,16 @@ While ``cfg_enable`` is low and the lane is drained, ``sym_valid`` is low,
 ``cfg_enable`` rises, the lane starts a frame (frame count 0) in its next
 frame slot. When it falls, the lane sends all that its FIFO holds, then fills
 the current frame with idle words to its end, then stops and raises
-``cap_idle``.
+``cap_idle``. It stops only after 12 ``clk_qtr`` cycles in which
+``cfg_enable`` is low, no transfer arrives and ``cap_credit`` stays low.
+
+A lane never stops inside a share. If ``cfg_enable`` falls while a share is
+open (its first part has been sent and its last transfer has not arrived) and
+the FIFO is empty, the lane keeps sending frames of idle words for as long as
+the rest of the share takes to arrive. It then sends the remaining parts and
+the CRC word, fills the frame and stops. The top lowers a lane's
+``cfg_enable`` only after the last transfer of its group's packet in flight,
+so at the block's ports a disabled lane never waits with a share open.
 
 Line format
 -----------
@@ -467,6 +476,14 @@ the first bit of the stream in label bit 0, and is sent in
 [m/2-1:0] are the X polarization's and bits [m-1:m/2] the Y polarization's
 constellation index; the mapping of an index to a point is the modulator's.
 ``sym_sof`` is high in the cycle that carries bit 0 of a frame header.
+
+Symbol timing is counted in ``clk_line`` edges from the alignment edge A of
+the last line reset. Every lane's divided clocks rise at A+2j and A+4j, as the
+top's do, so ``sym_sof`` is high only in a cycle that begins at an edge A+2j+1,
+one edge after a rising edge of ``s_axis_aclk``. After a line reset a lane's
+first frame starts in a cycle that begins at an edge A+4j+1, with
+``sym_valid`` and ``sym_sof`` rising together, and in the same cycle for every
+lane of a group.
 
 A lane sends 18, 27 or 36 Gb/s of labels.
 

@@ -28,6 +28,8 @@ module pktz_tb;
   localparam int DRAIN_SPREAD_WORDS = 600;  // idle words with a packet waiting, most less fewest
   localparam int ROUND_GROUPS = 4;        // groups whose first round after a reset is checked
   localparam int BACKGROUND_LEAF = 36;    // leaf 36+g keeps group g busy in the deficit test
+  localparam int ALIGN_EDGE = 10;         // clk_line edge after the release that is the alignment edge A
+  localparam int FIRST_SOF_QUARTER = 1;   // a lane's first label after a line reset: A+4i+1
 
   // CLOCKS AND RESETS
   logic clk_line;
@@ -142,6 +144,11 @@ module pktz_tb;
   real            ingress_last_ns;
   bit             ingress_measuring;
 
+  int             release_edges;       // clk_line rising edges since the last release of rst_line_n
+  logic [7:0]     lane_started;        // sym_valid seen since the last line reset
+  int             first_label[8];      // cycle of each lane's first label, counted from A
+  longint         aligned_labels;      // first labels checked against A
+  longint         aligned_sofs;        // sym_sof checked against A
   int             sof_check_mode;      // modulation whose sym_sof phase is checked, -1 for none
   int             sof_phase[3];
   longint         sof_checked;
@@ -376,6 +383,10 @@ module pktz_tb;
     beat_on_bus = 1'b1;
   endfunction
 
+  always @(posedge clk_line) begin
+    release_edges++;
+  end
+
   // LINE MONITOR
   always @(negedge clk_line) begin
     line_cycle++;
@@ -419,6 +430,7 @@ module pktz_tb;
       fail($sformatf("sym_valid %b or sym_sof %b unknown", sym_valid, sym_sof));
     end
     ready = '0;
+    alignment_monitor();
     for (int i = 0; i < LANES; i++) begin
       sb.decoders[i].cycle(sym_valid[i], sym_sof[i], sym_label[32*i +: 32]);
       if (sb.decoders[i].shares.size() != 0) begin
@@ -439,6 +451,36 @@ module pktz_tb;
     for (int g = 0; g < GROUPS; g++) begin
       if (rebuild_groups[g] && ready[g]) begin
         sb.collect(g);
+      end
+    end
+  endfunction
+
+  // ALIGNMENT MONITOR
+  // Sampled at the falling edge, so the ports hold what clk_line edge A+k gave them. The lane
+  // counters are 0 after A, so a lane's clk_half edges are A+2j and its clk_qtr edges A+4j. The
+  // symbol registers load phase 0 labels, sym_sof among them, at the middle edges A+2j+1. After a
+  // line reset a lane starts only on its format register, a clk_qtr register, and its first frame
+  // header reaches the port nine clk_line cycles after that edge.
+  function automatic void alignment_monitor();
+    int k;
+    k = release_edges - ALIGN_EDGE;
+    for (int i = 0; i < LANES; i++) begin
+      if (sym_sof[i] === 1'b1) begin
+        aligned_sofs++;
+        if (k % 2 != 1) begin
+          fail($sformatf("lane %0d sym_sof in the clk_line cycle from A+%0d, expected an odd cycle", i, k));
+        end
+      end
+      if (sym_valid[i] === 1'b1 && !lane_started[i]) begin
+        lane_started[i] = 1'b1;
+        first_label[i] = k;
+        aligned_labels++;
+        if (sym_sof[i] !== 1'b1) begin
+          fail($sformatf("lane %0d first label after the line reset at A+%0d without sym_sof", i, k));
+        end
+        if (k % 4 != FIRST_SOF_QUARTER) begin
+          fail($sformatf("lane %0d first label after the line reset at A+%0d, expected A+4i+%0d", i, k, FIRST_SOF_QUARTER));
+        end
       end
     end
   endfunction
@@ -716,6 +758,7 @@ module pktz_tb;
     reset_cycles = 0;
     reset_edges = 0;
     line_ready = 1'b0;
+    lane_started = '0;
     sof_check_mode = -1;
     axi_queue.delete();
     axi_packet = null;
@@ -744,6 +787,7 @@ module pktz_tb;
 
   function automatic void release_line();
     rst_line_n = 1'b1;
+    release_edges = 0;
     release_ns = $realtime;
     reload_pending = 1'b1;
     first_half_checked = 1'b0;
@@ -1114,6 +1158,71 @@ module pktz_tb;
     if (sof_checked < 300) begin
       fail($sformatf("only %0d sym_sof checked", sof_checked));
     end
+  endtask
+
+  // TEST: ALIGNMENT AFTER A LINE RESET
+  // The alignment monitor holds every lane's first label after a line reset to A+4i+1, with
+  // sym_sof, and every sym_sof to an odd cycle from A, as the top counts A. The releases put the
+  // old divider count at each of its four values on the alignment edge, and a last line reset
+  // asserts in mid-traffic. The lanes of one group must start in the same cycle. Payload 33 at
+  // 16QAM gives frames of 66 clk_line cycles, so sym_sof visits both odd quarters.
+  task automatic alignment_round(string label);
+    int groups[$];
+    group_enable(0, WIDTH_4, MOD_16QAM, 64);
+    group_enable(4, WIDTH_2, MOD_QPSK, 32);
+    group_enable(6, WIDTH_1, MOD_8QAM, 48);
+    group_enable(7, WIDTH_1, MOD_16QAM, 33);
+    groups = '{0, 4, 6, 7};
+    leaves_over(16, groups, 300, 1023);
+    random_traffic(30, 16, 1, 700, 2);
+    quiet(label);
+    if (lane_started != 8'hFF) begin
+      fail($sformatf("%s: lanes %b sent no label", label, ~lane_started));
+    end
+    for (int i = 1; i < 4; i++) begin
+      if (first_label[i] != first_label[0]) begin
+        fail($sformatf("%s: lane %0d starts at A+%0d, lane 0 of its group at A+%0d", label, i, first_label[i], first_label[0]));
+      end
+    end
+    if (first_label[5] != first_label[4]) begin
+      fail($sformatf("%s: lane 5 starts at A+%0d, lane 4 of its group at A+%0d", label, first_label[5], first_label[4]));
+    end
+    $display("%s: first labels of lanes 0 to 7 at A+%0d A+%0d A+%0d A+%0d A+%0d A+%0d A+%0d A+%0d", label,
+             first_label[0], first_label[1], first_label[2], first_label[3],
+             first_label[4], first_label[5], first_label[6], first_label[7]);
+  endtask
+
+  // The divider counters run on through reset, so the old count at the new alignment edge
+  // is (release_edges - 1) mod 4 at the release.
+  task automatic release_at_count(int count);
+    do begin
+      @(negedge clk_line);
+    end while ((release_edges - 1) % 4 != count);
+    $display("release with the old divider count %0d at the alignment edge", count);
+    release_line();
+  endtask
+
+  task automatic test_alignment();
+    alignment_round("alignment after power-up");
+    for (int count = 0; count < 4; count++) begin
+      line_reset_assert(sweep_assert_ns(count));
+      wait_line(12 + 5 * count);
+      release_at_count(count);
+      wait_line_ready();
+      alignment_round($sformatf("alignment after a release at old count %0d", count));
+    end
+
+    random_traffic(60, 16, 300, 1518, 0);
+    wait_mid_traffic(4000);
+    line_reset_in_traffic(line_low_ns + HOST_DELAY_NS + 0.05, "alignment line reset");
+    wait_line(20);
+    release_at_count(1);
+    wait_line_ready();
+    alignment_round("alignment after a line reset in mid-traffic");
+    if (aligned_labels != 6 * LANES || aligned_sofs < 300) begin
+      fail($sformatf("only %0d first labels and %0d sym_sof checked against the alignment edge", aligned_labels, aligned_sofs));
+    end
+    $display("alignment: %0d first labels and %0d sym_sof checked against the alignment edge", aligned_labels, aligned_sofs);
   endtask
 
   // TEST: GROUPS AND FORMATS
@@ -1741,6 +1850,7 @@ module pktz_tb;
     sb = new(cfg);
     sof_check_mode = -1;
     sof_phase = '{-1, -1, -1};
+    lane_started = '0;
     rebuild_groups = '0;
     s_axis_tvalid = 1'b0;
     s_axis_tdata = '0;
@@ -1786,6 +1896,7 @@ module pktz_tb;
       "config":        test_config();
       "races":         test_races();
       "deficit_reset": test_deficit_reset();
+      "alignment":     test_alignment();
       default:         fail($sformatf("no test named %s", test_name));
     endcase
     if (!clock_check_on || aclk_rises - ready_rise < 100) begin

@@ -8,7 +8,7 @@ BENCH_COPY    := $(if $(filter-out rtl,$(BENCH_RTL)),_copy)
 BENCH_DIR     := $(BUILD)/bench$(BENCH_COPY)
 BENCH_TOP     := pktz_tb
 BENCH_PERIOD  := 0.8889
-BENCH_RUNS    := workload resets phase groups groups+seed=2 registers lengths drops drops+seed=2 config races \
+BENCH_RUNS    := workload resets phase groups alignment registers lengths drops drops+seed=2 config races \
                  deficit_reset
 BENCH_SEED    := 1
 BENCH_SEEDS   := 1 2 3 4 5
