@@ -134,7 +134,9 @@ slvt:
 # views. Each step runs even when an earlier one fails, and the target fails if
 # any did. A release run compares its figures with runs/signoff.csv and cannot
 # write it, so after a change that moves them, make record renews the file from
-# the same build (RECORD_CHECKS limits it to some checks, as a comma list).
+# the same build. RECORD_CHECKS limits it to some checks, as a comma list, and the top then
+# runs at eight jobs, which suits the function checks (bench, coverage, mutants) and not the
+# layout checks, whose memory sets the four jobs of a whole run.
 .PHONY: signoff record
 
 SIGNOFF_MODE ?= --release
@@ -154,4 +156,4 @@ RECORD_CHECKS ?=
 
 record:
 	$(SIGNOFF) run signoff/pktz_lane.toml --record -j 8 $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS) --out $(BUILD)/record/pktz_lane)
-	$(SIGNOFF) run signoff/pktz_top.toml --record -j 4 $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS) --out $(BUILD)/record/pktz_top)
+	$(SIGNOFF) run signoff/pktz_top.toml --record -j $(if $(RECORD_CHECKS),8,4) $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS) --out $(BUILD)/record/pktz_top)

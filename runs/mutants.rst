@@ -64,3 +64,131 @@ the sign-off check, since ``test_mode`` is held low for it.
 What is open: the catch rate is under its bar; survivor 31 needs a look, and
 104 needs a test that holds three or more groups backlogged while the discard
 path drains.
+
+Survivors of ``release-2``
+--------------------------
+
+The release sign-off left five survivors at the top (2, 5, 16, 23, 100) and
+three in the lane (27, 96, 98). Each was applied to a copy of ``rtl/`` and
+followed from the changed line to the ports. The sign-off command takes
+twelve bench runs at most, so the run of the groups test at its second seed
+(``test=groups +seed=2``) gave its place to ``test=alignment``. Runs
+``bench-m3`` (bench builds on the design and on each copy) and ``mutsta-3``
+(timing of the top with mutants 16 and 23) hold the figures below.
+
+- **Lane 98** (``lane_clkrst``, ``lane_rst`` inverted into ``align``). The
+  divider counter is 1, not 0, after the alignment edge, so every lane's
+  divided clocks run one ``clk_line`` cycle ahead of the top's. The first
+  port difference is each lane's first label after a release, at A+52
+  instead of A+53. ``test=phase`` did not see it, because it learns the
+  ``sym_sof`` phase from the first frame and all eight lanes move together.
+  The interface note (Symbol labels) now gives the rule: ``sym_sof`` only in
+  a cycle that begins at an odd edge from A, and a lane's first label after a
+  line reset at A+4j+1, with ``sym_sof``. A monitor applies it in every run,
+  and ``test=alignment`` releases the line reset at each of the four old
+  divider counts and once in mid-traffic, and requires the lanes of one group
+  to start together. Killed.
+- **Lane 27** (``lane_infifo``, the full-run compare held at 1). In the
+  lane's draw the mutant is one 13-bit compare, for the offset of 12 entries
+  beyond the part in progress. It changes a word only when the FIFO holds 13
+  or more entries ahead. The credit loop keeps two or more credits in flight,
+  and at most 12 were seen over every test and two QPSK patterns built to
+  fill the FIFO (a probe build that reads inside the design, which the bench
+  may not do). The mutant passes every run. No test reaches it from the
+  top's ports; this rests on the credit count and those runs, not on a proof.
+- **Top 2 and lane 96** (``lane_encap``, ``share_open`` held low). The flag
+  is read only by the framer's drained test (``lane_framer.sv``, line 55). A
+  lane's ``cfg_enable`` falls only after its group is no longer busy
+  (``pktz_regs.sv``, line 500), which covers every grant and transfer in
+  flight, and the lane's quiet count restarts on every transfer and credit.
+  While a share is open after its last transfer, the FIFO holds data or the
+  encapsulation is busy, so the drained test is false with or without the
+  flag. The part header's first-part flag comes from the FIFO's window, not
+  from ``share_open``, so the frames are the same. The interface note (Group
+  enable) now states that a lane never stops inside a share. Three rounds
+  that disable every group while each of its lanes shows a share open were
+  written for the groups test. They passed on both mutants, as the argument
+  says, and also on a copy that, besides holding ``share_open`` low, lowers
+  ``cfg_enable`` without waiting for the group, since the group's remaining
+  transfers keep arriving within the lane's quiet count. Seen to fail on no
+  bad input, they were not kept. No test at the top's ports kills either
+  mutant. A bench of the lane alone would, and the sign-off command counts
+  such a bench only outside a release.
+- **Top 100** (``pktz_freelist``, the store's write enable held at 1). The
+  extra write goes to the slot of the next release. The store holds
+  ``store_count`` live slots from ``store_read``, releases enter it only when
+  the ready queue would be full, and the queue refills whenever it holds two
+  or fewer, so it keeps at least two cells while the store holds any. The
+  store then never holds more than 510 of the 512 cells (508 or 509 with the
+  buffer drained), the written slot is never live, and the read and write
+  slots never meet. Lines read: ``pktz_freelist.sv`` 22 to 152, the register
+  file model, ``pktz_enqueue.sv`` 43 to 45, ``pktz_dequeue.sv`` 491 to 500.
+  A test that fills all 512 cells three times through one four-lane QPSK
+  group, requires a ``FREE_CELLS`` read of 0 and drains with every packet
+  checked passed on the mutant, as the argument says, and failed on a store
+  that holds back its last entry, which no other run saw. It was not kept:
+  the buffer sits at 0 free cells only for moments, and when the rounds ran
+  at the end of the drops test the register polls missed the 0 in two of six
+  rounds on the design (fewest 1), so the test would fail the design by
+  chance.
+- **Top 5** (``pktz_queue``, the deficit table read in the other
+  ``clk_line`` slot). Address and valid are ``clk_half`` registers, and the
+  table is written only at ``clk_half`` edges, so a read at the middle edge
+  returns the word that the read at the end edge would. The forwarding covers
+  the same three check-in writes, and ``leaf_deficit_written`` masks the
+  value after the read in both. Lines read: ``pktz_queue.sv`` 92 to 108, 187
+  to 330 and 552 to 610, the register file model. No port can differ in a
+  simulation without delays.
+- **Top 16 and 23** (``clk_line`` inverted at the clock pin of one buffer
+  macro, and at the read clock of the deficit table). Every input of the
+  macro is a rising-edge register held a whole period, and its output is
+  sampled at a later rising edge with no write between, so the macro does
+  the same operation half a period early. Lines read: ``pktz_cellbuf.sv`` 20
+  to 144, ``pktz_queue.sv`` 97 to 108 and 248 to 280, both macro models. No
+  simulation without delays can see them. The timing is in the second table:
+  the synthesized netlist still meets the half-cycle paths, and the release
+  layout with the inversion edited in fails them. A flow run on each mutant
+  stops at the macro clock pin check after the tree (no rising ``clk_line``
+  arrival at the pin); with that stop lifted in a scratch copy, the repair
+  closed the paths. The flow's check, which runs in ``make signoff`` and not
+  in CI, is what catches these two.
+
+.. list-table:: The alignment check on the design and on lane 98 (``bench-m3``)
+   :header-rows: 1
+
+   * - runs
+     - lane 98
+     - design
+   * - ``test=alignment``, seeds 1 to 5
+     - BENCH FAIL at every seed (1,415 to 1,418 errors; the first at A+52)
+     - BENCH PASS at every seed (48 first labels, 1,374 ``sym_sof`` checked)
+   * - the other eleven sign-off runs, seed 1
+     - all eleven BENCH FAIL, through the monitor
+     - all pass; ``make bench`` 60 of 60 at seeds 1 to 5
+
+.. list-table:: Worst setup slack at the mutated macro pin, SS (``mutsta-3``)
+   :header-rows: 1
+
+   * - netlist
+     - 16, into / out of the macro
+     - 23, into / out of the read port
+     - design, the same pins
+   * - synthesized, ideal clocks
+     - +15.7 / +113.1 ps
+     - +151.2 / +113.8 ps
+     - +460.2 / +557.6 ps and +541.1 / +558.3 ps
+   * - release layout with an inverter edited in
+     - -99.0 / -222.6 ps
+     - -120.5 / +4.5 ps
+     - +295.4 / +277.4 ps and +284.2 / +493.0 ps
+   * - flow run on the mutant, pin check lifted
+     - +64.9 / +1.4 ps
+     - +74.7 / +63.7 ps
+     - +288.3 / +268.1 ps and +272.3 / +503.5 ps
+
+The edited layout has no parasitics on the inverter's nets and no repair,
+and the flow runs were timed with the flow's own extraction, not the sign-off
+command's. The flow stops for these mutants through the pin check's "no
+rising arrival" error, not through its 30 ps offset rule; the offset of an
+inverted pin was not measured. Mutant runs leave assertions out, so the bad
+inputs were run with ``+verilator+noassert``.
