@@ -56,3 +56,8 @@ release-2,pktz_lane,make signoff from a clean checkout with the release bars,120
 release-2,pktz_top,make signoff from a clean checkout with the release bars,99.0,0,4.4,0,0,10969.2,release.rst
 flat-3,both,flat timing on the release-2 layouts,99.2,0,5.7,,,,release.rst
 phase-3,both,divider phase check on the release-2 netlists,,,,,,,release.rst
+bench-r3,pktz_top,bench with every memory entry drawn on its own: workload at seeds 1 to 30 on the RTL before 7859f85 and on the design,,,,,,,release_101.rst
+xtraffic-3,pktz_top,four-state traffic with unknown bytes beyond tkeep on the design and on a FIFO that keeps them,,,,,,,release_101.rst
+bench-m3,both,bench builds on the design and on copies with surviving mutants or bad inputs,,,,,,,mutants.rst
+mutsta-3,pktz_top,timing of mutants 16 and 23: synthesized netlist and release layout edited and flow runs,,,,,,,mutants.rst
+record-3,both,record of bench coverage and mutants (make record),,,,,,,release_101.rst
