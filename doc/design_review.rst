@@ -373,8 +373,10 @@ reset was then checked against the rule in the Resets section of
      - ``test=deficit_reset`` (run ``bench-e1``: fails at seeds 1 to 30 and
        from zero start before the fix, passes at all after it);
        ``test=workload`` from random starts (``bench-e1``: 30.53 to 36.00
-       Gb/s over seeds 1 to 30 before, 35.92 to 36.00 after); the sign-off
-       gate simulation of runs ``top-e1`` and ``release-2``
+       Gb/s over seeds 1 to 30 before, 35.92 to 36.00 after; ``bench-r3``,
+       with every memory entry drawn on its own: 24 of 30 seeds fail before,
+       none after); the sign-off gate simulation of runs ``top-e1``,
+       ``release-2`` and ``release-3``
    * - E2
      - Every bench run started from zero, so every memory model and every
        unreset flop began at 0. That is exactly the deficit that the
@@ -383,14 +385,19 @@ reset was then checked against the rule in the Resets section of
        gate simulation from a random start.
      - serious
      - Every bench run starts from random initial state with its own seed,
-       and ``make bench`` runs over several seeds. A bench test of the
-       deficit across resets and a four-state traffic run are added. Every
-       read of unreset storage is listed with its guard under Resets in
+       and ``make bench`` runs over several seeds. The memory models fill
+       every entry on its own from the run's seed, where the simulator's
+       random start gives all entries of one array a single value. A bench
+       test of the deficit across resets and a four-state traffic run are
+       added, the latter with unknown bytes beyond ``tkeep``. Every read of
+       unreset storage is listed with its guard under Resets in
        :doc:`specification`.
      - ``make bench`` over seeds 1 to 5 from random initial state (run
        ``bench-e1``: 55 of 60 runs pass before the fix, 60 of 60 after);
        ``test=deficit_reset``; ``make xtraffic`` (5,260 unknown deficit
-       samples before the fix, none after)
+       samples before the fix, none after; ``xtraffic-3`` fails on a lane
+       FIFO that keeps the unknown fill bytes); the bench and gate
+       simulation of ``release-3``
    * - E3
      - After power-up with ``rst_line_n`` applied and ``hresetn`` not yet
        applied, ``line_linked``, ``line_execute`` and ``line_ack`` in

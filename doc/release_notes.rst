@@ -1,6 +1,59 @@
 Release notes
 =============
 
+Release 1.0.1
+-------------
+
+Release 1.0.1 is the block at commit 341f5d3, signed off by run ``release-3``:
+``make signoff`` from a clean clone of that commit into an empty build folder,
+left untouched until it ended, with the sign-off command's release bars
+(``--release``) on both levels. Every own check of the project passed in the
+same run.
+
+.. list-table:: Verdicts of ``release-3``
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, SS
+     - hold, FF
+   * - ``pktz_lane``
+     - SIGNOFF PASS (28 passed)
+     - +120.1 ps
+     - +5.7 ps
+   * - ``pktz_top``
+     - SIGNOFF PASS (30 passed)
+     - +99.0 ps
+     - +16.8 ps (func), +4.4 ps (shift)
+
+The release changes the tests and nothing else: the RTL, the constraints, the
+flow and both layouts are those of release 1.0, and ``release-3`` rebuilt the
+layouts byte for byte (the GDS files differ in their date stamps only). What
+changed:
+
+- The buffer and register file models fill every entry on its own from the
+  run's seed (``+random_start``). The simulator's own random start gave all
+  entries of one array a single value.
+- The four-state traffic check drives unknown bytes beyond ``tkeep`` and
+  follows them through the buffer to the lanes, the CRCs and the outputs.
+- Every bench run checks that each lane's first label after a line reset,
+  and every ``sym_sof``, falls in the cycle that the interface note gives
+  from the alignment edge, and ``test=alignment`` releases the line reset at
+  each phase of the old divider count. It replaces the groups test's second
+  seed among the twelve sign-off runs.
+- The interface note states that a lane never stops inside a share.
+- Each mutant that survived release 1.0 is followed to the ports in the
+  mutant record. Seven survive (top 2, 5, 16, 23 and 100, lane 27 and 96),
+  each with the reason that no test at the top's ports can see it.
+
+Rebuilding is as for release 1.0 below. ``make signoff`` from a clean
+checkout of the release commit took 2 h 36 min in ``release-3``.
+
+Open in release 1.0.1 are the items of release 1.0 below, with two changes.
+The ten-word FIFO build gives 35.11 to 35.13 Gb/s over seeds 1 to 5. Of the
+surviving mutants, lane 98 is killed, and the other seven are listed with
+their arguments rather than without a test.
+
 Release 1.0
 -----------
 
@@ -63,8 +116,9 @@ names and the ASAP7 kit as installed on the build machine:
 This builds both levels from the sources to GDS, runs the sign-off command on
 each with the release bars (the lane first, since the top's sign-off reads the
 lane's), then the project's own checks, the hand-off views and the table of
-slack between the line clocks. It takes about three hours on 15 cores and needs
-up to 36 GB for the top's sign-off. The layouts repeat exactly at the pinned
+slack between the line clocks. It takes about two and a half hours on 15
+cores (2 h 36 min in ``release-3``) and needs up to 36 GB for the top's
+sign-off. The layouts repeat exactly at the pinned
 thread counts; the GDS files differ from run to run only in their date stamps.
 ``make ci`` runs the checks that need no layout of the top, in about ten
 minutes.

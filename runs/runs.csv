@@ -61,3 +61,5 @@ xtraffic-3,pktz_top,four-state traffic with unknown bytes beyond tkeep on the de
 bench-m3,both,bench builds on the design and on copies with surviving mutants or bad inputs,,,,,,,mutants.rst
 mutsta-3,pktz_top,timing of mutants 16 and 23: synthesized netlist and release layout edited and flow runs,,,,,,,mutants.rst
 record-3,both,record of bench coverage and mutants (make record),,,,,,,release_101.rst
+release-3,pktz_lane,make signoff from a clean clone of 341f5d3 with the release bars (release 1.0.1),120.1,0,5.7,0,0,1582.3,release_101.rst
+release-3,pktz_top,make signoff from a clean clone of 341f5d3 with the release bars (release 1.0.1),99.0,0,4.4,0,0,10969.2,release_101.rst

@@ -19,28 +19,46 @@ registers in `doc/interface.rst`, hand-off in `doc/integration.rst`, release
 notes in `doc/release_notes.rst`), the runs in `runs/`, open items in
 `signoff/pending`.
 
-## Release 1.0
+## Release 1.0.1
 
-Release 1.0 is commit 3600b3d, signed off by run `release-2`: `make signoff`
-on a clean checkout with the sign-off command's release bars (`--release`) on
-both levels. The layouts were built into an empty build folder by the steps
-that `make signoff` runs first, at a3814b5, and the sign-off steps followed on
-the same checkout brought to 3600b3d, which changes only the sign-off record
-(`runs/release.rst`). The verdicts are SIGNOFF PASS for `pktz_lane` and
-SIGNOFF PASS for `pktz_top`, and every own check passed: flat
-timing in both modes at SS and FF, the divider phase check in RTL and gates,
-the four-state reset and traffic checks, the lane's scan shift, the SLVT
-share, the supply feed points, the floorplan check of both levels and the
-slack between the line clocks. The hand-off views (`make views`) and the slack
-tables in `doc/integration.rst` come from that run's layouts;
-`doc/release_notes.rst` lists what the release holds and how to rebuild it,
-and `runs/release.rst` records the run.
+Release 1.0.1 is commit 341f5d3, signed off by run `release-3`: `make signoff`
+from a clean clone of that commit into an empty build folder, left untouched
+until it ended, with the sign-off command's release bars (`--release`) on both
+levels. The verdicts are SIGNOFF PASS for `pktz_lane` and SIGNOFF PASS for
+`pktz_top`, and every own check passed in the same run: flat timing in both
+modes at SS and FF, the divider phase check in RTL and gates with its
+selftests, the four-state reset and traffic checks, the lane's scan shift, the
+SLVT share and the stand-alone constraint files of the views. It took 2 h 36
+min (`runs/release_101.rst`).
+
+The release changes tests only. The RTL, the constraints, the flow and both
+layouts are those of release 1.0, and `release-3` rebuilt them byte for byte
+(the GDS files differ in their date stamps only), so the layout figures below
+are those of `release-2`. What changed:
+
+- The memory models fill every entry on its own from the run's seed
+  (`+random_start`), where the simulator's random start gave all entries of one
+  array a single value. On the RTL before the E1 fix, `test=workload` now
+  fails at 24 of 30 seeds, against 6 (`bench-r3`).
+- `make xtraffic` drives the bytes beyond `tkeep` unknown and checks that none
+  reaches a lane's packet bytes, a CRC or an output (`xtraffic-3`).
+- A monitor in every bench run, and the new `test=alignment`, hold each lane's
+  first label after a line reset and every `sym_sof` to the cycle that the
+  interface note gives from the alignment edge. This kills the lane mutant
+  that shifted the lanes' dividers by one cycle.
+- Each mutant that survived release 1.0 is followed to the ports in
+  `runs/mutants.rst`. Seven still survive, each with the reason that no test
+  at the top's ports can see it.
+
+Release 1.0 (commit 3600b3d, run `release-2`) built its layouts at a3814b5 and
+signed off on a checkout that was moved on during the run (`runs/release.rst`).
 
 Open in the release, each with its figure:
 
-- A bench build at 10 FIFO words (design review R6) carries 35.13 Gb/s on a
-  16QAM lane with all eight lanes backlogged, under 35.6 Gb/s
-  (`signoff/pending`). The design has 14 words; 12 are the least that meet it.
+- A bench build at 10 FIFO words (design review R6) carries 35.11 to 35.13
+  Gb/s on a 16QAM lane with all eight lanes backlogged over seeds 1 to 5,
+  under 35.6 Gb/s (`signoff/pending`). The design has 14 words; 12 are the
+  least that meet it.
 - The lane's `clk_half` takes 252.3 ps from the lane pin to its registers,
   2.3 ps over its 250 ps share of the insertion budget, while the flat
   insertion of the divided clocks, 506.3 and 515.5 ps at SS, meets 714 ps.
@@ -51,9 +69,11 @@ Open in the release, each with its figure:
 - The top has 11,329 hold buffers, about half on scan stitches between
   neighbours on different branches of the tree; ordering the chains by branch
   was not tried.
-- Five mutants at the top and three in the lane survive. Both levels meet the
-  bars, but no better test was written for them (`runs/release.rst`,
-  `signoff/pending`).
+- Five mutants at the top (2, 5, 16, 23, 100) and two in the lane (27, 96)
+  survive within the bars. In a simulation without delays 5, 16, 23 and 100
+  change no port, and 2, 96 and 27 change none that the top's ports can
+  provoke; 16 and 23 are stopped by the flow's macro clock pin check
+  (`runs/mutants.rst`, `signoff/pending`).
 
 ## RTL freeze
 
@@ -64,17 +84,19 @@ simulation of `release-1` and a reading of the queue manager.
 
 ## Targets and results
 
-Figures are from run `release-2`, a whole `make signoff` with the release bars
-from a clean checkout (commit 3600b3d), and from `flat-3`, `top-e1`
-and `lane-clk-F`, built from the same sources. Runs are named as in
-`runs/runs.csv`, with a record for each in `runs/` (`runs/release.rst` for the
-last ones). CI took 10 min 9 s on commit c244a6f, from a clean clone with an empty home folder.
+The bench, gate simulation and mutant figures are from run `release-3`, the
+whole `make signoff` of release 1.0.1 (commit 341f5d3). The layout figures are
+from run `release-2` (commit 3600b3d), whose layouts `release-3` rebuilt
+byte for byte, and from `flat-3`, `top-e1` and `lane-clk-F`, built from the same
+sources. Runs are named as in `runs/runs.csv`, with a record for each in
+`runs/` (`runs/release_101.rst` and `runs/release.rst` for the last ones). CI
+took 9 min 25 s on commit 341f5d3, from a clean clone with an empty home folder.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ingress throughput | at least 285 Gb/s | 287.96 Gb/s | bench `test=workload`, `release-2` |
-| lane throughput, 16QAM | at least 35.6 Gb/s | 36.0 Gb/s at 14 FIFO words, from a random start; 35.92 to 36.00 Gb/s over seeds 1 to 30 | bench `test=workload`, `release-2`, `bench-e1` |
-| lane throughput at 10 FIFO words (design review R6) | at least 35.6 Gb/s | 35.13 Gb/s, missed | `fifo10-1`, `bench-e1`, open |
+| ingress throughput | at least 285 Gb/s | 287.96 Gb/s | bench `test=workload`, `release-3` |
+| lane throughput, 16QAM | at least 35.6 Gb/s | 36.0 Gb/s at 14 FIFO words, from a random start; 35.92 to 36.00 Gb/s over seeds 1 to 30 with every memory entry drawn on its own | bench `test=workload`, `release-3`, `bench-r3` |
+| lane throughput at 10 FIFO words (design review R6) | at least 35.6 Gb/s | 35.11 to 35.13 Gb/s over seeds 1 to 5, missed | `bench-r3`, open |
 | credit loop | at most 9 `clk_qtr` cycles | 7 by construction, held by an RTL assertion | every bench run |
 | cells in all | about 176,000 placed, the first estimate; corrected from the first synthesis with `LANE_FIFO_WORDS` at 14, the top of its range, to 108,889 synthesized | 147,351 placed (top 80,271, lane 8,385 x 8); 109,767 synthesized (top 58,175, lane 6,449 x 8) | `release-2` |
 | synthesized cells per level | size check against 116,000 (top) and 12,800 (lane) | 58,175, 6,449, both pass | `release-2` |
@@ -83,7 +105,7 @@ last ones). CI took 10 min 9 s on commit c244a6f, from a clean clone with an emp
 | lane routed cell area over the core | | 70.3% | `release-2` |
 | channels between lanes | at most 10 um | 9.7 um, held by the floorplan check | CI |
 | lane setup and hold, every mode and corner | not negative | +120.1 ps setup (SS), +5.7 ps hold (FF) | `release-2` |
-| gate simulation from random starts and all ones | every run passes | lane and top: every bench run on both netlists | `release-2` |
+| gate simulation from random starts and all ones | every run passes | lane and top: every bench run on both netlists, 24 of 24 items at each level | `release-3` |
 | top setup and hold, every mode and corner | not negative | +99.0 ps setup (SS), +16.8 ps hold (FF, func), +4.4 ps hold (FF, shift, at `scan_in[1]`) | `release-2` |
 | clock insertion from the `clk_line` port, SS | 595 ps (`clk_line`), 714 ps (divided) | 499.4, 506.3, 515.5 ps | `flat-3` |
 | clock skew over both levels, SS | at most 100 ps | 22.8, 27.0, 49.4 ps | `flat-3` |
@@ -98,7 +120,7 @@ last ones). CI took 10 min 9 s on commit c244a6f, from a clean clone with an emp
 | SLVT share | at most 32% | 0% (RVT only) at both levels | `release-2` |
 | scan chains | at most 2,000 flops | top 1,800, lane 869 at most | `release-2` |
 | routing layers | M1 to M6 lane, M1 to M7 top | as set, no router or DRC violation | `release-2` |
-| mutants caught | 26 of 30 and 14 of 20 | top 26 of 30 and 19 of 20 in control logic; lane 29 of 30 and 18 of 20 | `release-2` |
+| mutants caught | 26 of 30 and 14 of 20 | top 26 of 30 and 19 of 20 in control logic; lane 29 of 30 and 19 of 20 | `release-3` |
 | hold buffers at the top | | 11,329 (9,251 in `release-1`) | `release-2` |
 
 Figures on paths through the memories rest on their typical-only models with a
@@ -111,16 +133,19 @@ Closed:
 - Specification, interface, design review (three reviews and the findings
   after the first release, each with its covering run) and the full RTL at
   full size, frozen, with one change after the freeze (E1).
-- Both levels signed off with the release bars in `release-2`.
-- Every bench run starts from random initial state with its own seed, and
-  `make bench` runs five seeds; `test=deficit_reset` and `make xtraffic`
-  cover reads of unreset storage across resets (design review E2).
-- The project's own checks, each in `release-2`: flat timing over both levels,
+- Both levels signed off with the release bars in `release-3` (release
+  1.0.1), as in `release-2` (release 1.0).
+- Every bench run starts from random initial state with its own seed, every
+  memory entry drawn on its own, and `make bench` runs five seeds;
+  `test=deficit_reset` and `make xtraffic` cover reads of unreset storage
+  across resets and unknown fill bytes (design review E2).
+- Symbol alignment after every line reset, checked in every bench run.
+- The project's own checks, each in `release-3`: flat timing over both levels,
   the divider phase check in RTL and gates with its selftest, the four-state
   reset and traffic checks, the scan shift simulation of the lane, the SLVT
   share, the supply feed points and the floorplan check.
 
-Open: the five items listed under Release 1.0.
+Open: the five items listed under Release 1.0.1.
 
 ## Building and testing
 
