@@ -173,3 +173,14 @@ skew 22.8, 27.0 and 49.4 ps), PHASE PASS in RTL and gates with the four
 selftests failing as they must, and HANDOFF PASS for the twelve stand-alone
 constraint files. The slack table between the line clocks is identical to
 ``release-2``'s, as are the views' Liberty, SPEF and constraint files.
+
+After the release
+-----------------
+
+A read of the change after ``release-3`` found that the alignment test's
+group set repeated ``mixed_groups`` but for the last group's payload (33
+against 40). ``mixed_groups`` now takes that payload, and ``test=alignment``
+calls it. The runs are as before: ``make bench`` 60 of 60 at seeds 1 to 5,
+``test=alignment`` 48 first labels and 1,374 ``sym_sof`` checked at seed 1,
+and BENCH FAIL at seeds 1 to 5 on lane mutant 98 (1,415 to 1,418 errors).
+The bench at the release commit differs from this one only there.

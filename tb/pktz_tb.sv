@@ -857,12 +857,12 @@ module pktz_tb;
   endtask
 
   // Four groups that together cover every lane.
-  task automatic mixed_groups();
+  task automatic mixed_groups(int last_payload = 40);
     int groups[$];
     group_enable(0, WIDTH_4, MOD_16QAM, 64);
     group_enable(4, WIDTH_2, MOD_QPSK, 32);
     group_enable(6, WIDTH_1, MOD_8QAM, 48);
-    group_enable(7, WIDTH_1, MOD_16QAM, 40);
+    group_enable(7, WIDTH_1, MOD_16QAM, last_payload);
     groups = '{0, 4, 6, 7};
     leaves_over(16, groups, 300, 1023);
   endtask
@@ -1167,13 +1167,7 @@ module pktz_tb;
   // asserts in mid-traffic. The lanes of one group must start in the same cycle. Payload 33 at
   // 16QAM gives frames of 66 clk_line cycles, so sym_sof visits both odd quarters.
   task automatic alignment_round(string label);
-    int groups[$];
-    group_enable(0, WIDTH_4, MOD_16QAM, 64);
-    group_enable(4, WIDTH_2, MOD_QPSK, 32);
-    group_enable(6, WIDTH_1, MOD_8QAM, 48);
-    group_enable(7, WIDTH_1, MOD_16QAM, 33);
-    groups = '{0, 4, 6, 7};
-    leaves_over(16, groups, 300, 1023);
+    mixed_groups(33);
     random_traffic(30, 16, 1, 700, 2);
     quiet(label);
     if (lane_started != 8'hFF) begin
