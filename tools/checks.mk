@@ -96,3 +96,25 @@ flat-timing: $(FLAT_SEQ_LIBS)
 	@failed=0; \
 	$(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(call flat_session,$(mode),$(corner)))) \
 	exit $$failed
+
+# HOLD PATHS BEFORE REPAIR
+# Each level's final database with its hold buffers taken out, at the fast corner, one mode a
+# session: the worst path and the slack spread of each class of endpoint.
+HOLD_PATHS_DIR := $(BUILD)/hold
+
+.PHONY: hold-paths
+
+hold-paths: $(call results_dir,pktz_lane)/6_final.odb $(call results_dir,pktz_top)/6_final.odb $(LANE_VIEWS)/pktz_lane_fast.lib scripts/hold_before_repair.tcl
+	mkdir -p $(HOLD_PATHS_DIR)
+	status=0; \
+	for level in pktz_lane pktz_top; do \
+	  for mode in func shift; do \
+	    log=$(HOLD_PATHS_DIR)/$${level}_$${mode}_before_repair.log; \
+	    HOLD_DB=$(call results_dir,$$level)/6_final.odb HOLD_SDC=constraints/$${level}_$${mode}.sdc \
+	      HOLD_LIBS="$(FAST_LIBS) $$([ $$level = pktz_top ] && echo $(LANE_VIEWS)/pktz_lane_fast.lib)" FLOW_HOME=$(FLOW_HOME) \
+	      timeout 900 $(LAYPNR) -exit -no_splash scripts/hold_before_repair.tcl > $$log 2>&1 || status=1; \
+	    echo "$$level $$mode:"; grep -e "hold buffers$$" -e 'pins;' -e 'worst slack' $$log || status=1; \
+	    grep -q 'worst slack' $$log || status=1; \
+	  done; \
+	done; \
+	exit $$status

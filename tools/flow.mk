@@ -159,9 +159,9 @@ SCAN_DIR     = $(BUILD)/pktz_lane/scan
 SCAN_NETLIST ?= $(BUILD)/pktz_lane/pktz_lane_final.v
 SCAN_CELL_LIBS := $(filter $(LIB_DIR)/asap7sc7p5t_%,$(SLOW_LIBS))
 
-$(SCAN_DIR)/cells.v: $(SCAN_CELL_LIBS)
-	mkdir -p $(SCAN_DIR)
-	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SCAN_CELL_LIBS); write_verilog -noattr $@" > $(SCAN_DIR)/cells.log 2>&1 || (tail -20 $(SCAN_DIR)/cells.log; exit 1)
+$(BUILD)/%/scan/cells.v: $(SCAN_CELL_LIBS)
+	mkdir -p $(@D)
+	yosys -q -p "read_liberty -ignore_miss_func -ignore_miss_dir $(SCAN_CELL_LIBS); write_verilog -noattr $@" > $(@D)/cells.log 2>&1 || (tail -20 $(@D)/cells.log; exit 1)
 
 .PHONY: scan-lane
 
@@ -172,6 +172,30 @@ scan-lane: $(SCAN_DIR)/cells.v $(SCAN_NETLIST) scripts/scan_shift.sv
 	  --cache $(SCAN_DIR)/cache +scan_flops=$$(grep -c '^ *SDFH' $(SCAN_NETLIST)) > $(SCAN_DIR)/run.log 2>&1; \
 	  status=$$?; grep -e '^chain' -e '^chains' -e 'SCAN' $(SCAN_DIR)/run.log; \
 	  grep -q '^SCAN PASS' $(SCAN_DIR)/run.log && [ $$status -eq 0 ]
+
+# The final top netlist with the final lane netlist under its eight lane instances, the same cell
+# models and the macro models. Every chain of both levels reaches the top's ports, so the expected
+# count is the top's scan flops and those of each lane instance. SCAN_TOP_NETLIST and
+# SCAN_TOP_LANE_NETLIST may name edited copies. A run past 30 minutes is stopped and fails.
+SCAN_TOP_DIR          = $(BUILD)/pktz_top/scan
+SCAN_TOP_NETLIST      ?= $(BUILD)/pktz_top/pktz_top_final.v
+SCAN_TOP_LANE_NETLIST ?= $(BUILD)/pktz_lane/pktz_lane_final.v
+SCAN_TOP_MODELS       := $(wildcard tb/models/ICG*.sv tb/models/fake*.sv)
+
+.PHONY: scan-top
+
+scan-top: $(SCAN_TOP_DIR)/cells.v $(SCAN_TOP_NETLIST) $(SCAN_TOP_LANE_NETLIST) scripts/scan_shift_top.sv
+	printf '%s\n' --timescale 1ns/1ps rtl/common/pktz_pkg.sv $(SCAN_TOP_DIR)/cells.v $(SCAN_TOP_MODELS) \
+	  $(SCAN_TOP_LANE_NETLIST) $(SCAN_TOP_NETLIST) scripts/scan_shift_top.sv > $(SCAN_TOP_DIR)/files.f
+	top_flops=$$(grep -c '^ *SDFH' $(SCAN_TOP_NETLIST)); \
+	  lane_flops=$$(grep -c '^ *SDFH' $(SCAN_TOP_LANE_NETLIST)); \
+	  lanes=$$(grep -c '^ *pktz_lane ' $(SCAN_TOP_NETLIST)); \
+	  start=$$(date +%s); \
+	  timeout 1800 poppy sim -f $(SCAN_TOP_DIR)/files.f --top scan_shift_top --seed 1 --threads 1 --build-threads $(THREADS) \
+	    --cache $(SCAN_TOP_DIR)/cache +scan_flops=$$((top_flops + lanes * lane_flops)) > $(SCAN_TOP_DIR)/run.log 2>&1; \
+	  status=$$?; grep -e '^chain' -e '^chains' -e 'SCAN' $(SCAN_TOP_DIR)/run.log; \
+	  echo "scan-top: $$top_flops top flops, $$lanes lanes of $$lane_flops, $$(( $$(date +%s) - start )) s"; \
+	  grep -q '^SCAN PASS' $(SCAN_TOP_DIR)/run.log && [ $$status -eq 0 ]
 
 # SUPPLY FEED POINTS
 # The crossings of the chip's M8 straps with the top's M7 straps, from the top's floorplan, in the
