@@ -120,12 +120,27 @@ include tools/phase.mk
 SLVT_LANE_NETLIST ?= $(firstword $(wildcard $(BUILD)/signoff/pktz_lane/layout/final.v) $(BUILD)/pktz_lane/pktz_lane_place.v)
 SLVT_TOP_NETLIST  ?= $(firstword $(wildcard $(BUILD)/signoff/pktz_top/layout/final.v) $(BUILD)/pktz_top/pktz_top_place.v)
 
-.PHONY: checks slvt
+.PHONY: checks slvt hold-buffers
 
-checks: xcheck xtraffic slvt flat-timing phase
+checks: xcheck xtraffic slvt flat-timing phase hold-buffers
 
 slvt:
 	tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) pktz_lane $(SLVT_LANE_NETLIST) pktz_top $(SLVT_TOP_NETLIST)
+
+# HOLD BUFFERS
+# Counted in each level's final layout by the pins that their chains end at. A figure, not yet a
+# limit: HOLD_LIMIT_LANE and HOLD_LIMIT_TOP make it one.
+HOLD_LIMIT_LANE ?=
+HOLD_LIMIT_TOP  ?=
+
+hold-buffers: $(BUILD)/pktz_lane/pktz_lane_final.def $(BUILD)/pktz_top/pktz_top_final.def $(LANE_VIEWS)/pktz_lane.lef scripts/hold_buffers.tcl
+	mkdir -p $(BUILD)/hold
+	LEVEL=pktz_lane DEF=$(BUILD)/pktz_lane/pktz_lane_final.def HOLD_LIMIT=$(HOLD_LIMIT_LANE) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash scripts/hold_buffers.tcl > $(BUILD)/hold/pktz_lane.log 2>&1; \
+	  status=$$?; sed -n '/hold buffers in/,$$p' $(BUILD)/hold/pktz_lane.log; [ $$status -eq 0 ] && grep -q '^HOLD PASS' $(BUILD)/hold/pktz_lane.log
+	LEVEL=pktz_top DEF=$(BUILD)/pktz_top/pktz_top_final.def LANE_LEF=$(LANE_VIEWS)/pktz_lane.lef HOLD_LIMIT=$(HOLD_LIMIT_TOP) FLOW_HOME=$(FLOW_HOME) \
+	  openroad -exit -no_splash scripts/hold_buffers.tcl > $(BUILD)/hold/pktz_top.log 2>&1; \
+	  status=$$?; sed -n '/hold buffers in/,$$p' $(BUILD)/hold/pktz_top.log; [ $$status -eq 0 ] && grep -q '^HOLD PASS' $(BUILD)/hold/pktz_top.log
 
 # WHOLE SIGN-OFF
 # Every level from the sources to GDS, the sign-off command on each (the top at
@@ -148,6 +163,7 @@ signoff:
 	$(SIGNOFF) run signoff/pktz_lane.toml $(SIGNOFF_MODE) -j 8 || status=1; \
 	$(SIGNOFF) run signoff/pktz_top.toml $(SIGNOFF_MODE) -j 4 || status=1; \
 	$(MAKE) scan-lane || status=1; \
+	$(MAKE) scan-top || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) views ratio-slack || status=1; \
 	exit $$status
