@@ -63,3 +63,6 @@ mutsta-3,pktz_top,timing of mutants 16 and 23: synthesized netlist and release l
 record-3,both,record of bench coverage and mutants (make record),,,,,,,release_101.rst
 release-3,pktz_lane,make signoff from a clean clone of 341f5d3 with the release bars (release 1.0.1),120.1,0,5.7,0,0,1582.3,release_101.rst
 release-3,pktz_top,make signoff from a clean clone of 341f5d3 with the release bars (release 1.0.1),99.0,0,4.4,0,0,10969.2,release_101.rst
+hold-0,both,hold buffers of the release layouts rebuilt from 341f5d3 (make hold-buffers),,,,,,,hold_recovery.rst
+hold-paths-0,both,worst hold paths at FF with the hold buffers taken out (make hold-paths); sign-off probe of the top's slack,,,,,,,hold_recovery.rst
+scan-top-1,pktz_top,scan shift of the top's final netlist with the lanes' (make scan-top) and two broken copies,,,,,,,hold_recovery.rst

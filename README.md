@@ -145,7 +145,15 @@ Closed:
   reset and traffic checks, the scan shift simulation of the lane, the SLVT
   share, the supply feed points and the floorplan check.
 
-Open: the five items listed under Release 1.0.1.
+Open: the five items listed under Release 1.0.1, and the hold repair. The
+release layouts carry 11,329 hold buffers at the top and 1,246 in each lane
+(`make hold-buffers`, run `hold-0`), against 4,000 and 623 for the next
+release. The worst paths before repair and what sets each class are in
+`runs/hold_recovery.rst`; no fix has been made yet.
+
+Since release 1.0.1, `make signoff` also shifts a pattern through all 32
+chains of the top's final netlist with the lanes' netlists (`make scan-top`,
+33,545 flops, run `scan-top-1`).
 
 ## Building and testing
 
@@ -158,6 +166,8 @@ names; `tools/README.rst` says which tool runs each step.
     make signoff     # both levels from the sources to GDS, the sign-off command on each with the release bars, own checks, views
     make record      # renews runs/signoff.csv from the built levels after a change that moves the figures
     make views       # the hand-off views of the routed levels
-    make checks      # flat timing, divider phase, four-state reset and traffic, and SLVT checks
+    make checks      # flat timing, divider phase, four-state reset and traffic, SLVT checks and hold buffer count
+    make scan-top    # scan shift through every chain of the top's final netlist with the lanes'
+    make hold-paths  # worst hold paths at FF of both final layouts with their hold buffers taken out
 
 `build/` holds every result and is never committed.
