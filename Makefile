@@ -133,7 +133,7 @@ slvt:
 HOLD_LIMIT_LANE ?=
 HOLD_LIMIT_TOP  ?=
 
-hold-buffers: $(BUILD)/pktz_lane/pktz_lane_final.def $(BUILD)/pktz_top/pktz_top_final.def $(LANE_VIEWS)/pktz_lane.lef scripts/hold_buffers.tcl
+hold-buffers: $(BUILD)/pktz_lane/pktz_lane_final.def $(BUILD)/pktz_top/pktz_top_final.def $(LANE_VIEWS)/pktz_lane.lef scripts/hold_buffers.tcl scripts/hold_trace.tcl
 	mkdir -p $(BUILD)/hold
 	LEVEL=pktz_lane DEF=$(BUILD)/pktz_lane/pktz_lane_final.def HOLD_LIMIT=$(HOLD_LIMIT_LANE) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash scripts/hold_buffers.tcl > $(BUILD)/hold/pktz_lane.log 2>&1; \

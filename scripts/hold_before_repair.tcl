@@ -1,4 +1,6 @@
 # Worst hold paths of a final layout with its hold buffers taken out, one corner and mode a session.
+source [file join [file dirname [info script]] hold_trace.tcl]
+
 foreach name {HOLD_DB HOLD_LIBS HOLD_SDC} {
   if {![info exists ::env($name)]} {
     puts "HOLD FAIL: $name is not set"
@@ -16,7 +18,7 @@ foreach sdc $::env(HOLD_SDC) {
 set_propagated_clock [all_clocks]
 
 # HOLD BUFFERS OUT
-set holds [lmap inst [[ord::get_db_block] getInsts] { expr {[regexp {^hold[0-9]+$} [$inst getName]] ? [$inst getName] : [continue]} }]
+set holds [lmap inst [[ord::get_db_block] getInsts] { expr {[is_hold_buffer $inst] ? [$inst getName] : [continue]} }]
 puts "[llength $holds] hold buffers"
 # HOLD_KEEP=1 keeps them and reads the database's parasitics, so that one endpoint (HOLD_TO) can be
 # set beside the sign-off command's figure.
@@ -52,26 +54,9 @@ proc worst_to {title pins} {
 
 set scan_pins [get_pins -hierarchical */SI]
 set data_pins [get_pins -of_objects [all_registers -edge_triggered] -filter "direction == input"]
-proc from_input_port {net} {
-  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return 1 }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} { return 0 }
-    foreach iterm [$driver getITerms] {
-      if {[$iterm isInputSignal]} { set net [$iterm getNet] }
-    }
-  }
-  return 0
-}
-
 set port_names {}
 foreach inst [[ord::get_db_block] getInsts] {
-  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+  if {![is_register $inst]} continue
   set d [$inst findITerm D]
   if {$d ne "NULL" && [$d getNet] ne "NULL" && [from_input_port [$d getNet]]} {
     lappend port_names "[$inst getName]/D"

@@ -1,5 +1,6 @@
 # Hold buffers of a final layout, counted by what their chains end at.
 source [file join [file dirname [info script]] read_layout.tcl]
+source [file join [file dirname [info script]] hold_trace.tcl]
 
 foreach name {DEF LEVEL} {
   if {![info exists ::env($name)]} {
@@ -35,47 +36,6 @@ set classes {
   output_port     "output port"
   register        "D or other pin of another register"
   logic           "input of another cell"
-}
-
-proc is_hold_buffer {inst} {
-  regexp {^hold[0-9]+$} [$inst getName]
-}
-
-proc is_register {inst} {
-  regexp {^(DFF|SDF|DHL|DLL)} [[$inst getMaster] getName]
-}
-
-proc is_plain_buffer {inst} {
-  regexp {^(BUF|HB)} [[$inst getMaster] getName]
-}
-
-proc single_iterm {inst direction} {
-  set found {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && $direction eq "in"} { lappend found $iterm }
-    if {[$iterm isOutputSignal] && $direction eq "out"} { lappend found $iterm }
-  }
-  if {[llength $found] != 1} {
-    puts "HOLD FAIL: [$inst getName] ([[$inst getMaster] getName]) has [llength $found] signal pins of direction $direction"
-    exit 1
-  }
-  return [lindex $found 0]
-}
-
-# Whether a net comes from an input port, through buffers.
-proc from_input_port {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return 1 }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![is_plain_buffer $driver]} { return 0 }
-    set net [[single_iterm $driver in] getNet]
-  }
-  return 0
 }
 
 proc pin_class {iterm} {

@@ -104,7 +104,7 @@ HOLD_PATHS_DIR := $(BUILD)/hold
 
 .PHONY: hold-paths
 
-hold-paths: $(call results_dir,pktz_lane)/6_final.odb $(call results_dir,pktz_top)/6_final.odb $(LANE_VIEWS)/pktz_lane_fast.lib scripts/hold_before_repair.tcl
+hold-paths: $(call results_dir,pktz_lane)/6_final.odb $(call results_dir,pktz_top)/6_final.odb $(LANE_VIEWS)/pktz_lane_fast.lib scripts/hold_before_repair.tcl scripts/hold_trace.tcl
 	mkdir -p $(HOLD_PATHS_DIR)
 	status=0; \
 	for level in pktz_lane pktz_top; do \
