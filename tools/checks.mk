@@ -118,3 +118,56 @@ hold-paths: $(call results_dir,pktz_lane)/6_final.odb $(call results_dir,pktz_to
 	  done; \
 	done; \
 	exit $$status
+
+# LANE INPUT BUDGETS
+# The earliest arrival at each lane input, flat at FF with the hand-off views, against the lanes'
+# registers, in each mode. It must stay BUDGET_MARGIN_PS above the minimum input delay that the
+# lane's constraints count (input_min).
+BUDGET_MARGIN_PS := 10
+BUDGET_DIR       := $(CHECKS_DIR)/budget
+
+.PHONY: lane-budget
+
+lane-budget: $(VIEWS_DIR)/pktz_lane/pktz_lane.v $(VIEWS_DIR)/pktz_lane/pktz_lane_fast.spef $(VIEWS_DIR)/pktz_top/pktz_top.v $(VIEWS_DIR)/pktz_top/pktz_top_fast.spef scripts/lane_input_budget.tcl
+	@mkdir -p $(BUDGET_DIR); \
+	status=0; \
+	for mode in func shift; do \
+	  log=$(BUDGET_DIR)/$$mode.log; \
+	  minimum=$$(sed -n 's/^set input_min \([0-9.]*\)$$/\1/p' constraints/pktz_lane_$$mode.sdc); \
+	  BUDGET_MIN_PS=$$minimum BUDGET_MARGIN_PS=$(BUDGET_MARGIN_PS) BUDGET_LIBS="$(FAST_LIBS)" BUDGET_SDC=constraints/pktz_top_$$mode.sdc \
+	    TOP_NETLIST=$(VIEWS_DIR)/pktz_top/pktz_top.v LANE_NETLIST=$(VIEWS_DIR)/pktz_lane/pktz_lane.v \
+	    TOP_SPEF=$(VIEWS_DIR)/pktz_top/pktz_top_fast.spef LANE_SPEF=$(VIEWS_DIR)/pktz_lane/pktz_lane_fast.spef \
+	    timeout 900 $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/lane_input_budget.tcl > $$log 2>&1; \
+	  result=$$?; echo "$$mode:"; grep -h -e '^lane ' -e '^BUDGET' $$log; \
+	  grep -q '^BUDGET PASS' $$log && [ $$result -eq 0 ] || { echo "BUDGET FAIL: $$mode (exit $$result, $$log)"; status=1; }; \
+	done; \
+	exit $$status
+
+# HOLD CORRELATION
+# Each level's hold slack at FF, one mode a session, as the repair at global route estimated it and
+# as extraction of the final layout reads it, with the difference by class of endpoint for the
+# endpoints that the repair left under 30 ps.
+GAP_DIR := $(BUILD)/hold/gap
+
+.PHONY: hold-gap
+
+hold-gap: $(call results_dir,pktz_lane)/6_final.odb $(call results_dir,pktz_top)/6_final.odb $(LANE_VIEWS)/pktz_lane_fast.lib scripts/hold_gap.tcl scripts/hold_trace.tcl
+	@mkdir -p $(GAP_DIR); \
+	status=0; \
+	for level in pktz_lane pktz_top; do \
+	  results=$$([ $$level = pktz_top ] && echo $(call results_dir,pktz_top) || echo $(call results_dir,pktz_lane)); \
+	  libs="$(FAST_LIBS) $$([ $$level = pktz_top ] && echo $(LANE_VIEWS)/pktz_lane_fast.lib)"; \
+	  for mode in func shift; do \
+	    for stage in repair final; do \
+	      if [ $$stage = repair ]; then db=$$results/5_1_grt.odb; spef=; else db=$$results/6_final.odb; spef=$$results/6_final.spef; fi; \
+	      GAP_STEP=read GAP_DB=$$db GAP_SPEF=$$spef GAP_LIBS="$$libs" GAP_SDC=constraints/$${level}_$${mode}.sdc \
+	        GAP_OUT=$(GAP_DIR)/$${level}_$${mode}_$$stage.tsv FLOW_HOME=$(FLOW_HOME) \
+	        timeout 1200 $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/hold_gap.tcl > $(GAP_DIR)/$${level}_$${mode}_$$stage.log 2>&1 || status=1; \
+	      grep -q '^GAP READ' $(GAP_DIR)/$${level}_$${mode}_$$stage.log || { echo "GAP FAIL: $$level $$mode $$stage, see $(GAP_DIR)"; status=1; }; \
+	    done; \
+	    echo "$$level $$mode:"; \
+	    GAP_STEP=compare GAP_REPAIR=$(GAP_DIR)/$${level}_$${mode}_repair.tsv GAP_FINAL=$(GAP_DIR)/$${level}_$${mode}_final.tsv \
+	      tclsh scripts/hold_gap.tcl || status=1; \
+	  done; \
+	done; \
+	exit $$status

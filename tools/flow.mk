@@ -73,6 +73,12 @@ endef
 CTS_ARGS_pktz_lane := -keep_tree -apply_ndr none
 CTS_ARGS_pktz_top  := -max_skew 30 -no_gate_clones
 
+# HOLD REPAIR ARGUMENTS
+# The repair on extracted routes pads only the endpoints under its margin and moves no standing
+# cell. Without -hold_missed_only laypnr also pads endpoints that meet the margin narrowly: on one
+# lane database it added 114 buffers for the 3 endpoints under 8 ps, and 3 with the option.
+HOLD_ECO_ARGS := -hold_missed_only -skip_cell_moves
+
 # ROUTE RULES
 # $(1) level. Each stage starts from the database that the stage before it saved, and a change
 # to the level's route settings starts again at the clock tree.
@@ -90,10 +96,18 @@ $(call results_dir,$(1))/5_1_grt.odb: $(call results_dir,$(1))/4_cts.odb $(GRT_S
 $(call results_dir,$(1))/5_route.odb: $(call results_dir,$(1))/5_1_grt.odb $(ROUTE_SCRIPTS_$(1))
 	$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
+# HOLD REPAIR ON THE EXTRACTED ROUTES
+# Its database keeps its own name, so that finishing can start again from it.
+$(call results_dir,$(1))/5_4_hold_eco.odb: $(call results_dir,$(1))/5_route.odb flow/hold_eco.tcl flow/shift_mode.tcl $(ECO_SCRIPTS_$(1))
+	$(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/flow/hold_eco.tcl RUN_LOG_NAME_STEM=5_4_hold_eco HOLD_ECO_ARGS="$(HOLD_ECO_ARGS)")
+
 # FINAL DATABASE, DEF, NETLIST, PARASITICS AND GDS
-# The DEF is written before extraction, which drops the router's patches.
-$(call results_dir,$(1))/6_final.gds: $(call results_dir,$(1))/5_route.odb
-	$(call orfs,$(1),do-finish)
+# Finishing reads the repaired database as its filled one (6_1_fill), in place of the copy of the
+# routed database that the fill step makes when metal fill is off. The DEF is written before
+# extraction, which drops the router's patches.
+$(call results_dir,$(1))/6_final.gds: $(call results_dir,$(1))/5_4_hold_eco.odb
+	cp $(call results_dir,$(1))/5_4_hold_eco.odb $(call results_dir,$(1))/6_1_fill.odb
+	$(call orfs,$(1),do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed)
 	$(call orfs,$(1),do-gds)
 
 $(BUILD)/$(1)/$(1)_final.def $(BUILD)/$(1)/$(1)_final.v $(BUILD)/$(1)/$(1).gds &: $(call results_dir,$(1))/6_final.gds
@@ -129,12 +143,14 @@ $(LANE_VIEWS)/pktz_lane_fast.lib: $(call results_dir,pktz_lane)/6_final.gds flow
 # EQUIVALENCE
 # eqcheck refuses paths through links and inputs in its working folder: it runs in the build
 # folder's real path, with its inputs one folder below. The scan outputs leave both designs, and
-# scan_en is held at 0.
-EQCHECK_DIR = $(realpath $(BUILD))/pktz_lane/eqcheck
+# scan_en is held at 0. The netlist is the lane's final one once it exists, after the chains'
+# reorder and the repairs on the routes, and the placed one before.
+EQCHECK_DIR    = $(realpath $(BUILD))/pktz_lane/eqcheck
+EQUIV_NETLIST ?= $(firstword $(wildcard $(BUILD)/pktz_lane/pktz_lane_final.v) $(BUILD)/pktz_lane/pktz_lane_place.v)
 
 .PHONY: equiv-lane
 
-equiv-lane: $(BUILD)/pktz_lane/pktz_lane_place.def tools/pktz_lane.eqcheck.yaml tools/drop_ports.py
+equiv-lane: $(BUILD)/pktz_lane/pktz_lane_place.def $(EQUIV_NETLIST) tools/pktz_lane.eqcheck.yaml tools/drop_ports.py
 	rm -rf $(EQCHECK_DIR)
 	mkdir -p $(EQCHECK_DIR)/in/libs
 	for lib in $(filter $(LIB_DIR)/asap7sc7p5t_%,$(SLOW_LIBS)); do \
@@ -142,10 +158,11 @@ equiv-lane: $(BUILD)/pktz_lane/pktz_lane_place.def tools/pktz_lane.eqcheck.yaml 
 	done
 	$(GATESYN) ref --top pktz_lane $(addprefix --lib ,$(filter $(LIB_DIR)/asap7sc7p5t_%,$(SLOW_LIBS))) --remove-port scan_out --ignore-assertions \
 	  --findings $(EQCHECK_DIR)/in/ref.findings -o $(EQCHECK_DIR)/in/ref.v $(call design_files,pktz_lane) > $(EQCHECK_DIR)/ref.log 2>&1 || (tail -20 $(EQCHECK_DIR)/ref.log; exit 1)
-	python3 tools/drop_ports.py $(BUILD)/pktz_lane/pktz_lane_place.v $(EQCHECK_DIR)/in/net.v scan_out
+	python3 tools/drop_ports.py $(EQUIV_NETLIST) $(EQCHECK_DIR)/in/net.v scan_out
 	cp -r $(BUILD)/pktz_lane/synth/stages $(EQCHECK_DIR)/in/stages
 	cp tools/pktz_lane.eqcheck.yaml $(EQCHECK_DIR)/job.yaml
 	cd $(EQCHECK_DIR) && $(EQCHECK) --config job.yaml > run.log 2>&1 || (tail -30 run.log; exit 1)
+	echo "equiv-lane: $(EQUIV_NETLIST)"
 	tail -5 $(EQCHECK_DIR)/run.log
 
 # SIGN-OFF
