@@ -9,17 +9,18 @@ FLOORPLAN_SCRIPTS_pktz_lane := flow/scan_swap.tcl flow/lane_pdn.tcl
 PLACE_SCRIPTS_pktz_lane     := flow/lane_pins.tcl flow/scan_stitch.tcl
 FLOORPLAN_SCRIPTS_pktz_top  := flow/scan_swap.tcl flow/top_floorplan.tcl flow/top_lane_regions.tcl flow/top_pdn.tcl $(LANE_VIEWS)/pktz_lane.lef $(LANE_VIEWS)/pktz_lane_fast.lib
 PLACE_SCRIPTS_pktz_top      := flow/top_pins.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS_pktz_lane       := flow/lane_clock_tree.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/shift_mode.tcl constraints/pktz_lane_func.sdc constraints/pktz_lane_shift.sdc
+CTS_SCRIPTS_pktz_lane       := flow/lane_clock_tree.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/shift_mode.tcl constraints/pktz_lane_func.sdc constraints/pktz_lane_shift.sdc
 GRT_SCRIPTS_pktz_lane       := flow/shift_mode.tcl
-CTS_SCRIPTS_pktz_top        := flow/cts_setup.tcl flow/top_clock_tree.tcl flow/shift_mode.tcl flow/top_cts_before.tcl flow/top_cts_after.tcl constraints/pktz_top_func.sdc constraints/pktz_top_shift.sdc tools/crosstalk_off.tcl
-GRT_SCRIPTS_pktz_top        := flow/shift_mode.tcl flow/top_grt_after.tcl
+CTS_SCRIPTS_pktz_top        := flow/cts_setup.tcl flow/top_clock_tree.tcl flow/shift_mode.tcl flow/top_cts_before.tcl flow/top_cts_after.tcl flow/scan_reorder.tcl flow/port_hold_credit.tcl constraints/pktz_top_func.sdc constraints/pktz_top_shift.sdc tools/crosstalk_off.tcl
+GRT_SCRIPTS_pktz_top        := flow/shift_mode.tcl flow/top_grt_before.tcl flow/port_hold_credit.tcl flow/top_grt_after.tcl
+ECO_SCRIPTS_pktz_top        := flow/top_eco_before.tcl flow/port_hold_credit.tcl
 
 $(eval $(call level_rules,pktz_lane,,))
 $(eval $(call level_rules,pktz_top,pktz_lane,$(LANE_VIEWS)/pktz_lane_slow.lib))
 $(eval $(call route_rules,pktz_lane))
 $(eval $(call route_rules,pktz_top))
 
-.PHONY: all synth-lane synth-top place-lane place-top cts-lane grt-lane route-lane final-lane cts-top grt-top route-top gds-top final-top views-lane early early-lane early-top check ci
+.PHONY: all synth-lane synth-top place-lane place-top cts-lane grt-lane route-lane eco-lane final-lane cts-top grt-top route-top eco-top gds-top final-top views-lane early early-lane early-top check ci
 
 all: place-lane place-top early check equiv-lane
 
@@ -35,9 +36,11 @@ place-top: $(BUILD)/pktz_top/pktz_top_place.def
 cts-lane: $(call results_dir,pktz_lane)/4_cts.odb
 grt-lane: $(call results_dir,pktz_lane)/5_1_grt.odb
 route-lane: $(call results_dir,pktz_lane)/5_route.odb
+eco-lane: $(call results_dir,pktz_lane)/5_4_hold_eco.odb
 cts-top: $(call results_dir,pktz_top)/4_cts.odb
 grt-top: $(call results_dir,pktz_top)/5_1_grt.odb
 route-top: $(call results_dir,pktz_top)/5_route.odb
+eco-top: $(call results_dir,pktz_top)/5_4_hold_eco.odb
 
 # FINAL DEF, NETLIST AND GDS
 final-lane: $(BUILD)/pktz_lane/pktz_lane_final.def $(BUILD)/pktz_lane/pktz_lane.gds
@@ -122,15 +125,16 @@ SLVT_TOP_NETLIST  ?= $(firstword $(wildcard $(BUILD)/signoff/pktz_top/layout/fin
 
 .PHONY: checks slvt hold-buffers
 
-checks: xcheck xtraffic slvt flat-timing phase hold-buffers
+checks: xcheck xtraffic slvt flat-timing phase hold-buffers lane-budget
 
 slvt:
 	tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) pktz_lane $(SLVT_LANE_NETLIST) pktz_top $(SLVT_TOP_NETLIST)
 
 # HOLD BUFFERS
-# Counted in each level's final layout by the pins that their chains end at. A figure, not yet a
-# limit: HOLD_LIMIT_LANE and HOLD_LIMIT_TOP make it one.
-HOLD_LIMIT_LANE ?=
+# Counted in each level's final layout by the pins that their chains end at. The lane's limit is
+# half of the 1,246 of release 1.0.1; the top's 4,000 is not met yet, so its count is a figure
+# until HOLD_LIMIT_TOP is given.
+HOLD_LIMIT_LANE ?= 623
 HOLD_LIMIT_TOP  ?=
 
 hold-buffers: $(BUILD)/pktz_lane/pktz_lane_final.def $(BUILD)/pktz_top/pktz_top_final.def $(LANE_VIEWS)/pktz_lane.lef scripts/hold_buffers.tcl scripts/hold_trace.tcl
@@ -164,6 +168,7 @@ signoff:
 	$(SIGNOFF) run signoff/pktz_top.toml $(SIGNOFF_MODE) -j 4 || status=1; \
 	$(MAKE) scan-lane || status=1; \
 	$(MAKE) scan-top || status=1; \
+	$(MAKE) equiv-lane || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) views ratio-slack || status=1; \
 	exit $$status

@@ -40,10 +40,14 @@ set_input_delay {*}$line_clock -min 0 [get_ports lane_rst]
 # Every port is registered on both sides with only wire between. The top times the lane by its
 # timing view, which captures on clk_line, so the flat path must fit one clk_line period: the
 # outside half of that period is placed at the end of the clk_qtr period.
+# The top's register and wire ahead of each input take at least 40.6 ps after the lane's registers
+# are clocked, flat at FF in either mode, so 25 ps of it is counted here and the lane's inputs get
+# hold buffers only for the rest.
 set qtr_clock [at_mean_arrival clk_qtr]
 set qtr_outside [expr {$qtr_period - $line_period + 444}]
+set input_min 25
 set_input_delay {*}$qtr_clock -max $qtr_outside [get_ports {dq_* cfg_*}]
-set_input_delay {*}$qtr_clock -min 0 [get_ports {dq_* cfg_*}]
+set_input_delay {*}$qtr_clock -min $input_min [get_ports {dq_* cfg_*}]
 set_output_delay {*}$qtr_clock -max $qtr_outside [get_ports cap_*]
 set_output_delay {*}$qtr_clock -min 0 [get_ports cap_*]
 

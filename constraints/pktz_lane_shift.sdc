@@ -25,5 +25,9 @@ set scan_inputs [get_ports {clk_line lane_rst dq_* cfg_* scan_en scan_in*}]
 set scan_outputs [get_ports {cap_* sym_* scan_out*}]
 set_input_delay {*}$scan_clock -max 4000 $scan_inputs
 set_input_delay {*}$scan_clock -min 0 $scan_inputs
+
+# The top's register and wire ahead of each boundary input, as in the functional mode.
+set input_min 25
+set_input_delay {*}$scan_clock -min $input_min [get_ports {dq_* cfg_*}]
 set_output_delay {*}$scan_clock -max 4000 $scan_outputs
 set_output_delay {*}$scan_clock -min 0 $scan_outputs

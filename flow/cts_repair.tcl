@@ -6,6 +6,7 @@ read_sdc $::env(POST_CTS_SDC)
 set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] shift_mode.tcl]
 estimate_parasitics -placement
+source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # REPAIR
 repair_on_tree

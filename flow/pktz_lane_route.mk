@@ -11,12 +11,21 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/cts_repair.tcl
 export POST_CTS_SDC           = $(SDC_FILE)
 
 # TIMING REPAIR
-# Both corners and both modes repair: shift adds the scan ports and the scan enable. Hold keeps
-# 10 ps in hand for flat timing at the top, which reads hold inside a block about 5 ps worse.
+# Both corners and both modes repair: shift adds the scan ports and the scan enable. Hold aims at
+# 3 ps on estimated wires, as at the top. The few endpoints that routing then takes under the
+# margin of the repair on the extracted routes are cheaper to mend there than a wider margin on
+# every endpoint.
 export SHIFT_SDC            = $(DESIGN_DIR)/../constraints/pktz_lane_shift.sdc
 export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/shift_mode.tcl
-export HOLD_SLACK_MARGIN    = 10
+export HOLD_SLACK_MARGIN    = 3
 export SETUP_SLACK_MARGIN   = 0
 
 # DETAILED ROUTE
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# HOLD REPAIR ON THE EXTRACTED ROUTES
+# Routing the new cells' nets took under 0.1 ps from the repair's figure for up to 28 new buffers,
+# and 1.2 ps for 1,886 in a trial at the top. Sign-off's own extraction read single endpoints of
+# the lane up to 6 ps below the flow's, 0.6 ps in the median. With 3 ps the lane's worst hold was
+# 1.6 ps at sign-off in that trial, and flat timing of the top with the lanes read 1.5 ps.
+export HOLD_ECO_MARGIN = 3

@@ -17,12 +17,12 @@ export PORT_BUFFERS           = scan_en scan_in*
 
 # TIMING REPAIR
 # Both corners and both modes repair: in shift the two trees are balanced on the scan clock, and
-# the scan ports and the scan enable get their hold buffers. Hold keeps 20 ps in hand: extraction
-# read the shift hold of the stream inputs at FF 17 ps below the flow's own estimate, and 15 ps
-# left one of them 1.7 ps short, while 25 ps took 6,000 more buffers. Hold buffers on the lane
-# ports go in the top's own netlist, on the top's side of the port.
+# the scan ports and the scan enable get their hold buffers. Hold aims at 3 ps, the first
+# percentile of the difference between the repair's estimate and extraction on the scan inputs;
+# the routed repair mends what routing takes under its own margin. Hold buffers on the lane ports
+# go in the top's own netlist, on the top's side of the port.
 export SHIFT_SDC            = $(DESIGN_DIR)/../constraints/pktz_top_shift.sdc
-export HOLD_SLACK_MARGIN    = 20
+export HOLD_SLACK_MARGIN    = 3
 # Setup keeps 40 ps in hand for the symbol outputs: the top has no rows east of the lanes, so a
 # symbol's port buffer stands west of the lane column and its wire runs round the column and back,
 # and extraction read such paths 42 ps later than the global routes had.
@@ -32,11 +32,17 @@ export SETUP_SLACK_MARGIN   = 40
 # The shift scenes join the repair after global routing too. The crosstalk setting, made in the
 # clock tree step, stays in the database. Slew is repaired once more after the hold repair, which
 # can leave a small buffer on a wide memory pin bus.
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/shift_mode.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/top_grt_before.tcl
 export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/top_grt_after.tcl
 
 # DETAILED ROUTE
 export DETAILED_ROUTE_END_ITERATION = 64
+
+# HOLD REPAIR ON THE EXTRACTED ROUTES
+# The lane's margin, for the same reason, with the stream inputs' credit given again on the
+# extracted wires.
+export HOLD_ECO_MARGIN = 3
+export HOLD_ECO_TCL    = $(DESIGN_DIR)/top_eco_before.tcl
 
 # GDS
 # The memories have no layout in the kit, and the lanes come from their own run.

@@ -5,7 +5,9 @@
 # scan path crosses between asynchronous clocks in functional mode: the smaller families take the
 # lowest free chains, as many as they need, and the largest family takes the rest. Each chain
 # takes a band of its family's flops along the edge of its ports, runs away from the edge through
-# one half of the band and back through the other, so both ends lie near the ports.
+# one half of the band and back through the other, so both ends lie near the ports. Once the clock
+# tree is built, flow/scan_reorder.tcl puts each chain in tree order with the same flops, ends and
+# synchronizer pairs.
 set block [ord::get_db_block]
 set max_flops 2000
 

@@ -311,4 +311,30 @@ if {$::forwarded_port eq "NULL"} {
     set register_time [mean [lmap pin $::ingress_clock_pins { clock_arrival $pin $corner }]]
     puts [format "%s: s_axis_aclk at its pin %.1f ps, ingress port registers %.1f ps" $corner $pin_time $register_time]
   }
+
+  # No ingress port register may be clocked after the edge at the pin, or every stream input pays
+  # the difference in hold buffers. Buffers go ahead of the port's cell until the pin is no earlier
+  # than the latest register at both corners; s_axis_tready loses that time in hold.
+  set delays {}
+  while 1 {
+    set behind 0.0
+    foreach corner $corners {
+      set pin_time [clock_arrival s_axis_aclk $corner]
+      set latest [tcl::mathfunc::max {*}[lmap pin $::ingress_clock_pins { clock_arrival $pin $corner }]]
+      puts [format "%s: s_axis_aclk at its pin %.1f ps, latest ingress port register %.1f ps" $corner $pin_time $latest]
+      set behind [expr {max($behind, $latest - $pin_time)}]
+    }
+    if {$behind <= 0.0 || [llength $delays] >= 8} {
+      break
+    }
+    set spot [$forward getLocation]
+    lappend delays [buffer_before [list [$forward findITerm A]] BUFx2_ASAP7_75t_R \
+      [expr {[lindex $spot 0] / $microns}] [expr {[lindex $spot 1] / $microns}] clk_forward_delay]
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  if {$behind > 0.0} {
+    error [format "s_axis_aclk still %.1f ps ahead of the latest ingress port register" $behind]
+  }
+  puts "[llength $delays] buffers ahead of the s_axis_aclk cell"
 }

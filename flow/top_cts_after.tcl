@@ -70,6 +70,15 @@ detailed_placement
 hold_structure
 estimate_parasitics -placement
 
+# SCAN CHAIN ORDER
+# The hclk buffers above move that whole tree against the line trees, and no chain holds flops of
+# both, so the order reads the same arrivals either way; it comes after them to read the final tree.
+source $::env(DESIGN_DIR)/scan_reorder.tcl
+
+# STREAM HOLD CREDIT
+source $::env(DESIGN_DIR)/port_hold_credit.tcl
+top_port_hold_credit
+
 # REPAIR
 repair_on_tree
 
