@@ -420,3 +420,159 @@ reset was then checked against the rule in the Resets section of
      - ``test=resets`` (an access in the first cycle after each reset);
        ``make xcheck`` (both resets from an all-unknown start);
        ``make xtraffic``
+
+Findings at releases 1.0 and 1.0.1
+----------------------------------
+
+The releases and their records were read again against the runs. F1 to F3
+came from release 1.0, G1 to G4 from release 1.0.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - F1
+     - The free list's store write enable stuck at 1 (top mutant 100) was
+       argued harmless because the extra write lands in an empty slot. With
+       all 512 cells free, the write slot and the read slot of the store
+       could share one address, and the extra write would then replace the
+       next cell to be handed out.
+     - minor
+     - No change. The ready queue refills whenever it holds two or fewer,
+       so the store never holds more than 510 of the 512 cells and its read
+       and write slots never meet (lines in the mutant record). A full-buffer
+       fill that reads 0 free cells caught a store that holds back its last
+       entry, but was not kept (G1).
+     - the argument in the mutant record; mutants at the top
+   * - F2
+     - Eight mutants (top 2, 5, 16, 23, 100; lane 27, 96, 98) survived
+       release 1.0, and two of them (top 2, lane 96) fire an RTL assertion
+       that mutant runs leave out.
+     - minor
+     - Lane 98 is killed by ``test=alignment``. The others have a written
+       argument each, with the lines read, and top 16 and 23 are stopped by
+       the flow's check of the macros' clock pins. They stay listed as
+       survivors.
+     - mutants at both levels; the pending row for the survivors
+   * - F3
+     - The simulator's random start gave every entry of a memory model one
+       value per seed, and the four-state traffic run drove known bytes
+       beyond ``tkeep``.
+     - minor
+     - The memory models fill every entry from ``+random_start`` and the
+       instance name, and the four-state traffic run drives unknown bytes
+       beyond ``tkeep``.
+     - ``test=workload`` from random starts (``bench-r3``); ``make
+       xtraffic`` (``xtraffic-3``)
+   * - G1
+     - The full-buffer fill written for F1 caught a store that holds back
+       its last entry, which no kept run sees, and was dropped because a
+       ``FREE_CELLS`` poll could miss the moment at 0 free cells. A fault
+       that loses one cell per fill passes every kept bench run.
+     - minor
+     - Open. A fill that holds every group off, so the buffer stays full with
+       ``s_axis_tready`` low, needs a change to the testbench, which stays
+       locked through the hold-buffer work.
+     - not covered yet
+   * - G2
+     - The memory models fill every entry from ``+random_start``, which
+       replaces the simulator's random start, so the four gate starts of one
+       sign-off entry load the same memory contents.
+     - minor
+     - Open, for the next change to the testbench: each entry drawn from the
+       run's seed and the simulator's own seed.
+     - not covered yet
+   * - G3
+     - Only the lane's chains were shift-simulated, so a broken stitch among
+       the top's chains passed every check, and a stitch changed after the
+       tree made one likelier.
+     - serious
+     - ``make scan-top`` shifts every chain of the top's final netlist with
+       the lanes' final netlists, and ``make signoff`` runs it.
+     - ``make scan-top`` (``scan-top-1``: passes, fails on a copy with one top
+       stitch broken and on one with one lane stitch broken)
+   * - G4
+     - The top carried 11,329 hold buffers, 14% of its placed cells, and each
+       lane 1,246, with the classes and causes read in the hold record.
+     - serious
+     - Each class fixed at its cause (H1 to H3).
+     - ``make hold-buffers``; sign-off timing; ``make flat-timing``
+
+Findings at the hold measurement of release 1.1
+-----------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - H1
+     - The repair kept 10 ps of hold in hand in the lane and 20 ps at the
+       top over every class. Before repair 711 of the lane's 2,607 scan
+       inputs lay under 10 ps and 2,714 of the top's 12,689 under 20 ps.
+     - serious
+     - The difference between the repair's estimate at global route and the
+       extraction of the final layout was measured by class (``make
+       hold-gap``). The repairs before routing aim at 3 ps, its first
+       percentile at the top, and a hold repair on the extracted routes
+       (``flow/hold_eco.tcl``) mends what routing takes under 3 ps. The 8 ps
+       hold uncertainty of the constraints stays.
+     - ``make hold-gap``; ``make hold-buffers``; sign-off hold at FF;
+       ``make flat-timing``
+   * - H2
+     - Chains crossed between clock branches up to 307 times, and each hop
+       between leaves paid the leaves' skew in shift (worst -24.5 ps before
+       repair, ``checkout_deficit_line[7]`` to ``checkout_deficit_s[7]``).
+       The two trees' means in shift lie within 2 ps of each other, so the
+       cost is the leaves', not the trees'.
+     - serious
+     - Once the tree is built, each chain is ordered by branch, leaf buffer
+       and place, from the latest shift arrival at FF to the earliest
+       (``flow/scan_reorder.tcl``), with the same flops, ends and
+       synchronizer pairs.
+     - ``make scan-top``; ``make scan-lane``; equivalence of the lane's final
+       netlist; shift hold at FF; ``make hold-buffers``
+   * - H3
+     - The flow's timer gave no reconvergence credit to the stream inputs,
+       which count from the forwarded clock at its pin: about 32 ps of the
+       worst -48.0 ps at the ingress. The rest was real, the port registers'
+       leaves after the forwarded clock's tap. The lane's inputs counted a
+       minimum delay of 0 from a register near the mean, so all 153 boundary
+       registers were buffered for the top's whole clock-to-output (worst
+       -26.1 ps before repair).
+     - serious
+     - The forwarded clock's edge at the pin is put no earlier than the
+       latest ingress port register's clock by delay buffers, which the
+       specification, the interface note and the integration notes state.
+       The repairs give each stream input the credit of its shared clock
+       path, measured on the database (``flow/port_hold_credit.tcl``). Inputs
+       that count from a register's clock pin get none: sign-off gives none
+       there either, as a trial that credited them showed (one scan input
+       short by 7.5 ps at sign-off). The committed constraints keep 889 and
+       0 ps at the pin. The lane's constraints count 25 ps of minimum input
+       delay, against the earliest flat arrival of 40.6 ps at FF (Hold at the
+       lane boundary in :doc:`specification`).
+     - sign-off hold at FF on the stream inputs; ``make lane-budget``;
+       ``make flat-timing``; ``make hold-buffers``
+   * - H4
+     - The readings before repair use parasitics estimated from placement,
+       so their counts under each margin are estimates.
+     - minor
+     - The before and after figures of the hold record come from the final
+       layouts, their extraction and the sign-off command.
+     - the hold record
+   * - H5
+     - This table had no rows for the findings on the releases (F1 to F3,
+       G1 to G4) or for these.
+     - minor
+     - Rows added above and here.
+     - this table

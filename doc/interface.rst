@@ -43,6 +43,13 @@ high phase of a ``clk_line`` cycle and low for the next one and a half
 ``clk_line`` periods, and its rising edges are the ``clk_half`` edges. In
 ``shift`` it carries ``scan_clk``.
 
+The host's window on the stream counts from the rising edge of
+``s_axis_aclk`` at the block's pin. The inputs may change from that edge on
+and must be stable at most 889 ps after it, and ``s_axis_tready`` is valid
+from that edge to 889 ps after it. No ingress port register is clocked later
+than the edge at the pin, so an input that changes right at the edge is still
+held for the register.
+
 ``rst_line_n`` resets the three line clocks' logic and every lane. It is
 asserted asynchronously and released synchronously to ``clk_line``. Its release
 reloads every divider counter, at the top and in all eight lanes, on the same

@@ -203,8 +203,10 @@ the block forwards it to the host as ``s_axis_aclk``. The port sits on the west
 edge in the middle of the AXI4-Stream pins. The top assigns it straight from
 ``clk_half`` (``assign s_axis_aclk = clk_half``) with no functional logic on
 it, and the layout drives it from the branch of the ``clk_half`` tree that
-clocks the ingress port registers. The host clocks the stream from it, and
-every other ``s_axis_`` port is timed against it at the pin.
+clocks the ingress port registers, through delay buffers that make its edge at
+the pin no earlier than the clock of the latest of those registers at SS and
+FF. The host clocks the stream from it, and every other ``s_axis_`` port is
+timed against it at the pin.
 
 Because the divider is a clock gate on ``clk_line``, the high phase of
 ``s_axis_aclk`` is the high phase of ``clk_line``, and a period is two
@@ -929,6 +931,14 @@ lane, and the placed chains hold at most 1,791. The scan outputs are tied low
 in the RTL, and the stitching connects them. The reset synchronizers and the
 asynchronously set reset stages have no scan twin and stay out of the chains.
 
+Once the clock tree is built, each chain is put in the order of the tree, and
+keeps its flops, its ports and its synchronizer pairs. Its flops go by clock
+branch (the divider gate, clock gate or clock mux above them), then by leaf
+buffer, then by place, and branches and leaves go from the latest shift clock
+arrival at FF to the earliest. A scan hop then mostly shares its clock path
+down to one leaf, and the few hops between branches launch later than they
+capture.
+
 Sizes and margins
 -----------------
 
@@ -1076,7 +1086,10 @@ later. The input wire and the register's setup thus have 1,778 - 889 - 27 =
 pin. ``s_axis_tready`` has the same 862 ps plus that delay. In the hold checks,
 with the budgets' minimum of 0, the inputs gain that delay and ``s_axis_tready``
 loses it. Driving the pin from the branch that clocks the port registers keeps
-the delay short, so neither side depends on it.
+the delay short. The delay buffers then put the pin's edge at or after the
+latest port register's clock, so an input that changes at the edge never
+races a register on a later leaf, and only the one ``s_axis_tready`` path pays
+for it in hold.
 
 Clock insertion
 ~~~~~~~~~~~~~~~
@@ -1098,6 +1111,14 @@ at the root mux, each is about 225 ps long, and 5% OCV on both (about 22 ps)
 with the 8 ps hold uncertainty takes about 30 ps of the 40. About 10 ps is left
 for real skew on a boundary path at FF, too little to budget as skew (D2 in
 :doc:`design_review`).
+
+The lane alone sees none of the top's register and wire ahead of its inputs,
+so a minimum input delay of 0 asks its boundary registers to be buffered for
+the whole clock-to-output that the top already provides. Flat at FF the
+earliest arrival at any lane input comes at least 40.6 ps after the lane's
+registers are clocked, in either mode (run ``budget-1``). The lane's
+constraints count 25 ps of that as the minimum delay on ``dq_`` and ``cfg_``,
+and ``make lane-budget`` fails when the flat figure falls within 10 ps of it.
 
 The top's boundary registers for each lane are therefore clocked from the
 trunk tap that feeds that lane's pin, which moves the parting point nearly to

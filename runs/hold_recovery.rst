@@ -3,8 +3,8 @@ Hold buffers of the release layouts
 
 Release 1.0.1 carries more hold repair than the design needs. This record
 holds the starting count by class, the worst paths before repair and what sets
-each, and the top's new scan shift simulation. No fix has been made yet, so
-the layouts are still those of ``release-2``. Runs are named as in
+each, the top's new scan shift simulation, the correlation of the repair with
+extraction, and the fixes with their figures. Runs are named as in
 ``runs.csv``.
 
 Starting count (``hold-0``)
@@ -170,8 +170,338 @@ lane netlist with one SI moved:
 
 ``make signoff`` now runs it after the lane's scan shift.
 
+Correlation of the repair with extraction (``hold-gap-1``)
+----------------------------------------------------------
+
+``make hold-gap`` reads each level's hold slack at FF, one mode a session,
+twice: on the database after the repair at global route with the estimate
+that the repair used, and on the final database with the final extraction.
+For each endpoint that the repair left under 30 ps it takes the difference
+(extracted less estimated, so a negative figure is hold that the repair
+counted and extraction took away). The lane is the release layout
+(``hold-0``), the top the layout of ``hold-2``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode, class
+     - pins
+     - mean
+     - first percentile
+     - worst
+   * - lane, shift, scan inputs
+     - 2,185
+     - +0.2 ps
+     - -7.0 ps
+     - -10.1 ps
+   * - lane, shift, boundary register D
+     - 153
+     - +2.0 ps
+     - +0.9 ps
+     - +0.9 ps
+   * - top, func, scan inputs
+     - 6,706
+     - +0.1 ps
+     - -3.0 ps
+     - -7.9 ps
+   * - top, func, buffer macro inputs
+     - 152
+     - +3.1 ps
+     - -3.3 ps
+     - -5.4 ps
+   * - top, shift, scan inputs
+     - 6,713
+     - +0.1 ps
+     - -3.1 ps
+     - -17.1 ps
+   * - top, shift, ingress register D
+     - 546
+     - +6.7 ps
+     - -7.3 ps
+     - -14.4 ps
+
+The estimate is right on average and spreads by a few picoseconds, and the
+worst lane endpoint is a long wire from a scan input's port buffer, whose
+load global routing overestimates (15.7 fF against 12.0 fF extracted). A
+margin over every endpoint for that spread costs more than mending the few
+that routing takes under it. The repairs before routing therefore aim at
+3 ps at both levels, the top's first percentile, and a hold repair on the
+routed database (``flow/hold_eco.tcl``) extracts the wires, repairs every
+endpoint under 3 ps in both modes and corners, routes only the changed nets
+and extracts again. Extraction with the rules file named to the estimates
+gave the same spread on the lane (first percentile -7.1 ps), so that was not
+taken.
+
+Fixes
+-----
+
+Each fix was built through routing and counted with ``make hold-buffers``.
+The runs are named as in ``runs.csv``.
+
+- ``hold-1``: the forwarded clock. The layout puts delay buffers ahead of the
+  ``s_axis_aclk`` cell until its edge at the pin is no earlier than the latest
+  ingress port register's clock at SS and FF. One ``BUFx2`` sufficed: the pin
+  went from 5.4 ps before the latest register at FF to 9.0 ps after it. The
+  stream inputs' repair also got the reconvergence credit of the clock path
+  that they share with their registers (below).
+- ``hold-2``: the same credit given to every input that counts from a
+  register's clock pin (the AHB inputs, and every input in ``shift``).
+- ``hold-3``: the repair margins at 3 ps. ``signoff --only slack`` then failed
+  one endpoint at the top, ``scan_in[1]`` to ``u_dequeue.dq_data[58]/SI``,
+  by 7.5 ps at FF in ``shift``: sign-off shows no reconvergence credit on an
+  input delay counted from a register's clock pin, so the credit of
+  ``hold-2`` had bought too little there. From ``hold-4`` on, only the stream
+  inputs, whose reference is the forwarded clock's own pin, get the credit.
+- ``hold-4``: the lane's minimum input delay of 25 ps on ``dq_`` and
+  ``cfg_`` (``budget-1``, below).
+- ``hold-5``: the chains in tree order after the tree
+  (``flow/scan_reorder.tcl``), and the hold repair on the routed database.
+- ``hold-6``: the repair margins at 0 ps, everything else as ``hold-5``.
+
+The credit (``flow/port_hold_credit.tcl``) walks the clock path of the
+forwarded port and of each stream input's registers up the tree, takes the
+last cell that both share and reads its early/late spread at each corner.
+The least over the corners and the input's registers, 17.3 to 30.8 ps in
+``hold-5``, raises that input's minimum delay in the flow's own sessions
+after each reading of the constraints. On ``s_axis_tkeep[39]`` the flow then
+read +120.7 ps where it read +85.9 ps without the credit; sign-off read
++119.8 ps on the release layout. The committed constraints keep 0 ps.
+
+The chain order groups each chain's flops by the clock cell above them
+(divider gate, clock gate or mux), then by leaf buffer, then by place, and
+walks from the latest shift arrival at FF to the earliest. At the top the
+chains crossed between branches 20 to 273 times before it and twice after
+(``hold-5``), and the scan inputs' worst shift hold before repair went from
+-19.6 ps (424 under 0 ps) to 0.0 ps (1 under 0 ps). The trees themselves are
+balanced in shift: the mean arrivals at FF of the ``clk_line``, ``clk_half``
+and ``clk_qtr`` registers were 330.3, 331.6 and 329.6 ps on the layout of
+``hold-3``, so the crossings cost the leaves' skew, not a deeper tree.
+
+.. list-table:: Hold buffers by class, ``make hold-buffers``
+   :header-rows: 1
+
+   * - run
+     - level
+     - SI
+     - port D
+     - buffer macro
+     - register file
+     - output port
+     - other register
+     - other cell
+     - all
+   * - ``hold-0``
+     - lane
+     - 933
+     - 304
+     - 0
+     - 0
+     - 0
+     - 4
+     - 5
+     - 1,246
+   * - ``hold-3``
+     - lane
+     - 326
+     - 302
+     - 0
+     - 0
+     - 0
+     - 4
+     - 7
+     - 639
+   * - ``hold-4``
+     - lane
+     - 339
+     - 138
+     - 0
+     - 0
+     - 0
+     - 0
+     - 18
+     - 495
+   * - ``hold-5``
+     - lane
+     - 14
+     - 187
+     - 0
+     - 0
+     - 0
+     - 2
+     - 17
+     - 220
+   * - ``hold-6``
+     - lane
+     - 14
+     - 200
+     - 0
+     - 0
+     - 0
+     - 2
+     - 18
+     - 234
+   * - ``hold-0``
+     - top
+     - 5,523
+     - 2,929
+     - 949
+     - 74
+     - 73
+     - 1,023
+     - 758
+     - 11,329
+   * - ``hold-1``
+     - top
+     - 5,318
+     - 2,689
+     - 890
+     - 80
+     - 88
+     - 1,023
+     - 761
+     - 10,849
+   * - ``hold-2``
+     - top
+     - 5,357
+     - 1,509
+     - 885
+     - 75
+     - 83
+     - 1,004
+     - 576
+     - 9,489
+   * - ``hold-3``
+     - top
+     - 3,371
+     - 2,689
+     - 176
+     - 97
+     - 108
+     - 714
+     - 901
+     - 8,056
+   * - ``hold-4``
+     - top
+     - 3,187
+     - 2,000
+     - 254
+     - 76
+     - 173
+     - 999
+     - 761
+     - 7,450
+   * - ``hold-5``
+     - top
+     - 16
+     - 1,553
+     - 239
+     - 99
+     - 232
+     - 1,219
+     - 1,030
+     - 4,388
+   * - ``hold-6``
+     - top
+     - 10
+     - 2,170
+     - 245
+     - 45
+     - 104
+     - 1,114
+     - 674
+     - 4,362
+
+Each rebuild of the lane moves its views and so the top's placement, and the
+classes move by a few hundred buffers with it. In trial builds in separate
+build folders, the top rebuilt on the new lane views without the chain order
+had 11,234 hold buffers (5,044 at SI), and 6,138 with it (603 at SI), so the
+order alone took 4,441 buffers from the scan inputs.
+
+In ``hold-5`` the routed repair found no endpoint under 3 ps at either level
+(worst 9.7 ps in the lane and 7.2 ps at the top, both FF in ``shift``) and
+passed the routed databases on unchanged. In trials it added 3 buffers to a
+lane built with a 2 ps margin and, forced to 20 ps on the top, 1,886 buffers
+in 61 s, routed with no violation. ``hold-6`` shows that the margin is no
+longer what sets the count: at 0 ps the top had 4,362 buffers and the routed
+repair again found nothing under 3 ps (worst 12.2 and 14.0 ps), so the flow
+keeps 3 ps.
+
+Lane input budget (``budget-1``)
+--------------------------------
+
+``make lane-budget`` times the top flat with every lane's netlist and
+parasitics at FF, from the hand-off views, and reads the earliest data
+arrival at each lane's ``dq_`` and ``cfg_`` pins against the mean early
+arrival of that lane's registers on the clock that the budgets count from
+(its ``clk_qtr`` in ``func``, ``scan_clk`` in ``shift``). On the layout of
+``hold-3`` the earliest was 44.1 ps after them in ``func``
+(``u_lane4/dq_data[6]``) and 40.6 ps in ``shift`` (``u_lane7/dq_data[37]``).
+The lane's constraints now count 25 ps as the minimum delay of these inputs
+in both modes, and the check fails when the flat figure comes within 10 ps
+of it. With 45 ps in the shift constraints it failed:
+
+.. code-block:: text
+
+   BUDGET FAIL: earliest lane input u_lane7/dq_data[37], 40.6 ps after the lane's registers, under its 45 ps minimum budget and 10 ps margin
+
+Timing of ``hold-5``
+--------------------
+
+``signoff --only slack,electrical`` on both layouts of ``hold-5`` passed every
+item. ``make flat-timing`` on the same runs passed in both modes at SS and
+FF. ``make scan-lane`` and ``make scan-top`` passed (33,545 flops), and the
+lane's final netlist is equivalent to its RTL (``make equiv-lane``, which now
+reads the final netlist).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``release-3``
+     - ``hold-5``
+   * - lane worst setup, SS
+     - +120.1 ps
+     - +102.6 ps
+   * - lane worst hold, FF
+     - +5.7 ps
+     - +7.6 ps
+   * - top worst setup, SS
+     - +99.0 ps
+     - +93.3 ps
+   * - top worst hold, FF
+     - +4.4 ps
+     - +3.2 ps
+   * - flat hold, all paths, FF (``func``)
+     - not in the release record
+     - +13.7 ps
+   * - flat hold over the 1,256 boundary bits, FF, ``func`` / ``shift``
+     - +38.3 ps (``func``)
+     - +46.6 / +40.1 ps
+   * - placed cells by the count of ``make hold-buffers``, lane / top
+     - 8,385 / 80,291
+     - 7,366 / 73,912
+
+Setup was spent down to +102.6 ps in the lane and +93.3 ps at the top, above
+the +50 ps that the work may spend.
+
 Not done
 --------
 
-No fix has been tried, so no layout, figure or target of the release has
-moved. The lane's equivalence check still runs on its placed netlist.
+- The top's target of 4,000 is missed at 4,388. What is left is not the
+  margin (``hold-6``): 1,553 buffers end at the ingress port registers, most
+  of them for ``shift``, where the stream inputs count from a register near
+  the mean ``scan_clk`` arrival and sign-off gives no credit for the shared
+  clock path; 2,249 end at other registers and cells, on functional paths
+  between leaves (the worst, ``checkout_deficit_line[7]`` to
+  ``checkout_deficit_s[7]``, has 52 ps between its two leaves at FF); these
+  were not taken apart further. The buffer macros' clock pins were not moved
+  (338 buffers end at macro pins).
+- The before and after table against the release (cell area, the lane's
+  routed utilization, wire length, power at TT, every mode and corner) needs
+  the whole sign-off of the release run and is not made yet.
+- The figures of ``hold-1`` to ``hold-6`` are from builds at eight threads
+  of the flow as it stood at each step; ``hold-5`` is the flow of commit
+  45439c0, and ``hold-6`` differs from it in the margin only.
+  ``hold-gap-1`` sets the release lane beside the top of ``hold-2``.
+- Only the slack and electrical items of the sign-off command were run on
+  ``hold-5``; DRC, LVS, antennas, power and the rest wait for the release run.

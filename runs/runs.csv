@@ -66,3 +66,12 @@ release-3,pktz_top,make signoff from a clean clone of 341f5d3 with the release b
 hold-0,both,hold buffers of the release layouts rebuilt from 341f5d3 (make hold-buffers),,,,,,,hold_recovery.rst
 hold-paths-0,both,worst hold paths at FF with the hold buffers taken out (make hold-paths); sign-off probe of the top's slack,,,,,,,hold_recovery.rst
 scan-top-1,pktz_top,scan shift of the top's final netlist with the lanes' (make scan-top) and two broken copies,,,,,,,hold_recovery.rst
+hold-gap-1,both,hold slack at FF on the repair's estimate at global route against the final extraction by class (make hold-gap); release lane and the top of hold-2,,,,,,,hold_recovery.rst
+hold-1,pktz_top,forwarded clock no earlier than the latest ingress register and the stream inputs' credit in the repairs; margin 20 ps,,,,,,,hold_recovery.rst
+hold-2,pktz_top,credit also on inputs that count from a register's clock pin; margin 20 ps,,,,,,,hold_recovery.rst
+hold-3,both,repair margins 3 ps; sign-off probe: one top scan input short by 7.5 ps at FF in shift,,,,,,,hold_recovery.rst
+budget-1,both,earliest flat arrival at the lane inputs at FF on the views of hold-3 (make lane-budget),,,,,,,hold_recovery.rst
+hold-4,both,lane minimum input delay 25 ps; credit on the stream inputs only,,,,,,,hold_recovery.rst
+hold-5,pktz_lane,scan chains in tree order after the tree; hold repair on the routed database; signoff --only slack and electrical,102.6,0,7.6,,,,hold_recovery.rst
+hold-5,pktz_top,scan chains in tree order after the tree; hold repair on the routed database; signoff --only slack and electrical,93.3,0,3.2,,,,hold_recovery.rst
+hold-6,both,as hold-5 with repair margins 0 ps,,,,,,,hold_recovery.rst

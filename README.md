@@ -145,15 +145,38 @@ Closed:
   reset and traffic checks, the scan shift simulation of the lane, the SLVT
   share, the supply feed points and the floorplan check.
 
-Open: the five items listed under Release 1.0.1, and the hold repair. The
-release layouts carry 11,329 hold buffers at the top and 1,246 in each lane
-(`make hold-buffers`, run `hold-0`), against 4,000 and 623 for the next
-release. The worst paths before repair and what sets each class are in
-`runs/hold_recovery.rst`; no fix has been made yet.
+Open: the five items listed under Release 1.0.1, except the fourth, which the
+hold work below replaces, and the top's hold buffer target.
 
-Since release 1.0.1, `make signoff` also shifts a pattern through all 32
-chains of the top's final netlist with the lanes' netlists (`make scan-top`,
-33,545 flops, run `scan-top-1`).
+## Since release 1.0.1: hold buffers
+
+The flow now fixes each class of hold buffer at its cause
+(`runs/hold_recovery.rst`, design review H1 to H5). The repairs aim at 3 ps,
+the first percentile of the difference between their estimate and extraction
+(`make hold-gap`), and a hold repair on the routed database mends what routing
+takes under 3 ps. Once the tree is built, the scan chains are put in tree
+order. The forwarded `s_axis_aclk` leaves no earlier than the latest ingress
+port register is clocked, and the repairs give the stream inputs the shared
+clock path's credit that sign-off gives. The lane's `dq_` and `cfg_` inputs
+count a minimum delay of 25 ps, checked against the flat arrival by `make
+lane-budget`.
+
+Run `hold-5`, both levels built at eight threads from the flow of commit
+45439c0, with `signoff --only slack,electrical` on each:
+
+| figure | target | release 1.0.1 | `hold-5` |
+|---|---|---|---|
+| hold buffers, lane | at most 623 | 1,246 | 220 |
+| hold buffers, top | at most 4,000 | 11,329 | 4,388, missed (`signoff/pending`) |
+| placed cells, lane / top | | 8,385 / 80,291 | 7,366 / 73,912 |
+| lane setup, SS / hold, FF | not negative, setup spent to no less than +50 ps | +120.1 / +5.7 ps | +102.6 / +7.6 ps |
+| top setup, SS / hold, FF | not negative, setup spent to no less than +50 ps | +99.0 / +4.4 ps | +93.3 / +3.2 ps |
+| flat hold over the boundary bits, FF | not negative | +38.3 ps | +46.6 ps (`func`), +40.1 ps (`shift`) |
+
+The scan shift of every chain at both levels passes, and the lane's final
+netlist is proved equal to its RTL. These layouts have not been through the
+whole sign-off: DRC, LVS, antennas, power and the other checks wait for the
+next release run, and the figures table above stays that of the release.
 
 ## Building and testing
 
@@ -166,8 +189,9 @@ names; `tools/README.rst` says which tool runs each step.
     make signoff     # both levels from the sources to GDS, the sign-off command on each with the release bars, own checks, views
     make record      # renews runs/signoff.csv from the built levels after a change that moves the figures
     make views       # the hand-off views of the routed levels
-    make checks      # flat timing, divider phase, four-state reset and traffic, SLVT checks and hold buffer count
+    make checks      # flat timing, divider phase, four-state reset and traffic, SLVT, hold buffer count, lane input budget
     make scan-top    # scan shift through every chain of the top's final netlist with the lanes'
     make hold-paths  # worst hold paths at FF of both final layouts with their hold buffers taken out
+    make hold-gap    # hold at FF as the repair estimated it against the final extraction, by class
 
 `build/` holds every result and is never committed.
