@@ -325,7 +325,9 @@ clock-to-output, and the data's flight back to the block's pins. A host across
 the die must fit those four in 889 ps. Inside the block the input wire and the
 port register's setup have the rest of the ``clk_half`` period, 1,778 - 889 -
 27 = 862 ps, less the forwarded clock's delay from the register branch to the
-pin (Specification, Port margins). The figures below are the worst port
+pin (Specification, Port margins). The block's edge at the pin comes no earlier
+than the clock of its latest ingress port register, at SS and FF, so a host
+input that changes at that edge cannot race a port register. The figures below are the worst port
 slacks that ``make views`` measured with the committed constraints while it
 wrote the stand-alone files. The input setup slack fell from +478.2 ps on the
 layout of ``release-1`` as the stream inputs took about 1,000 more hold
