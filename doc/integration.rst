@@ -696,6 +696,11 @@ Limits of the views
 - The SRAMs have a typical-corner model only. Every figure on a path through
   a memory is an estimate, at every corner, with a 10% derate on the memory
   cells in place of a corner model.
+- The lane's stand-alone constraints count 25 ps of minimum input delay on
+  ``dq_*`` and ``cfg_*`` in both modes, so a level that drives these pins
+  must hold them at least that long after the lane's registers are clocked.
+  The top does so with 40.6 ps at the least, flat at FF (``make
+  lane-budget``), and times the pins' hold through the lane's view.
 - The lane's Liberty has one clock, ``clk_line``, and its arcs at the
   ``dq_*``, ``cfg_*`` and ``cap_*`` pins count from the ``clk_line`` pin
   through the lane's own dividers and trees. A timer that uses the view must

@@ -18,11 +18,19 @@ sdc = ["constraints/pktz_lane_shift.sdc"]
 # PORT BUDGETS
 # Registered on both sides with only wire between, so each flat path fits one clk_line period:
 # 444 ps outside and the rest inside. The clk_qtr ports carry that share at the end of their
-# own period, 3,111 ps after the edge.
+# own period, 3,111 ps after the edge. The top's register and wire ahead of a dq_ or cfg_ input
+# take at least 40.6 ps after the lane's registers are clocked, flat at FF (make lane-budget), so
+# the minimum counts 25 ps of it in both modes; the top still times the lane's hold at these pins
+# through the lane's timing view.
 [[timing.port]]
 name = ["dq_*", "cfg_*"]
 modes = ["func"]
-input_ns = [0.0, 3.1107]
+input_ns = [0.025, 3.1107]
+
+[[timing.port]]
+name = ["dq_*", "cfg_*"]
+modes = ["shift"]
+input_ns = [0.025, 4.0]
 
 [[timing.port]]
 name = ["cap_*"]
