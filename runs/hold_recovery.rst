@@ -488,10 +488,18 @@ Not done
 --------
 
 - The top's target of 4,000 is missed at 4,388. What is left is not the
-  margin (``hold-6``): 1,553 buffers end at the ingress port registers, most
-  of them for ``shift``, where the stream inputs count from a register near
-  the mean ``scan_clk`` arrival and sign-off gives no credit for the shared
-  clock path; 2,249 end at other registers and cells, on functional paths
+  margin (``hold-6``): 1,553 buffers end at the ingress port registers, set
+  by ``shift``, where the stream inputs count from a register near the mean
+  ``scan_clk`` arrival. ``make hold-paths`` on ``hold-5`` read 436 of the 580
+  pins under 0 ps there before repair, against 302 in ``func`` without the
+  credit. The worst, ``s_axis_tkeep[46]``, is -50.3 ps: its reference
+  register (``u_cellbuf.rd_data[393]``) and its port register share the
+  ``clk_half`` tree down to ``clkbuf_3_1_0``, whose early and late arrivals
+  differ by 33.7 ps, and the port register's leaf is about 16.5 ps later
+  without derates. Sign-off gives no reconvergence credit through a register
+  reference pin (``hold-3``), and the shift budgets count from the mean in
+  the sign-off limits, so the flow buys those buffers for the sign-off's
+  reading. 2,249 end at other registers and cells, on functional paths
   between leaves (the worst, ``checkout_deficit_line[7]`` to
   ``checkout_deficit_s[7]``, has 52 ps between its two leaves at FF); these
   were not taken apart further. The buffer macros' clock pins were not moved
