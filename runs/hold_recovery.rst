@@ -426,6 +426,13 @@ longer what sets the count: at 0 ps the top had 4,362 buffers and the routed
 repair again found nothing under 3 ps (worst 12.2 and 14.0 ps), so the flow
 keeps 3 ps.
 
+``make hold-gap`` on the layouts of ``hold-5`` (``hold-gap-2``) read a
+narrower spread, since the chains now hop between neighbours on one leaf:
+first percentiles of -2.0 ps on the lane's scan inputs, -2.2 ps on the top's,
+-4.2 ps on the buffer macro inputs and -10.1 ps on the 308 ingress register
+pins in ``shift`` (worst -15.4 ps). The routed repair's extraction of the
+same layouts read no endpoint under 7.2 ps at the top or 9.7 ps in the lane.
+
 Lane input budget (``budget-1``)
 --------------------------------
 
@@ -499,11 +506,17 @@ Not done
   without derates. Sign-off gives no reconvergence credit through a register
   reference pin (``hold-3``), and the shift budgets count from the mean in
   the sign-off limits, so the flow buys those buffers for the sign-off's
-  reading. 2,249 end at other registers and cells, on functional paths
-  between leaves (the worst, ``checkout_deficit_line[7]`` to
-  ``checkout_deficit_s[7]``, has 52 ps between its two leaves at FF); these
-  were not taken apart further. The buffer macros' clock pins were not moved
-  (338 buffers end at macro pins).
+  reading. Of the 2,249 that end at other registers and cells, 1,215 end at
+  D of the AHB write data registers (``u_regs.host_wdata``,
+  ``u_regs.command_wdata``), behind their enable logic, so the class rule,
+  which follows buffers only, does not see their ports (``ahb_hwdata``), and
+  565 end ahead of the input ports' own buffers (the stream's among them).
+  The AHB inputs count from a register reference pin in both modes. Functional paths
+  between registers are not what is left: with the hold buffers taken out
+  and parasitics estimated from placement, 17 of the 12,121 D pins of registers not fed from a port lay under 0 ps at
+  FF in ``func`` and 18 in ``shift``, none under -6 ps except
+  ``u_ingress.in_valid``, which a port feeds through logic. The buffer
+  macros' clock pins were not moved (338 buffers end at macro pins).
 - The before and after table against the release (cell area, the lane's
   routed utilization, wire length, power at TT, every mode and corner) needs
   the whole sign-off of the release run and is not made yet.

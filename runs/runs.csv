@@ -75,3 +75,4 @@ hold-4,both,lane minimum input delay 25 ps; credit on the stream inputs only,,,,
 hold-5,pktz_lane,scan chains in tree order after the tree; hold repair on the routed database; signoff --only slack and electrical,102.6,0,7.6,,,,hold_recovery.rst
 hold-5,pktz_top,scan chains in tree order after the tree; hold repair on the routed database; signoff --only slack and electrical,93.3,0,3.2,,,,hold_recovery.rst
 hold-6,both,as hold-5 with repair margins 0 ps,,,,,,,hold_recovery.rst
+hold-gap-2,both,make hold-gap on the layouts of hold-5,,,,,,,hold_recovery.rst
