@@ -3,18 +3,18 @@ pktz_lane,bench_buffer_read_gbps,224.67
 pktz_lane,bench_ingress_gbps,287.96
 pktz_lane,bench_lane_gbps,36
 pktz_lane,bench_lane_mixed_gbps,30.37
-pktz_lane,cell_area_um2,1582.31
+pktz_lane,cell_area_um2,1506.19
 pktz_lane,core_area_um2,2264.57
 pktz_lane,die_area_um2,2526.42
 pktz_lane,excepted_endpoints,0
 pktz_lane,exceptions,4
-pktz_lane,hold_slack_ns,0.005712
+pktz_lane,hold_slack_ns,0.007633
 pktz_lane,period_ns,0.8889
-pktz_lane,power_mw,1.56267
-pktz_lane,setup_slack_ns,0.12008
+pktz_lane,power_mw,1.5538
+pktz_lane,setup_slack_ns,0.102617
 pktz_lane,synth_cells,6449
 pktz_lane,timed_endpoints,13146
-pktz_lane,wire_length_um,56943.4
+pktz_lane,wire_length_um,64213.9
 pktz_top,bench_buffer_read_gbps,224.67
 pktz_top,bench_ingress_gbps,287.96
 pktz_top,bench_lane_gbps,36

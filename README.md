@@ -90,7 +90,7 @@ from run `release-2` (commit 3600b3d), whose layouts `release-3` rebuilt
 byte for byte, and from `flat-3`, `top-e1` and `lane-clk-F`, built from the same
 sources. Runs are named as in `runs/runs.csv`, with a record for each in
 `runs/` (`runs/release_101.rst` and `runs/release.rst` for the last ones). CI
-took 9 min 25 s on commit 341f5d3, from a clean clone with an empty home folder.
+took 10 min 29 s on commit e00e5e0, from a clean clone with an empty home folder.
 
 | target | specification | measured | run |
 |---|---|---|---|
