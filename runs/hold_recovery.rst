@@ -491,6 +491,51 @@ reads the final netlist).
 Setup was spent down to +102.6 ps in the lane and +93.3 ps at the top, above
 the +50 ps that the work may spend.
 
+Record of the new layouts (``record-4``)
+----------------------------------------
+
+``make record`` ran the whole sign-off of both layouts of ``hold-5`` without
+the release bars and wrote ``runs/signoff.csv`` (1 h 56 min). Both verdicts
+are SIGNOFF PASS:
+
+.. code-block:: text
+
+   SIGNOFF PASS pktz_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS pktz_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - lane, ``release-2``
+     - lane, ``record-4``
+     - top, ``release-2``
+     - top, ``record-4``
+   * - cell area
+     - 1,582.3 um2
+     - 1,506.2 um2
+     - 10,969.2 um2
+     - 10,426 um2
+   * - wire length
+     - not recorded
+     - 64,214 um
+     - not recorded
+     - 1,051,400 um
+   * - power on the workload, TT
+     - 1.56 mW
+     - 1.5538 mW
+     - 109.1 mW
+     - 109.24 mW
+   * - worst setup / hold
+     - +120.1 / +5.7 ps
+     - +102.6 / +7.6 ps
+     - +99.0 / +4.4 ps
+     - +93.3 / +3.2 ps
+
+The wire lengths of ``release-2`` are not in its record. The release run,
+with the release bars, the views and the own checks, is still to be made on
+the commit that holds this file.
+
 Not done
 --------
 
@@ -524,5 +569,6 @@ Not done
   of the flow as it stood at each step; ``hold-5`` is the flow of commit
   45439c0, and ``hold-6`` differs from it in the margin only.
   ``hold-gap-1`` sets the release lane beside the top of ``hold-2``.
-- Only the slack and electrical items of the sign-off command were run on
-  ``hold-5``; DRC, LVS, antennas, power and the rest wait for the release run.
+- The release run itself (``make signoff`` with the release bars from a
+  clean clone) has not been made on these layouts; ``record-4`` is the whole
+  sign-off without the bars.

@@ -76,3 +76,4 @@ hold-5,pktz_lane,scan chains in tree order after the tree; hold repair on the ro
 hold-5,pktz_top,scan chains in tree order after the tree; hold repair on the routed database; signoff --only slack and electrical,93.3,0,3.2,,,,hold_recovery.rst
 hold-6,both,as hold-5 with repair margins 0 ps,,,,,,,hold_recovery.rst
 hold-gap-2,both,make hold-gap on the layouts of hold-5,,,,,,,hold_recovery.rst
+record-4,both,make record on the layouts of hold-5 (whole sign-off without the release bars; SIGNOFF PASS at both levels),,,,,,,hold_recovery.rst

@@ -174,9 +174,10 @@ Run `hold-5`, both levels built at eight threads from the flow of commit
 | flat hold over the boundary bits, FF | not negative | +38.3 ps | +46.6 ps (`func`), +40.1 ps (`shift`) |
 
 The scan shift of every chain at both levels passes, and the lane's final
-netlist is proved equal to its RTL. These layouts have not been through the
-whole sign-off: DRC, LVS, antennas, power and the other checks wait for the
-next release run, and the figures table above stays that of the release.
+netlist is proved equal to its RTL. `make record` then ran the whole
+sign-off of both layouts without the release bars (run `record-4`, SIGNOFF
+PASS at both levels) and renewed `runs/signoff.csv`. The release run on them
+has not been made, so the figures table above stays that of the release.
 
 ## Building and testing
 
