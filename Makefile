@@ -11,8 +11,8 @@ FLOORPLAN_SCRIPTS_pktz_top  := flow/scan_swap.tcl flow/top_floorplan.tcl flow/to
 PLACE_SCRIPTS_pktz_top      := flow/top_pins.tcl flow/scan_stitch.tcl
 CTS_SCRIPTS_pktz_lane       := flow/lane_clock_tree.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/shift_mode.tcl constraints/pktz_lane_func.sdc constraints/pktz_lane_shift.sdc
 GRT_SCRIPTS_pktz_lane       := flow/shift_mode.tcl
-CTS_SCRIPTS_pktz_top        := flow/cts_setup.tcl flow/top_clock_tree.tcl flow/shift_mode.tcl flow/top_cts_before.tcl flow/top_cts_after.tcl flow/scan_reorder.tcl flow/port_hold_credit.tcl constraints/pktz_top_func.sdc constraints/pktz_top_shift.sdc tools/crosstalk_off.tcl
-GRT_SCRIPTS_pktz_top        := flow/shift_mode.tcl flow/top_grt_before.tcl flow/port_hold_credit.tcl flow/top_grt_after.tcl
+CTS_SCRIPTS_pktz_top        := flow/cts_setup.tcl flow/top_clock_tree.tcl flow/shift_mode.tcl flow/top_cts_before.tcl flow/top_cts_after.tcl flow/scan_reorder.tcl flow/port_hold_credit.tcl flow/repair_args.tcl constraints/pktz_top_func.sdc constraints/pktz_top_shift.sdc tools/crosstalk_off.tcl
+GRT_SCRIPTS_pktz_top        := flow/shift_mode.tcl flow/repair_args.tcl flow/top_grt_before.tcl flow/port_hold_credit.tcl flow/top_grt_after.tcl
 ECO_SCRIPTS_pktz_top        := flow/top_eco_before.tcl flow/port_hold_credit.tcl
 
 $(eval $(call level_rules,pktz_lane,,))
@@ -132,10 +132,10 @@ slvt:
 
 # HOLD BUFFERS
 # Counted in each level's final layout by the pins that their chains end at. The lane's limit is
-# half of the 1,246 of release 1.0.1; the top's 4,000 is not met yet, so its count is a figure
-# until HOLD_LIMIT_TOP is given.
+# half of its 1,246 of release 1.0.1, and the top's 4,000 is the target of release 1.1 against
+# its 11,329.
 HOLD_LIMIT_LANE ?= 623
-HOLD_LIMIT_TOP  ?=
+HOLD_LIMIT_TOP  ?= 4000
 
 hold-buffers: $(BUILD)/pktz_lane/pktz_lane_final.def $(BUILD)/pktz_top/pktz_top_final.def $(LANE_VIEWS)/pktz_lane.lef scripts/hold_buffers.tcl scripts/hold_trace.tcl
 	mkdir -p $(BUILD)/hold

@@ -23,6 +23,10 @@ export PORT_BUFFERS           = scan_en scan_in*
 # go in the top's own netlist, on the top's side of the port.
 export SHIFT_SDC            = $(DESIGN_DIR)/../constraints/pktz_top_shift.sdc
 export HOLD_SLACK_MARGIN    = 3
+# laypnr's hold repair also pads the endpoints that meet that margin narrowly, and at global
+# routing it added 2,077 buffers where 4 endpoints were under it (hold-5). The repairs after the
+# tree and global routing buffer only the endpoints under the margin (flow/repair_args.tcl).
+export HOLD_REPAIR_ARGS     = -hold_missed_only
 # Setup keeps 40 ps in hand for the symbol outputs: the top has no rows east of the lanes, so a
 # symbol's port buffer stands west of the lane column and its wire runs round the column and back,
 # and extraction read such paths 42 ps later than the global routes had.

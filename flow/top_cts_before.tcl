@@ -1,4 +1,5 @@
 source $::env(DESIGN_DIR)/cts_setup.tcl
+source $::env(DESIGN_DIR)/repair_args.tcl
 
 # CLOCK ROOTS AND LANE PINS BEFORE THE TREE
 # The scan clock mux of clk_line goes to the west mouth of the channel that the clk_line port
