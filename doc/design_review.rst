@@ -576,3 +576,28 @@ Findings at the hold measurement of release 1.1
      - minor
      - Rows added above and here.
      - this table
+   * - H6
+     - laypnr's hold repair also pads endpoints that already meet its margin.
+       On the layout of the flow of H1 to H3 its pass at global route found 4
+       endpoints under 3 ps and added 2,077 buffers, and 1,215 buffers ended
+       at the AHB write data registers, whose pins all lay above 0 ps with
+       every hold buffer taken out.
+     - serious
+     - The top's repairs after the tree and after global routing take
+       ``-hold_missed_only``, as the routed repair already did
+       (``flow/repair_args.tcl``): 2,018 hold buffers at the top, with sign-off
+       hold at +0.8 ps and setup 18.1 ps better. The lane keeps its repairs,
+       under its target.
+     - ``make hold-buffers`` (fails the top over 4,000); sign-off hold at
+       FF; ``make flat-timing``; ``make lane-budget``
+   * - H7
+     - Each memory's clock pin hangs on a leaf buffer of its own, a few ps
+       after its write registers' clocks, and the unshared branch's
+       early/late spread makes up the rest of the 50 ps hold time of the
+       memory model: 163 hold buffers end at memory pins.
+     - minor
+     - Not changed: a branch of its own ahead of each memory's leaf, and a
+       change to the flow's check that keeps every memory within 30 ps of
+       the registers' mean, would take them, and the top's target is met
+       without.
+     - ``make hold-buffers`` (class counts); the hold record

@@ -536,39 +536,142 @@ The wire lengths of ``release-2`` are not in its record. The release run,
 with the release bars, the views and the own checks, is still to be made on
 the commit that holds this file.
 
+Padding of endpoints that meet the margin (``hold-7``)
+-----------------------------------------------------
+
+``stopped-1`` rebuilt both levels of ``hold-5`` from a clean clone of ff12518
+(the top's layout gave ``make hold-paths`` the figures of ``hold-5``, run
+``hold-paths-1``), and its logs show where the top's count comes from. At
+global routing the flow's repair found 4 endpoints under the 3 ps margin, the
+worst at -0.05 ps, and its table reached +10.5 ps of worst hold after 174
+buffers; it went on to 2,077 buffers. After the tree it found 631 endpoints
+and added 2,311. laypnr's hold repair pads the endpoints that meet the margin
+narrowly unless it is given ``-hold_missed_only``, which the routed repair
+already had and the two repairs before it did not.
+
+Two probe scripts, run on the same layout and not kept, read what the
+earlier sections took for the cause:
+
+- The 224 data inputs of the AHB write data registers
+  (``u_regs.host_wdata``, ``u_regs.command_wdata``), with every hold buffer
+  taken out and parasitics estimated from placement, are all above 0 ps in
+  both modes at FF and SS; the worst is +1.0 ps (``shift``, FF,
+  ``host_wdata[23]`` to ``command_wdata[23]``). The 1,215 buffers that end
+  there in ``hold-5`` were padding, not the AHB inputs' budgets, as the Not
+  done section of ``hold-5`` had read them.
+- Each memory's clock pin hangs on a leaf buffer of its own (BUFx16f, one
+  load) under a fifth-level buffer of the tree. On the final extraction at FF
+  the pins' early arrivals are 224.7 to 234.3 ps and those of their write
+  registers 218.7 to 231.0 ps, so a memory is clocked a few ps after its
+  write registers, and the late/early spread of the unshared branch makes the
+  rest of the shortfall. The pins were not moved (see below).
+
+The top's repairs after the tree and after global routing now take
+``-hold_missed_only`` too (``HOLD_REPAIR_ARGS`` in the top's route settings,
+applied by ``flow/repair_args.tcl``); the margin stays 3 ps. The lane is
+unchanged. ``hold-7`` rebuilt the top from the clock tree on the lane of
+``stopped-1``: the repair after the tree added 1,857 buffers for the same 631
+endpoints, the one at global routing 155 for 74, and the routed repair 6 for
+the 4 endpoints that extraction read under 0 ps (worst -6.6 ps, ``shift`` at
+SS).
+
+.. list-table:: ``make hold-buffers`` at the top
+   :header-rows: 1
+
+   * - class
+     - ``hold-5``
+     - ``hold-7``
+   * - scan input (SI) of a flop
+     - 16
+     - 2
+   * - D of a register fed from an input port
+     - 1,553
+     - 1,380
+   * - pin of a buffer macro
+     - 239
+     - 122
+   * - pin of a register file macro
+     - 99
+     - 41
+   * - output port
+     - 232
+     - 0
+   * - D or other pin of another register
+     - 1,219
+     - 129
+   * - input of another cell
+     - 1,030
+     - 344
+   * - all
+     - 4,388
+     - 2,018
+   * - placed cells of the top (taps and fill left out)
+     - 73,912
+     - 71,644
+
+``make hold-buffers`` now fails the top over 4,000 (``HOLD_LIMIT_TOP``); with
+a limit of 2,000 it gave ``HOLD FAIL: 2018 hold buffers, over 2000``.
+
+.. list-table:: Timing of ``hold-7``
+   :header-rows: 1
+
+   * - figure
+     - ``hold-5``
+     - ``hold-7``
+   * - top worst setup, SS (sign-off, ``--only slack,electrical``)
+     - +93.3 ps
+     - +111.4 ps (``u_lane3/sym_label[14]`` to ``sym_label[110]``)
+   * - top worst hold (sign-off)
+     - +3.2 ps
+     - +0.8 ps (``shift``, FF, ``s_axis_tdata[176]`` to
+       ``u_ingress.in_data[176]``); +1.1 ps in ``func`` at FF
+       (``u_cellbuf.macro_write_data[293]`` to a buffer macro's
+       ``wd_in[37]``)
+   * - flat hold, all paths, FF, ``func`` (``flat-4``)
+     - +13.7 ps
+     - +1.2 ps
+   * - flat hold over the 1,256 boundary bits, FF, ``func`` / ``shift``
+     - +46.6 / +40.1 ps
+     - +8.2 / +4.3 ps
+   * - earliest lane input after the lane's registers, FF, ``func`` /
+       ``shift`` (``budget-2``, budget 25 ps and margin 10 ps)
+     - +44.1 / +40.6 ps (``budget-1``)
+     - +56.8 / +44.5 ps
+
+Every item of ``signoff --only slack,electrical`` passed, as did ``make
+flat-timing`` in both modes at SS and FF, ``make lane-budget`` and ``make
+scan-top`` (``scan-top-2``, 33,545 flops). The buffers taken out had given
+setup nothing and hold only margin: setup gained 18.1 ps, and hold at
+sign-off and over the flat boundary came nearer 0 ps without going under it.
+``make hold-gap`` on ``hold-7`` (``hold-gap-3``) read first percentiles of
+-2.1 ps on the top's scan inputs, -5.2 ps on the buffer macro inputs and
+-8.6 ps on the 439 ingress register pins in ``shift``, near those of
+``hold-gap-2``; the routed repair covers them, and sign-off's hold
+stays at or above +0.8 ps.
+
+The memories' clock pins were not moved: with the padding gone, 163 buffers
+end at memory pins, and moving each pin earlier would need a branch of its
+own ahead of its leaf, and a change to the flow's check that keeps every
+memory within 30 ps of the registers' mean.
+
 Not done
 --------
 
-- The top's target of 4,000 is missed at 4,388. What is left is not the
-  margin (``hold-6``): 1,553 buffers end at the ingress port registers, set
-  by ``shift``, where the stream inputs count from a register near the mean
-  ``scan_clk`` arrival. ``make hold-paths`` on ``hold-5`` read 436 of the 580
-  pins under 0 ps there before repair, against 302 in ``func`` without the
-  credit. The worst, ``s_axis_tkeep[46]``, is -50.3 ps: its reference
-  register (``u_cellbuf.rd_data[393]``) and its port register share the
-  ``clk_half`` tree down to ``clkbuf_3_1_0``, whose early and late arrivals
-  differ by 33.7 ps, and the port register's leaf is about 16.5 ps later
-  without derates. Sign-off gives no reconvergence credit through a register
-  reference pin (``hold-3``), and the shift budgets count from the mean in
-  the sign-off limits, so the flow buys those buffers for the sign-off's
-  reading. Of the 2,249 that end at other registers and cells, 1,215 end at
-  D of the AHB write data registers (``u_regs.host_wdata``,
-  ``u_regs.command_wdata``), behind their enable logic, so the class rule,
-  which follows buffers only, does not see their ports (``ahb_hwdata``), and
-  565 end ahead of the input ports' own buffers (the stream's among them).
-  The AHB inputs count from a register reference pin in both modes. Functional paths
-  between registers are not what is left: with the hold buffers taken out
-  and parasitics estimated from placement, 17 of the 12,121 D pins of registers not fed from a port lay under 0 ps at
-  FF in ``func`` and 18 in ``shift``, none under -6 ps except
-  ``u_ingress.in_valid``, which a port feeds through logic. The buffer
-  macros' clock pins were not moved (338 buffers end at macro pins).
-- The before and after table against the release (cell area, the lane's
-  routed utilization, wire length, power at TT, every mode and corner) needs
-  the whole sign-off of the release run and is not made yet.
+- The lane keeps the flow of ``hold-5``: its repairs still pad endpoints that
+  meet the margin, and its 220 buffers are under its target of 623. The same
+  setting would likely take more of them, and was not tried, since it would
+  move the lane's views and with them the top.
+- The memories' clock pins were not moved (163 buffers end at memory pins in
+  ``hold-7``).
+- What ``hold-5``'s Not done list gave as the cause of the top's remainder is
+  corrected above: the AHB write data registers needed no buffers, and the
+  ingress port registers, which count from a register reference pin in
+  ``shift`` where sign-off gives no reconvergence credit, keep 1,380 of the
+  2,018.
 - The figures of ``hold-1`` to ``hold-6`` are from builds at eight threads
   of the flow as it stood at each step; ``hold-5`` is the flow of commit
   45439c0, and ``hold-6`` differs from it in the margin only.
   ``hold-gap-1`` sets the release lane beside the top of ``hold-2``.
-- The release run itself (``make signoff`` with the release bars from a
-  clean clone) has not been made on these layouts; ``record-4`` is the whole
-  sign-off without the bars.
+  ``hold-7`` is the flow of commit 872ae9a.
+- The before and after table against the release, and the release run
+  itself, are in the record of release 1.1.

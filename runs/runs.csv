@@ -77,3 +77,10 @@ hold-5,pktz_top,scan chains in tree order after the tree; hold repair on the rou
 hold-6,both,as hold-5 with repair margins 0 ps,,,,,,,hold_recovery.rst
 hold-gap-2,both,make hold-gap on the layouts of hold-5,,,,,,,hold_recovery.rst
 record-4,both,make record on the layouts of hold-5 (whole sign-off without the release bars; SIGNOFF PASS at both levels),,,,,,,hold_recovery.rst
+stopped-1,both,make signoff from a clean clone of ff12518; stopped during the top's sign-off once hold-7 replaced the flow; lane SIGNOFF PASS with the release bars (lock not compared: no lock folder beside that clone),,,,,,,hold_recovery.rst
+hold-paths-1,pktz_top,make hold-paths on the top of stopped-1 and two probe scripts (AHB write data registers; memory clock pins),,,,,,,hold_recovery.rst
+hold-7,pktz_top,repairs after the tree and global routing without padding (-hold_missed_only); lane of stopped-1; signoff --only slack and electrical,111.4,0,0.8,,,,hold_recovery.rst
+flat-4,both,make flat-timing on hold-7 with the lane of stopped-1,,,,,,,hold_recovery.rst
+budget-2,both,make lane-budget on the views of hold-7,,,,,,,hold_recovery.rst
+scan-top-2,pktz_top,make scan-top on hold-7,,,,,,,hold_recovery.rst
+hold-gap-3,both,make hold-gap on hold-7 with the lane of stopped-1,,,,,,,hold_recovery.rst
