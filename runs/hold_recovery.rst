@@ -654,6 +654,49 @@ end at memory pins, and moving each pin earlier would need a branch of its
 own ahead of its leaf, and a change to the flow's check that keeps every
 memory within 30 ps of the registers' mean.
 
+Record of ``hold-7`` (``record-5``)
+-----------------------------------
+
+The sign-off command ran in full on the top of ``hold-7`` with ``--record``
+(55 min at four jobs) and wrote its figures to ``runs/signoff.csv``. Every
+item passed but ``levels``, which failed because the build folder held no
+sign-off run of the lane, whose layout had been copied from ``stopped-1``:
+
+.. code-block:: text
+
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail pktz_lane: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL pktz_top (not signed off): 28 passed; failed: levels; not applicable: frozen, antenna, rebuilt, faults, record
+
+The lane's own run with ``--record`` followed in the same folder (SIGNOFF
+PASS, its 16 figures equal to those of ``record-4``), and ``--only levels``
+on the top then passed. The release run judges both levels in order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - top figure
+     - ``record-4`` (``hold-5``)
+     - ``record-5`` (``hold-7``)
+   * - cell area
+     - 10,425.7 um2
+     - 10,243.2 um2
+   * - wire length
+     - 1,051,410 um
+     - 1,048,600 um
+   * - power on the workload, TT
+     - 109.239 mW
+     - 96.471 mW
+   * - worst setup / hold
+     - +93.3 / +3.2 ps
+     - +111.4 / +0.8 ps
+
+For the before and after table of the release, ``rebuild-101`` rebuilt the
+layouts of release 1.0.1 (commit 341f5d3) at eight threads: ``make
+hold-buffers`` read 1,246 and 11,329 hold buffers with the classes of
+``hold-0``, and ``signoff --only slack,electrical`` read the release's
++120.1 / +5.7 ps in the lane and +99.0 / +4.4 ps at the top.
+
 Not done
 --------
 

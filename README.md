@@ -146,38 +146,40 @@ Closed:
   share, the supply feed points and the floorplan check.
 
 Open: the five items listed under Release 1.0.1, except the fourth, which the
-hold work below replaces, and the top's hold buffer target.
+hold work below replaces.
 
 ## Since release 1.0.1: hold buffers
 
 The flow now fixes each class of hold buffer at its cause
-(`runs/hold_recovery.rst`, design review H1 to H5). The repairs aim at 3 ps,
+(`runs/hold_recovery.rst`, design review H1 to H7). The repairs aim at 3 ps,
 the first percentile of the difference between their estimate and extraction
 (`make hold-gap`), and a hold repair on the routed database mends what routing
-takes under 3 ps. Once the tree is built, the scan chains are put in tree
-order. The forwarded `s_axis_aclk` leaves no earlier than the latest ingress
-port register is clocked, and the repairs give the stream inputs the shared
-clock path's credit that sign-off gives. The lane's `dq_` and `cfg_` inputs
-count a minimum delay of 25 ps, checked against the flat arrival by `make
-lane-budget`.
+takes under 3 ps. At the top, the repairs before routing buffer only the
+endpoints under that margin: laypnr otherwise pads endpoints that already meet
+it, which had bought more than half of the top's buffers. Once the tree is
+built, the scan chains are put in tree order. The forwarded `s_axis_aclk`
+leaves no earlier than the latest ingress port register is clocked, and the
+repairs give the stream inputs the shared clock path's credit that sign-off
+gives. The lane's `dq_` and `cfg_` inputs count a minimum delay of 25 ps,
+checked against the flat arrival by `make lane-budget`.
 
-Run `hold-5`, both levels built at eight threads from the flow of commit
-45439c0, with `signoff --only slack,electrical` on each:
+Runs `hold-5` (both levels, the flow of commit 45439c0) and `hold-7` (the top
+rebuilt with the repairs unpadded, commit 872ae9a, on the same lane), built at
+eight threads, with `signoff --only slack,electrical` on each:
 
-| figure | target | release 1.0.1 | `hold-5` |
+| figure | target | release 1.0.1 | `hold-5` / `hold-7` |
 |---|---|---|---|
 | hold buffers, lane | at most 623 | 1,246 | 220 |
-| hold buffers, top | at most 4,000 | 11,329 | 4,388, missed (`signoff/pending`) |
-| placed cells, lane / top | | 8,385 / 80,291 | 7,366 / 73,912 |
+| hold buffers, top | at most 4,000 | 11,329 | 2,018 (`hold-7`; 4,388 in `hold-5`) |
+| placed cells, lane / top | | 8,385 / 80,291 | 7,366 / 71,644 |
 | lane setup, SS / hold, FF | not negative, setup spent to no less than +50 ps | +120.1 / +5.7 ps | +102.6 / +7.6 ps |
-| top setup, SS / hold, FF | not negative, setup spent to no less than +50 ps | +99.0 / +4.4 ps | +93.3 / +3.2 ps |
-| flat hold over the boundary bits, FF | not negative | +38.3 ps | +46.6 ps (`func`), +40.1 ps (`shift`) |
+| top setup, SS / hold, FF | not negative, setup spent to no less than +50 ps | +99.0 / +4.4 ps | +111.4 / +0.8 ps |
+| flat hold over the boundary bits, FF | not negative | +38.3 ps | +8.2 ps (`func`), +4.3 ps (`shift`) |
 
 The scan shift of every chain at both levels passes, and the lane's final
-netlist is proved equal to its RTL. `make record` then ran the whole
-sign-off of both layouts without the release bars (run `record-4`, SIGNOFF
-PASS at both levels) and renewed `runs/signoff.csv`. The release run on them
-has not been made, so the figures table above stays that of the release.
+netlist is proved equal to its RTL. `make record` renewed `runs/signoff.csv`
+from these layouts. The release run on them has not been made, so the figures
+table above stays that of the release.
 
 ## Building and testing
 
