@@ -697,6 +697,14 @@ hold-buffers`` read 1,246 and 11,329 hold buffers with the classes of
 ``hold-0``, and ``signoff --only slack,electrical`` read the release's
 +120.1 / +5.7 ps in the lane and +99.0 / +4.4 ps at the top.
 
+The lane's clock insertion moved with its rebuild (``lane-ins-1``, a probe
+script, not kept, that takes the mean of the early and late arrivals at SS on
+the sign-off command's extraction; on ``rebuild-101`` it gives the 252.3 and
+249.4 ps of ``lane-clk-F``): ``clk_half`` 252.6 ps and ``clk_qtr`` 249.9 ps
+from the lane pin to the registers on the lane of ``hold-5``, so ``clk_half``
+is 2.6 ps over its 250 ps share, where it was 2.3 ps over
+(``signoff/pending``).
+
 Not done
 --------
 

@@ -86,3 +86,4 @@ scan-top-2,pktz_top,make scan-top on hold-7,,,,,,,hold_recovery.rst
 hold-gap-3,both,make hold-gap on hold-7 with the lane of stopped-1,,,,,,,hold_recovery.rst
 record-5,pktz_top,signoff --record on the top of hold-7 (all items passed but levels: no lane run in that build folder); then the lane's --record (SIGNOFF PASS) and the top's --only levels (pass),111.4,0,0.8,,,10243.2,hold_recovery.rst
 rebuild-101,both,layouts of 341f5d3 (release 1.0.1) rebuilt at eight threads (hold buffers as hold-0); signoff --only slack and electrical on each,,,,,,,hold_recovery.rst
+lane-ins-1,pktz_lane,mean of early and late clock arrivals at SS from the lane pin to its registers on the sign-off extraction (probe script; gives lane-clk-F's figures on rebuild-101),,,,,,,hold_recovery.rst
