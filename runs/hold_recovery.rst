@@ -672,6 +672,15 @@ The lane's own run with ``--record`` followed in the same folder (SIGNOFF
 PASS, its 16 figures equal to those of ``record-4``), and ``--only levels``
 on the top then passed. The release run judges both levels in order.
 
+The same missing lane run made the top's power figure of ``record-5`` wrong:
+the top's total on the workload takes each lane instance's power from the
+lane's own run, and with none in the folder it counted the eight lanes as
+0 mW. It read 96.471 mW, 12.43 mW (eight times the lane's 1.5538 mW) under
+the 108.9 mW of the release run ``release-4``, whose record item failed on
+that figure alone. ``make record RECORD_CHECKS=power`` (``record-6``) in the
+folder that now held the lane's run gave 1.5538 mW for the lane and
+108.901 mW for the top, and renewed ``runs/signoff.csv``.
+
 .. list-table::
    :header-rows: 1
 
@@ -686,7 +695,7 @@ on the top then passed. The release run judges both levels in order.
      - 1,048,600 um
    * - power on the workload, TT
      - 109.239 mW
-     - 96.471 mW
+     - 108.901 mW (``record-6``; 96.471 mW in ``record-5``, see below)
    * - worst setup / hold
      - +93.3 / +3.2 ps
      - +111.4 / +0.8 ps

@@ -27,7 +27,7 @@ pktz_top,exceptions,16
 pktz_top,hold_slack_ns,0.000765
 pktz_top,max_delays_ns,4.8889
 pktz_top,period_ns,0.8889
-pktz_top,power_mw,96.4709
+pktz_top,power_mw,108.901
 pktz_top,setup_slack_ns,0.111432
 pktz_top,synth_cells,58170
 pktz_top,timed_endpoints,69539
