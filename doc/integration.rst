@@ -98,7 +98,7 @@ that captures an output shares no clock path with the block's reference
 register. A reference pin that the constraints name themselves, the port
 ``s_axis_aclk`` for the ingress, stays in the file with its credit.
 
-The present hand-off files come from run ``release-2`` (commit 3600b3d).
+The present hand-off files come from run ``release-5`` (commit 068299a).
 Each file's first line names the database it was measured on.
 
 The committed constraints stay the sign-off's. The hand-off files hold
@@ -329,9 +329,13 @@ pin (Specification, Port margins). The block's edge at the pin comes no earlier
 than the clock of its latest ingress port register, at SS and FF, so a host
 input that changes at that edge cannot race a port register. The figures below are the worst port
 slacks that ``make views`` measured with the committed constraints while it
-wrote the stand-alone files. The input setup slack fell from +478.2 ps on the
-layout of ``release-1`` as the stream inputs took about 1,000 more hold
-buffers (run record Release 1.0, Rebuild after the fix).
+wrote the stand-alone files, read from the records it keeps for each mode and
+corner. The input setup slack fell from +478.2 ps on the layout of
+``release-1`` as the stream inputs took about 1,000 more hold buffers (run
+record Release 1.0, Rebuild after the fix), and from +370.3 ps in release 1.0.1
+to +345.5 ps in release 1.1, whose forwarded clock leaves after the latest
+ingress port register; the input hold slack fell from +44.8 ps to +30.4 ps with
+fewer hold buffers on the stream inputs.
 
 .. list-table:: Room left inside the block on the ingress inputs
    :header-rows: 1
@@ -340,11 +344,11 @@ buffers (run record Release 1.0, Rebuild after the fix).
      - value
    * - input setup slack that the ingress registers leave, SS, ``func``
        (how much more input delay the block could take)
-     - +370.3 ps (``s_axis_tdata[86]``), run ``release-2``
+     - +345.5 ps (``s_axis_tdata[13]``), run ``release-5``
    * - input hold slack, FF, ``func``
-     - +44.8 ps (``s_axis_tdata[392]``), run ``release-2``
+     - +30.4 ps (``s_axis_tdata[176]``), run ``release-5``
    * - ``s_axis_tready`` output setup slack, SS, and hold slack, FF
-     - +623.6 ps and +76.8 ps, run ``release-2``
+     - +622.0 ps and +56.8 ps, run ``release-5``
 
 Resets
 ------
@@ -473,7 +477,7 @@ At the top with the lanes as views, the top-to-lane paths therefore appear as
 boundary, from the top's ``clk_qtr`` to the lanes' ``clk_qtr`` and back.
 
 The tables below were written by ``make ratio-slack`` on the routed layouts
-of run ``release-2`` (commit 3600b3d) and are pasted here unchanged.
+of run ``release-5`` (commit 068299a) and are pasted here unchanged.
 
 Slack between the line clocks, ``func``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,164 +495,164 @@ Slack between the line clocks, ``func``
      - hold FF
    * - lane alone
      - ``clk_line`` to ``clk_half``
-     - +462.4 (11)
-     - +56.5 (11)
-     - +604.0 (11)
-     - +32.3 (11)
-     - +682.4 (11)
-     - +17.2 (11)
+     - +479.8 (1)
+     - +130.2 (1)
+     - +614.0 (1)
+     - +87.3 (1)
+     - +689.6 (1)
+     - +58.5 (1)
    * - lane alone
      - ``clk_half`` to ``clk_line``
-     - +616.2 (43)
-     - +58.0 (43)
-     - +699.2 (43)
-     - +35.0 (43)
-     - +744.1 (43)
-     - +22.6 (43)
+     - +545.2 (34)
+     - +74.0 (34)
+     - +656.1 (34)
+     - +46.6 (34)
+     - +717.4 (34)
+     - +32.1 (34)
    * - lane alone
      - ``clk_line`` to ``clk_qtr``
-     - +402.7 (1)
-     - +119.3 (1)
-     - +558.5 (1)
-     - +79.9 (1)
-     - +646.9 (1)
-     - +54.7 (1)
+     - +387.7 (2)
+     - +121.9 (2)
+     - +547.7 (2)
+     - +76.8 (2)
+     - +640.1 (2)
+     - +46.7 (2)
    * - lane alone
      - ``clk_qtr`` to ``clk_line``
-     - +537.4 (1)
-     - +160.1 (1)
-     - +647.6 (1)
-     - +102.7 (1)
-     - +712.4 (1)
-     - +69.9 (1)
+     - +602.6 (1)
+     - +99.0 (1)
+     - +693.2 (1)
+     - +63.3 (1)
+     - +744.3 (1)
+     - +40.7 (1)
    * - lane alone
      - ``clk_half`` to ``clk_qtr``
-     - +1054.1 (41)
-     - +43.0 (41)
-     - +1296.3 (41)
-     - +24.7 (41)
-     - +1424.0 (41)
-     - +11.6 (41)
+     - +1053.9 (9)
+     - +68.8 (9)
+     - +1297.1 (9)
+     - +42.5 (9)
+     - +1425.2 (9)
+     - +24.6 (9)
    * - lane alone
      - ``clk_qtr`` to ``clk_half``
-     - +414.5 (537)
-     - +45.1 (537)
-     - +858.9 (537)
-     - +27.6 (537)
-     - +1106.9 (537)
-     - +12.7 (537)
+     - +367.5 (503)
+     - +84.7 (503)
+     - +836.9 (503)
+     - +55.5 (503)
+     - +1092.1 (503)
+     - +37.9 (503)
    * - top, lanes by their views
      - ``clk_line`` to ``clk_half``
-     - +184.3 (875)
-     - +61.1 (875)
-     - +355.2 (875)
-     - +39.5 (875)
-     - +425.8 (875)
-     - +25.8 (875)
+     - +140.9 (657)
+     - +50.1 (657)
+     - +375.3 (657)
+     - +22.7 (657)
+     - +430.1 (657)
+     - +7.0 (657)
    * - top, lanes by their views
      - ``clk_half`` to ``clk_line``
-     - +110.5 (1097)
-     - +33.6 (1097)
-     - +342.1 (1097)
-     - +27.8 (1097)
-     - +469.3 (1097)
-     - +21.0 (1097)
+     - +121.4 (880)
+     - +32.3 (880)
+     - +371.3 (880)
+     - +17.6 (880)
+     - +501.4 (880)
+     - +7.7 (880)
    * - top, lanes by their views
      - ``clk_line`` to ``clk_qtr``
-     - +420.8 (22)
-     - +89.5 (22)
-     - +560.9 (22)
-     - +55.5 (22)
-     - +640.2 (22)
-     - +32.7 (22)
+     - +417.9 (17)
+     - +68.6 (17)
+     - +570.4 (17)
+     - +29.6 (17)
+     - +650.1 (17)
+     - +7.8 (17)
    * - top, lanes by their views
      - ``clk_qtr`` to ``clk_line``
-     - +89.1 (1256)
-     - +115.2 (1256)
-     - +352.5 (1256)
-     - +76.7 (1256)
-     - +497.6 (1256)
-     - +51.9 (1256)
+     - +124.6 (1258)
+     - +91.6 (1258)
+     - +373.7 (1258)
+     - +49.9 (1258)
+     - +510.8 (1258)
+     - +22.4 (1258)
    * - top, lanes by their views
      - ``clk_half`` to ``clk_qtr``
-     - +110.0 (1688)
-     - +47.6 (1688)
-     - +645.8 (1688)
-     - +37.3 (1688)
-     - +940.5 (1688)
-     - +27.0 (1688)
+     - +152.5 (1277)
+     - +64.8 (1277)
+     - +678.2 (1277)
+     - +38.7 (1277)
+     - +960.9 (1277)
+     - +21.6 (1277)
    * - top, lanes by their views
      - ``clk_qtr`` to ``clk_half``
-     - +90.4 (5052)
-     - +46.2 (5052)
-     - +659.1 (5052)
-     - +27.1 (5052)
-     - +969.9 (5052)
-     - +16.7 (5052)
+     - +162.4 (4634)
+     - +51.7 (4634)
+     - +686.8 (4634)
+     - +32.7 (4634)
+     - +969.8 (4634)
+     - +20.0 (4634)
    * - flat, both levels
      - ``clk_line`` to ``clk_half``
-     - +184.3 (963)
-     - +56.5 (963)
-     - +355.2 (963)
-     - +32.3 (963)
-     - +425.8 (963)
-     - +17.2 (963)
+     - +140.9 (665)
+     - +50.1 (665)
+     - +375.3 (665)
+     - +22.7 (665)
+     - +430.1 (665)
+     - +7.0 (665)
    * - flat, both levels
      - ``clk_half`` to ``clk_line``
-     - +110.5 (1441)
-     - +33.6 (1441)
-     - +342.1 (1441)
-     - +27.8 (1441)
-     - +469.3 (1441)
-     - +21.0 (1441)
+     - +121.4 (1152)
+     - +32.3 (1152)
+     - +371.3 (1152)
+     - +17.6 (1152)
+     - +501.4 (1152)
+     - +7.7 (1152)
    * - flat, both levels
      - ``clk_line`` to ``clk_qtr``
-     - +402.7 (14)
-     - +89.5 (14)
-     - +558.5 (14)
-     - +55.5 (14)
-     - +640.2 (14)
-     - +32.7 (14)
+     - +387.7 (17)
+     - +93.8 (17)
+     - +547.7 (17)
+     - +60.9 (17)
+     - +640.1 (17)
+     - +41.0 (17)
    * - flat, both levels
      - ``clk_qtr`` to ``clk_line``
-     - +89.1 (24)
-     - +121.2 (24)
-     - +352.5 (24)
-     - +77.7 (24)
-     - +497.6 (24)
-     - +52.2 (24)
+     - +124.6 (26)
+     - +91.6 (26)
+     - +373.7 (26)
+     - +49.9 (26)
+     - +510.8 (26)
+     - +22.4 (26)
    * - flat, both levels
      - ``clk_half`` to ``clk_qtr``
-     - +110.0 (2016)
-     - +43.0 (2016)
-     - +645.8 (2016)
-     - +24.7 (2016)
-     - +940.5 (2016)
-     - +11.6 (2016)
+     - +152.5 (1349)
+     - +64.8 (1349)
+     - +678.2 (1349)
+     - +38.7 (1349)
+     - +960.9 (1349)
+     - +21.6 (1349)
    * - flat, both levels
      - ``clk_qtr`` to ``clk_half``
-     - +90.4 (9348)
-     - +45.1 (9348)
-     - +659.1 (9348)
-     - +27.1 (9348)
-     - +969.9 (9348)
-     - +12.7 (9348)
+     - +162.4 (8658)
+     - +51.7 (8658)
+     - +686.8 (8658)
+     - +32.7 (8658)
+     - +969.8 (8658)
+     - +20.0 (8658)
    * - flat, both levels
      - the top's ``clk_qtr`` to the lanes' ``clk_qtr``
-     - +3109.2 (1240)
-     - +115.1 (1240)
-     - +3242.9 (1240)
-     - +76.7 (1240)
-     - +3318.4 (1240)
-     - +51.9 (1240)
+     - +3023.0 (1240)
+     - +106.2 (1240)
+     - +3190.9 (1240)
+     - +75.0 (1240)
+     - +3284.1 (1240)
+     - +55.9 (1240)
    * - flat, both levels
      - the lanes' ``clk_qtr`` to the top's ``clk_qtr``
-     - +3099.2 (16)
-     - +104.0 (16)
-     - +3250.5 (16)
-     - +62.5 (16)
-     - +3333.2 (16)
-     - +37.7 (16)
+     - +3085.2 (16)
+     - +68.9 (16)
+     - +3236.5 (16)
+     - +29.7 (16)
+     - +3315.9 (16)
+     - +8.0 (16)
 
 Slack between the line clocks, ``shift``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -699,7 +703,7 @@ Limits of the views
 - The lane's stand-alone constraints count 25 ps of minimum input delay on
   ``dq_*`` and ``cfg_*`` in both modes, so a level that drives these pins
   must hold them at least that long after the lane's registers are clocked.
-  The top does so with 40.6 ps at the least, flat at FF (``make
+  The top does so with 44.5 ps at the least, flat at FF (``make
   lane-budget``), and times the pins' hold through the lane's view.
 - The lane's Liberty has one clock, ``clk_line``, and its arcs at the
   ``dq_*``, ``cfg_*`` and ``cap_*`` pins count from the ``clk_line`` pin

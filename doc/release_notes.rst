@@ -1,6 +1,61 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 is the block at commit 068299a, signed off by run ``release-5``:
+``make signoff`` from a clean clone of that commit into an empty build folder,
+left untouched until it ended, with the sign-off command's release bars
+(``--release``) on both levels. Every own check of the project passed in the
+same run.
+
+.. list-table:: Verdicts of ``release-5``
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, SS
+     - hold, FF
+   * - ``pktz_lane``
+     - SIGNOFF PASS (28 passed)
+     - +102.6 ps
+     - +7.6 ps
+   * - ``pktz_top``
+     - SIGNOFF PASS (30 passed)
+     - +111.4 ps
+     - +1.1 ps (func), +0.8 ps (shift)
+
+The release takes the hold buffers back to their causes: 220 in each lane
+against 1,246, and 2,018 at the top against 11,329. The RTL and the locked
+testbench are those of release 1.0.1. What changed:
+
+- The flow's hold repairs aim at 3 ps, and a repair on the routed database
+  with extracted parasitics mends what routing takes under it. At the top the
+  repairs before routing buffer only the endpoints under that margin.
+- The scan chains are ordered by clock branch, leaf buffer and place once the
+  tree is built, with the same flops, ends and synchronizer pairs as before.
+- ``s_axis_aclk`` leaves no earlier than the latest ingress port register is
+  clocked. A host input that changes at the block's edge cannot race a port
+  register (Integration notes, Ports and budgets).
+- The lane's ``dq_`` and ``cfg_`` inputs count a minimum delay of 25 ps
+  after the lane's registers are clocked. A level that drives a lane must hold
+  them that long; the top holds them 44.5 ps at the least, flat at FF.
+- Cell area fell by 4.8% in the lane and 6.6% at the top; the power on the
+  workload at TT moved from 109.1 to 108.9 mW at the top.
+
+Rebuilding is as for release 1.0 below. ``make signoff`` from a clean
+checkout of the release commit took 1 h 6 min in ``release-5``. An earlier run
+of the same sources, ``release-4``, failed the top's record item on a power
+figure written without the lanes; the figure was renewed, and nothing else
+changed.
+
+Open in release 1.1: the ten-word FIFO build (35.11 to 35.13 Gb/s), the lane's
+``clk_half`` insertion (252.6 ps, 2.6 ps over its 250 ps share), the boundary
+registers' own trunk tap (design review D2) and the seven surviving mutants
+with their arguments. The top's hold at sign-off has under 1 ps in hand at FF
+in both modes, and the flat hold over the lane boundary 4.3 ps in ``shift``.
+
 Release 1.0.1
 -------------
 

@@ -1115,8 +1115,9 @@ for real skew on a boundary path at FF, too little to budget as skew (D2 in
 The lane alone sees none of the top's register and wire ahead of its inputs,
 so a minimum input delay of 0 asks its boundary registers to be buffered for
 the whole clock-to-output that the top already provides. Flat at FF the
-earliest arrival at any lane input comes at least 40.6 ps after the lane's
-registers are clocked, in either mode (run ``budget-1``). The lane's
+earliest arrival at any lane input came at least 40.6 ps after the lane's
+registers are clocked, in either mode (run ``budget-1``), and 44.5 ps in
+release 1.1 (run ``release-5``). The lane's
 constraints count 25 ps of that as the minimum delay on ``dq_`` and ``cfg_``,
 and ``make lane-budget`` fails when the flat figure falls within 10 ps of it.
 

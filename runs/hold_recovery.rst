@@ -537,7 +537,7 @@ with the release bars, the views and the own checks, is still to be made on
 the commit that holds this file.
 
 Padding of endpoints that meet the margin (``hold-7``)
------------------------------------------------------
+------------------------------------------------------
 
 ``stopped-1`` rebuilt both levels of ``hold-5`` from a clean clone of ff12518
 (the top's layout gave ``make hold-paths`` the figures of ``hold-5``, run

@@ -87,5 +87,7 @@ hold-gap-3,both,make hold-gap on hold-7 with the lane of stopped-1,,,,,,,hold_re
 record-5,pktz_top,signoff --record on the top of hold-7 (all items passed but levels: no lane run in that build folder); then the lane's --record (SIGNOFF PASS) and the top's --only levels (pass),111.4,0,0.8,,,10243.2,hold_recovery.rst
 rebuild-101,both,layouts of 341f5d3 (release 1.0.1) rebuilt at eight threads (hold buffers as hold-0); signoff --only slack and electrical on each,,,,,,,hold_recovery.rst
 lane-ins-1,pktz_lane,mean of early and late clock arrivals at SS from the lane pin to its registers on the sign-off extraction (probe script; gives lane-clk-F's figures on rebuild-101),,,,,,,hold_recovery.rst
-release-4,both,make signoff from a clean clone of 38a6ff9 with the release bars; lane SIGNOFF PASS; top SIGNOFF FAIL on record alone (power 108.9 mW against the 96.471 mW of record-5); every own check passed,111.4,0,0.8,,,10243.2,hold_recovery.rst
+release-4,both,make signoff from a clean clone of 38a6ff9 with the release bars; lane SIGNOFF PASS; top SIGNOFF FAIL on record alone (power 108.9 mW against the 96.471 mW of record-5); every own check passed,111.4,0,0.8,,,10243.2,release_11.rst
 record-6,both,make record RECORD_CHECKS=power on the layouts of hold-7 with the lane's run in the folder (lane 1.5538 mW; top 108.901 mW),,,,,,,hold_recovery.rst
+release-5,pktz_lane,make signoff from a clean clone of 068299a with the release bars (release 1.1),102.6,0,7.6,0,0,1506.2,release_11.rst
+release-5,pktz_top,make signoff from a clean clone of 068299a with the release bars (release 1.1),111.4,0,0.8,0,0,10243.2,release_11.rst
