@@ -53,8 +53,9 @@ changed.
 Open in release 1.1: the ten-word FIFO build (35.11 to 35.13 Gb/s), the lane's
 ``clk_half`` insertion (252.6 ps, 2.6 ps over its 250 ps share), the boundary
 registers' own trunk tap (design review D2) and the seven surviving mutants
-with their arguments. The top's hold at sign-off has under 1 ps in hand at FF
-in both modes, and the flat hold over the lane boundary 4.3 ps in ``shift``.
+with their arguments. The top's hold at sign-off has +0.8 ps in hand at FF in
+``shift`` and +1.1 ps in ``func``, and the flat hold over the lane boundary
++4.3 ps in ``shift``.
 
 Release 1.0.1
 -------------

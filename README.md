@@ -34,18 +34,9 @@ constraint files of the views. It took 1 h 6 min (`runs/release_11.rst`). CI
 took 6 min 2 s on commit 068299a, from a clean clone with an empty home folder.
 
 The release takes the hold buffers back to their causes (design review H1 to
-H7, `runs/hold_recovery.rst`). The RTL and the locked testbench are those of
-release 1.0.1. The repairs aim at 3 ps of hold, the first percentile of the
-difference between their estimate and extraction, and a hold repair on the
-routed database mends what routing takes under it. At the top the repairs
-before routing buffer only the endpoints under that margin: laypnr otherwise
-pads endpoints that already meet it, which had bought more than half of the
-top's buffers. Once the tree is built, the scan chains are put in tree order.
-The forwarded `s_axis_aclk` leaves no earlier than the latest ingress port
-register is clocked, and the repairs give the stream inputs the shared clock
-path's credit that sign-off gives. The lane's `dq_` and `cfg_` inputs count a
-minimum delay of 25 ps, checked against the flat arrival by `make
-lane-budget`.
+H7); what changed is listed in `doc/release_notes.rst`, and the fixes with
+their runs are in `runs/hold_recovery.rst`. The RTL and the locked testbench
+are those of release 1.0.1.
 
 | figure | target | release 1.0.1 | release 1.1 |
 |---|---|---|---|
