@@ -123,9 +123,9 @@ include tools/phase.mk
 SLVT_LANE_NETLIST ?= $(firstword $(wildcard $(BUILD)/signoff/pktz_lane/layout/final.v) $(BUILD)/pktz_lane/pktz_lane_place.v)
 SLVT_TOP_NETLIST  ?= $(firstword $(wildcard $(BUILD)/signoff/pktz_top/layout/final.v) $(BUILD)/pktz_top/pktz_top_place.v)
 
-.PHONY: checks slvt hold-buffers
+.PHONY: checks slvt hold-buffers clock-cells
 
-checks: xcheck xtraffic slvt flat-timing phase hold-buffers lane-budget
+checks: xcheck xtraffic slvt flat-timing phase hold-buffers lane-budget clock-cells
 
 slvt:
 	tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) pktz_lane $(SLVT_LANE_NETLIST) pktz_top $(SLVT_TOP_NETLIST)
@@ -145,6 +145,20 @@ hold-buffers: $(BUILD)/pktz_lane/pktz_lane_final.def $(BUILD)/pktz_top/pktz_top_
 	LEVEL=pktz_top DEF=$(BUILD)/pktz_top/pktz_top_final.def LANE_LEF=$(LANE_VIEWS)/pktz_lane.lef HOLD_LIMIT=$(HOLD_LIMIT_TOP) FLOW_HOME=$(FLOW_HOME) \
 	  openroad -exit -no_splash scripts/hold_buffers.tcl > $(BUILD)/hold/pktz_top.log 2>&1; \
 	  status=$$?; sed -n '/hold buffers in/,$$p' $(BUILD)/hold/pktz_top.log; [ $$status -eq 0 ] && grep -q '^HOLD PASS' $(BUILD)/hold/pktz_top.log
+
+# CLOCK CELLS
+# Buffers, gates and sinks of each clock tree in each level's final layout, from the clock ports
+# and the two divider gates.
+DIVIDER_GATES := clk_half u_clkrst.u_icg_half.u_icg clk_qtr u_clkrst.u_icg_qtr.u_icg
+
+clock-cells: $(BUILD)/pktz_lane/pktz_lane_final.def $(BUILD)/pktz_top/pktz_top_final.def $(LANE_VIEWS)/pktz_lane.lef scripts/clock_cells.tcl
+	mkdir -p $(BUILD)/clock
+	LEVEL=pktz_lane DEF=$(BUILD)/pktz_lane/pktz_lane_final.def CLOCK_PORTS="clk_line scan_clk" DIVIDER_GATES="$(DIVIDER_GATES)" \
+	  FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash scripts/clock_cells.tcl > $(BUILD)/clock/pktz_lane.log 2>&1; \
+	  status=$$?; sed -n '/^CLOCK CELLS/,$$p' $(BUILD)/clock/pktz_lane.log; [ $$status -eq 0 ] && grep -q '^CLOCK CELLS PASS' $(BUILD)/clock/pktz_lane.log
+	LEVEL=pktz_top DEF=$(BUILD)/pktz_top/pktz_top_final.def LANE_LEF=$(LANE_VIEWS)/pktz_lane.lef CLOCK_PORTS="clk_line hclk scan_clk" \
+	  DIVIDER_GATES="$(DIVIDER_GATES)" FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash scripts/clock_cells.tcl > $(BUILD)/clock/pktz_top.log 2>&1; \
+	  status=$$?; sed -n '/^CLOCK CELLS/,$$p' $(BUILD)/clock/pktz_top.log; [ $$status -eq 0 ] && grep -q '^CLOCK CELLS PASS' $(BUILD)/clock/pktz_top.log
 
 # WHOLE SIGN-OFF
 # Every level from the sources to GDS, the sign-off command on each (the top at
