@@ -147,10 +147,12 @@ hold-buffers: $(BUILD)/pktz_lane/pktz_lane_final.def $(BUILD)/pktz_top/pktz_top_
 	  status=$$?; sed -n '/hold buffers in/,$$p' $(BUILD)/hold/pktz_top.log; [ $$status -eq 0 ] && grep -q '^HOLD PASS' $(BUILD)/hold/pktz_top.log
 
 # WHOLE SIGN-OFF
-# Every level from the sources to GDS, the sign-off command on each (the top at
-# four jobs, for memory) with the release bars, then the project's own checks,
-# which read the sign-off runs' final netlists and parasitics, and the hand-off
-# views. Each step runs even when an earlier one fails, and the target fails if
+# Every level from the sources to GDS, the hand-off views from the same final
+# databases, the sign-off command on each (the top at four jobs, for memory)
+# with the release bars, then the project's own checks, which read the sign-off
+# runs' final netlists and parasitics, and the slack between the ratios. The
+# views come before the command, whose rebuilt item compares the committed
+# views with them. Each step runs even when an earlier one fails, and the target fails if
 # any did. A release run compares its figures with runs/signoff.csv and cannot
 # write it, so after a change that moves them, make record renews the file from
 # the same build. RECORD_CHECKS limits it to some checks, as a comma list, and the top then
@@ -164,13 +166,14 @@ signoff:
 	status=0; \
 	$(MAKE) final-lane || status=1; \
 	$(MAKE) views-lane final-top || status=1; \
+	$(MAKE) views || status=1; \
 	$(SIGNOFF) run signoff/pktz_lane.toml $(SIGNOFF_MODE) -j 8 || status=1; \
 	$(SIGNOFF) run signoff/pktz_top.toml $(SIGNOFF_MODE) -j 4 || status=1; \
 	$(MAKE) scan-lane || status=1; \
 	$(MAKE) scan-top || status=1; \
 	$(MAKE) equiv-lane || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) views ratio-slack || status=1; \
+	$(MAKE) ratio-slack || status=1; \
 	exit $$status
 
 RECORD_CHECKS ?=
@@ -178,3 +181,24 @@ RECORD_CHECKS ?=
 record:
 	$(SIGNOFF) run signoff/pktz_lane.toml --record -j 8 $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS) --out $(BUILD)/record/pktz_lane)
 	$(SIGNOFF) run signoff/pktz_top.toml --record -j $(if $(RECORD_CHECKS),8,4) $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS) --out $(BUILD)/record/pktz_top)
+
+# COMMITTED VIEWS
+# The abstract, the timing views and the stand-alone constraints of both levels are kept in
+# views/, and the sign-off command's rebuilt item holds them equal to those that make views
+# writes in the same run. After a change to a layout, make renew-views RUN=NAME copies them from
+# the build once make views has written and checked them, and names the run in views/README.rst.
+# Netlists, parasitics and GDS stay in the build.
+COMMITTED_VIEWS := $(foreach level,$(VIEW_LEVELS),$(level)/$(level).lef \
+  $(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(corner).lib) \
+  $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(mode)_$(corner).sdc)))
+
+.PHONY: renew-views
+
+renew-views: $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(VIEW_CHECKS)
+	@test -n "$(RUN)" || { echo "renew-views: give RUN, the run in runs/runs.csv that built the layouts"; exit 1; }
+	rm -rf $(addprefix views/,$(VIEW_LEVELS))
+	for view in $(COMMITTED_VIEWS); do \
+	  mkdir -p views/$$(dirname $$view) && cp $(VIEWS_DIR)/$$view views/$$view || exit 1; \
+	done
+	sed -i 's/^\(The files come from run \)``[^`]*``/\1``$(RUN)``/' views/README.rst
+	grep -q '^The files come from run ``$(RUN)``' views/README.rst
