@@ -70,3 +70,18 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement; test_mode, which only shift uses, is held low as in functional mode"
+
+# COMMITTED VIEWS
+# The views kept in views/ against those that make views wrote from this build's final
+# databases; make renew-views copies them after a layout change.
+[[rebuilt]]
+committed = "views/pktz_lane/pktz_lane.lef"
+built = "build/views/pktz_lane/pktz_lane.lef"
+
+[[rebuilt]]
+committed = "views/pktz_lane/pktz_lane_*.lib"
+built = "build/views/pktz_lane/pktz_lane_*.lib"
+
+[[rebuilt]]
+committed = "views/pktz_lane/pktz_lane_*.sdc"
+built = "build/views/pktz_lane/pktz_lane_*.sdc"

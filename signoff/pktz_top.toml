@@ -293,3 +293,18 @@ reason = "AHB-Lite: bit 1 alone tells a transfer from idle and busy; sequential 
 what = "unread_input"
 names = ["ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
 reason = "no writable register has a field above bit 27"
+
+# COMMITTED VIEWS
+# The views kept in views/ against those that make views wrote from this build's final
+# databases; make renew-views copies them after a layout change.
+[[rebuilt]]
+committed = "views/pktz_top/pktz_top.lef"
+built = "build/views/pktz_top/pktz_top.lef"
+
+[[rebuilt]]
+committed = "views/pktz_top/pktz_top_*.lib"
+built = "build/views/pktz_top/pktz_top_*.lib"
+
+[[rebuilt]]
+committed = "views/pktz_top/pktz_top_*.sdc"
+built = "build/views/pktz_top/pktz_top_*.sdc"
