@@ -16,8 +16,10 @@ from the committed files and each level's routed database alone. It never
 reruns the flow, so the databases must be built first (``make final-lane
 final-top``). Each timing view is written in a session of its own corner,
 because a session with several corners gives the fast view the slow corner's
-clock-to-output and hides hold misses at the level above. None of the views is
-kept in the repository.
+clock-to-output and hides hold misses at the level above. The LEF, the Liberty
+views and the stand-alone constraints of both levels are kept in the repository
+under ``views/LEVEL/``, so integration can take them from a checkout. The
+GDS, netlists and SPEF are built only.
 
 .. list-table::
    :header-rows: 1
@@ -54,6 +56,139 @@ one set of extraction rules, so the three SPEF files of a level are the same
 extraction, each written in its corner's session. The driving cells of the
 constraints are left out of the Liberty sessions because they would count the
 clock port's driver into every arc, about 25 ps.
+
+Kept and built-only views
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sizes are those of run ``views-1``, which rebuilt both levels from the
+sources of release 1.1 and gave every view byte for byte as ``release-5`` did.
+The GDS files differ in their date stamps only (``scripts/gds_digest.py``
+compares them without those).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - kept in
+     - ``pktz_lane``
+     - ``pktz_top``
+   * - LEF
+     - ``views/LEVEL/``
+     - 31 KB
+     - 168 KB
+   * - Liberty, three corners
+     - ``views/LEVEL/``
+     - 546 to 567 KB each
+     - 2.57 to 2.61 MB each
+   * - SDC, two modes at three corners
+     - ``views/LEVEL/``
+     - 3.4 KB (``func``), 1.6 KB (``shift``) each
+     - 6.3 KB (``func``), 2.6 KB (``shift``) each
+   * - GDS
+     - build only (``build/views/LEVEL/``)
+     - 12.5 MB
+     - 132.2 MB, lanes included
+   * - netlist without physical cells
+     - build only (``build/views/LEVEL/``)
+     - 1.03 MB
+     - 9.23 MB
+   * - final netlist of the flow
+     - build only (``build/LEVEL/LEVEL_final.v``)
+     - 1.03 MB
+     - 9.23 MB
+   * - SPEF, three corners
+     - build only (``build/views/LEVEL/``)
+     - 10.8 MB each
+     - 148.6 MB each
+
+The kept views take 9.7 MB in all. Each is generated: ``views/README.rst``
+names the run that they come from, and they are never edited by hand.
+
+The sign-off command's rebuilt item (the ``[[rebuilt]]`` entries of both
+levels' sign-off configurations) compares every kept view with the one that
+``make views`` wrote in the same build. The LEF and the constraints must be
+equal, and Liberty figures may differ by 1% or 0.5 ps. ``make signoff`` writes
+the views from the final databases before it runs the command, so a layout
+change fails that item until the kept views are renewed from the new layout:
+
+::
+
+    make final-lane views-lane final-top views   # or make signoff, which writes them too
+    make renew-views RUN=NAME                    # copies the checked views to views/, names the run
+
+``make renew-views`` copies only views whose stand-alone constraints passed
+their check, and writes the run's name (a row of ``runs/runs.csv``) into
+``views/README.rst``. The files and that line are committed together. Both
+builds compared here ran the flow at its default of eight threads
+(``THREADS``) and the view sessions at four. A build at another thread count
+was not compared.
+
+GDS layers
+~~~~~~~~~~
+
+The GDS is the flow's own stream. KLayout merges the kit's cell layouts into
+the routed DEF with the ASAP7 platform's technology file (``asap7.lyt``), whose
+DEF layer map sets the numbers below; the cell layers come from the kit's
+cell GDS. The table was read from the GDS of both levels in ``views-1`` with
+``scripts/gds_layers.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer/datatype
+     - content
+     - used by
+   * - 19/0, 20/0, 30/0, 40/0, 50/0, 60/0
+     - M1 to M6 wires
+     - both levels
+   * - 70/0
+     - M7 wires and supply straps
+     - top
+   * - 18/0, 21/0, 25/0, 35/0, 45/0, 55/0
+     - V0 to V5
+     - both levels
+   * - 65/0
+     - V6
+     - top
+   * - 19/251, 20/251
+     - M1 and M2 pins inside the standard cells
+     - both levels
+   * - 40/251, 40/2
+     - M4 pin shapes and their labels (signal pins)
+     - both levels
+   * - 50/251, 50/2
+     - M5 pin shapes and labels (north edge pins)
+     - top
+   * - 60/251, 60/2
+     - M6 supply pins and labels
+     - lane
+   * - 70/251, 70/2
+     - M7 supply pins and labels
+     - top
+   * - 1/0, 1/251, 2/0, 3/251, 7/0, 10/0, 11/0, 12/0, 13/0, 16/0, 17/0, 88/0
+     - device layers of the standard cells (well, fin, gate, gate cut,
+       active, select, local interconnect, SDT)
+     - both levels
+   * - 100/0
+     - cell boundary
+     - both levels
+   * - 235/0
+     - die area of each level
+     - both levels
+   * - 31/0
+     - the top's eight lane port regions (``u_laneN_ports``), not a kit
+       layer
+     - top
+
+Two points for the chip's stream:
+
+- The memory cells (``fakeram_256x128``, ``fakeregfile_128x64``,
+  ``fakeregfile_64x64``) are empty in the top's GDS, because the kit's
+  memories are abstracts without layout. The chip's memory layouts go in
+  under those cell names.
+- Layer 31/0 holds the DEF's placement regions. The technology file reads
+  every DEF layer and names a region layer that its map does not number,
+  so KLayout numbered it itself. It is no mask layer and can be dropped.
 
 Stand-alone constraints
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -98,7 +233,8 @@ that captures an output shares no clock path with the block's reference
 register. A reference pin that the constraints name themselves, the port
 ``s_axis_aclk`` for the ingress, stays in the file with its credit.
 
-The present hand-off files come from run ``release-5`` (commit 068299a).
+The present hand-off files come from run ``release-5`` (commit 068299a) and
+are kept in ``views/LEVEL/``.
 Each file's first line names the database it was measured on.
 
 The committed constraints stay the sign-off's. The hand-off files hold

@@ -91,3 +91,6 @@ release-4,both,make signoff from a clean clone of 38a6ff9 with the release bars;
 record-6,both,make record RECORD_CHECKS=power on the layouts of hold-7 with the lane's run in the folder (lane 1.5538 mW; top 108.901 mW),,,,,,,hold_recovery.rst
 release-5,pktz_lane,make signoff from a clean clone of 068299a with the release bars (release 1.1),102.6,0,7.6,0,0,1506.2,release_11.rst
 release-5,pktz_top,make signoff from a clean clone of 068299a with the release bars (release 1.1),111.4,0,0.8,0,0,10243.2,release_11.rst
+views-1,both,make THREADS=8 final-lane views-lane final-top views from synthesis on 626fe7b (release 1.1's sources); every view and final DEF and netlist equal to release-5's byte for byte; GDS equal but for date stamps,,,,,,,handoff_views.rst
+rebuilt-1,both,signoff --only rebuilt on the views of views-1 with views/ as renewed from them: PASS 10 of 10 at each level,,,,,,,handoff_views.rst
+rebuilt-bad-1,both,signoff --only rebuilt on edited kept views: FAIL on a moved LEF pin / a 2% Liberty arc / an SDC period / a top SDC header / a missing built Liberty; PASS on 0.35 ps and 1.95 ps (0.53%) Liberty edits,,,,,,,handoff_views.rst

@@ -217,12 +217,16 @@ names; `tools/README.rst` says which tool runs each step.
 
     make ci          # the test command: what CI runs
     make bench       # the testbench, every run from random initial state at five seeds
-    make signoff     # both levels from the sources to GDS, the sign-off command on each with the release bars, own checks, views
+    make signoff     # both levels from the sources to GDS, the hand-off views, the sign-off command on each with the release bars, own checks
     make record      # renews runs/signoff.csv from the built levels after a change that moves the figures
     make views       # the hand-off views of the routed levels
+    make renew-views RUN=NAME  # copies the checked LEF, Liberty and constraints into views/ after a layout change
     make checks      # flat timing, divider phase, four-state reset and traffic, SLVT, hold buffer count, lane input budget
     make scan-top    # scan shift through every chain of the top's final netlist with the lanes'
     make hold-paths  # worst hold paths at FF of both final layouts with their hold buffers taken out
     make hold-gap    # hold at FF as the repair estimated it against the final extraction, by class
 
-`build/` holds every result and is never committed.
+`build/` holds every result and is never committed. The hand-off LEF, Liberty
+and stand-alone constraints of both levels are copied from it into `views/`,
+and the sign-off command holds them equal to those of the build
+(`views/README.rst`).
