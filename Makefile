@@ -178,7 +178,8 @@ signoff:
 
 RECORD_CHECKS ?=
 
-record:
+# A whole record run judges the kept views too, so it writes them first.
+record: $(if $(RECORD_CHECKS),,views)
 	$(SIGNOFF) run signoff/pktz_lane.toml --record -j 8 $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS) --out $(BUILD)/record/pktz_lane)
 	$(SIGNOFF) run signoff/pktz_top.toml --record -j $(if $(RECORD_CHECKS),8,4) $(if $(RECORD_CHECKS),--only $(RECORD_CHECKS) --out $(BUILD)/record/pktz_top)
 

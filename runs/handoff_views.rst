@@ -86,6 +86,24 @@ The Liberty rule passes a figure that is within 1% or within 0.5 ps, so a
 change of up to 1% in a single arc of the top's slow view (about 10 ps on a
 1 ns arc) is not caught. The LEF and constraints must be equal to the byte.
 
+Renewal and a whole lane run (``renew-1``, ``lane-views-1``)
+--------------------------------------------------------------
+
+With the lane's LEF deleted from the build, ``make renew-views RUN=renew-1``
+wrote the lane's slow session again, then the top's slow session, which reads
+the lane's slow view, and their constraint files and checks, and copied the
+views in 23 s. The 20 kept files came out unchanged, and only the run's line
+in ``views/README.rst`` moved, which was then set back to ``release-5``.
+
+A whole sign-off of the lane with the release bars on the views-1 build
+(``signoff run signoff/pktz_lane.toml --release -j 4``) gave SIGNOFF PASS, 29
+checks passed, with rebuilt among them (10 of 10) where it had been not
+applicable. Its figures are release-5's: setup +102.6 ps, hold +7.6 ps, cell
+area 1,506.2 um2, power 1.5538 mW.
+
+``make record`` now writes the views first when it runs every check, since
+its whole runs judge the kept views as well.
+
 Not run
 -------
 

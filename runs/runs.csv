@@ -94,3 +94,5 @@ release-5,pktz_top,make signoff from a clean clone of 068299a with the release b
 views-1,both,make THREADS=8 final-lane views-lane final-top views from synthesis on 626fe7b (release 1.1's sources); every view and final DEF and netlist equal to release-5's byte for byte; GDS equal but for date stamps,,,,,,,handoff_views.rst
 rebuilt-1,both,signoff --only rebuilt on the views of views-1 with views/ as renewed from them: PASS 10 of 10 at each level,,,,,,,handoff_views.rst
 rebuilt-bad-1,both,signoff --only rebuilt on edited kept views: FAIL on a moved LEF pin / a 2% Liberty arc / an SDC period / a top SDC header / a missing built Liberty; PASS on 0.35 ps and 1.95 ps (0.53%) Liberty edits,,,,,,,handoff_views.rst
+renew-1,both,make renew-views RUN=renew-1 with the lane LEF deleted from the views-1 build: lane and top slow sessions and their constraints rewritten and copied in 23 s; the 20 kept views unchanged,,,,,,,handoff_views.rst
+lane-views-1,pktz_lane,signoff run --release -j 4 on the views-1 build with the kept views: SIGNOFF PASS (29 passed; rebuilt 10 of 10),102.6,0,7.6,,,1506.2,handoff_views.rst
