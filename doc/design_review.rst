@@ -601,3 +601,29 @@ Findings at the hold measurement of release 1.1
        the registers' mean, would take them, and the top's target is met
        without.
      - ``make hold-buffers`` (class counts); the hold record
+
+Review of release 1.1
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 7 30 20
+
+   * - id
+     - case
+     - status
+     - fix, or what remains
+     - covered by
+   * - I6
+     - The hand-off views existed only in a build folder after ``make
+       views``, so integration got them only by running the flow, and the
+       sign-off command's rebuilt item had nothing to judge at either level.
+     - minor
+     - The LEF, the Liberty views at SS, TT and FF and the stand-alone
+       constraints of both modes at each corner are kept in ``views/LEVEL/``
+       and renewed by ``make renew-views RUN=NAME``. ``make signoff`` writes
+       the views before the command, whose ``[[rebuilt]]`` entries compare
+       the kept views with them. Two builds of release 1.1 gave the same
+       views byte for byte (``views-1``).
+     - sign-off rebuilt item at both levels (``rebuilt-1``, seen failing in
+       ``rebuilt-bad-1``); ``lane-views-1``
