@@ -33,11 +33,14 @@ $(VIEW_WORK)/libs/%.lib: $(VIEW_LIB_DIR)/%.lib
 	sed '/when : "(ENA) + (!ENA \* SE)";/d' $< > $@
 
 # $(1) level, $(2) corner, $(3) more settings for the session
+# The router's version line goes from the top of each Liberty view and the LEF, so that the views
+# kept in the repository name no tool and stay equal across its releases.
 view_session = mkdir -p $(VIEWS_DIR)/$(1) $(VIEW_WORK) && \
   VIEW_DB=$(call view_db,$(1)) VIEW_SDC=$(VIEW_SDC_DIR)/$(1)_func.sdc VIEW_STEM=$(VIEWS_DIR)/$(1)/$(1)_$(2) \
   VIEW_WORK=$(VIEW_WORK) VIEW_LIBS="$(strip $(call view_libs,$(call kit_corner,$(2))) $(call lane_view_lib,$(1),$(2)))" \
   $(3) FLOW_HOME=$(FLOW_HOME) $(LAYPNR) -exit -no_splash -threads $(VIEW_THREADS) flow/write_views.tcl \
   > $(VIEW_WORK)/$(1)_$(2).log 2>&1 && grep -q '^VIEWS DONE' $(VIEW_WORK)/$(1)_$(2).log \
+  && sed -i '1{/generated-by: laypnr/d}' $(VIEWS_DIR)/$(1)/$(1)_$(2).lib $(if $(findstring VIEW_LEF,$(3)),$(VIEWS_DIR)/$(1)/$(1).lef) \
   && grep -h '^worst slack' $(VIEW_WORK)/$(1)_$(2).log || { tail -20 $(VIEW_WORK)/$(1)_$(2).log; exit 1; }
 
 # STAND-ALONE CONSTRAINTS
