@@ -146,6 +146,46 @@ hold-buffers: $(BUILD)/pktz_lane/pktz_lane_final.def $(BUILD)/pktz_top/pktz_top_
 	  openroad -exit -no_splash scripts/hold_buffers.tcl > $(BUILD)/hold/pktz_top.log 2>&1; \
 	  status=$$?; sed -n '/hold buffers in/,$$p' $(BUILD)/hold/pktz_top.log; [ $$status -eq 0 ] && grep -q '^HOLD PASS' $(BUILD)/hold/pktz_top.log
 
+# SIGN-OFF RUN PROBES
+# Each reads one sign-off run as it lies (default this build's), on its own layout and parasitics.
+# TRACE_ROOT is the checkout that the run was made from, and a $ in TRACE_TO is written $$ on
+# make's command line. wire-classes takes the total from the run's report, or from
+# WIRE_RECORDED_UM for a run that did not measure it. memory-clock reads the top's run.
+PROBE_DIR   := $(BUILD)/probe
+PROBE_RUN   ?= $(BUILD)/signoff/pktz_lane
+TRACE_ROOT  ?= $(CURDIR)
+TRACE_MODE  ?= func
+TRACE_CORNER ?= SS
+TRACE_DELAY ?= max
+TRACE_EDGE  ?=
+TRACE_NAME  ?= trace
+MEMORY_RUN  ?= $(BUILD)/signoff/pktz_top
+
+.PHONY: path-trace wire-classes memory-clock
+
+path-trace: scripts/path_trace.tcl scripts/signoff_session.tcl
+	@test -n "$$TRACE_TO" || { echo "TRACE FAIL: TRACE_TO names no endpoint"; exit 1; }
+	@mkdir -p $(PROBE_DIR)
+	TRACE_RUN=$(abspath $(PROBE_RUN)) TRACE_ROOT=$(abspath $(TRACE_ROOT)) TRACE_MODE=$(TRACE_MODE) TRACE_CORNER=$(TRACE_CORNER) \
+	  TRACE_TO="$$TRACE_TO" TRACE_DELAY=$(TRACE_DELAY) TRACE_EDGE=$(TRACE_EDGE) TRACE_OUT=$(abspath $(PROBE_DIR))/$(TRACE_NAME).rpt \
+	  openroad -exit -no_splash scripts/path_trace.tcl > $(PROBE_DIR)/$(TRACE_NAME).log 2>&1; \
+	  status=$$?; grep -h -e '^place' -e '^input' -e '^TRACE' $(PROBE_DIR)/$(TRACE_NAME).log; \
+	  [ $$status -eq 0 ] && grep -q '^TRACE DONE' $(PROBE_DIR)/$(TRACE_NAME).log
+
+wire-classes: scripts/wire_classes.tcl
+	@mkdir -p $(PROBE_DIR)
+	WIRE_RUN=$(abspath $(PROBE_RUN)) WIRE_RECORDED_UM=$(WIRE_RECORDED_UM) \
+	  openroad -exit -no_splash scripts/wire_classes.tcl > $(PROBE_DIR)/wire.log 2>&1; \
+	  status=$$?; grep -h -e '^wire' -e '^WIRE' $(PROBE_DIR)/wire.log; \
+	  [ $$status -eq 0 ] && grep -q '^WIRE DONE' $(PROBE_DIR)/wire.log
+
+memory-clock: scripts/memory_clock.tcl scripts/signoff_session.tcl
+	@mkdir -p $(PROBE_DIR)
+	MEMORY_RUN=$(abspath $(MEMORY_RUN)) MEMORY_ROOT=$(abspath $(TRACE_ROOT)) MEMORY_MODE=func MEMORY_CORNER=FF \
+	  openroad -exit -no_splash -threads 4 scripts/memory_clock.tcl > $(PROBE_DIR)/memory_clock.log 2>&1; \
+	  status=$$?; grep -h -e '^memory' -e '^MEMORY' $(PROBE_DIR)/memory_clock.log; \
+	  [ $$status -eq 0 ] && grep -q '^MEMORY DONE' $(PROBE_DIR)/memory_clock.log
+
 # WHOLE SIGN-OFF
 # Every level from the sources to GDS, the sign-off command on each (the top at
 # four jobs, for memory) with the release bars, then the project's own checks,

@@ -64,7 +64,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 set port_pins [expr {[llength $port_names] ? [get_pins $port_names] : {}}]
 set macro_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*"] -filter "direction == input"]
+set ahb_pins [get_pins -quiet -of_objects [get_cells -quiet {u_regs.host_wdata* u_regs.command_wdata*}] -filter "name == D"]
 worst_to "scan inputs" $scan_pins
 worst_to "D of registers fed from input ports" $port_pins
 worst_to "buffer macro inputs" $macro_pins
+worst_to "AHB write data register inputs" $ahb_pins
 report_worst_slack -min -digits 1
