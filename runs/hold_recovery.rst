@@ -550,21 +550,29 @@ narrowly unless it is given ``-hold_missed_only``, which the routed repair
 already had and the two repairs before it did not.
 
 Two probe scripts, run on the same layout and not kept, read what the
-earlier sections took for the cause:
+earlier sections took for the cause. Their figures are read again below on
+the released layouts of ``release-5`` by committed scripts; the earlier
+count of 224 AHB data inputs and the reading at SS are not reproduced and are
+left out.
 
-- The 224 data inputs of the AHB write data registers
-  (``u_regs.host_wdata``, ``u_regs.command_wdata``), with every hold buffer
-  taken out and parasitics estimated from placement, are all above 0 ps in
-  both modes at FF and SS; the worst is +1.0 ps (``shift``, FF,
-  ``host_wdata[23]`` to ``command_wdata[23]``). The 1,215 buffers that end
-  there in ``hold-5`` were padding, not the AHB inputs' budgets, as the Not
-  done section of ``hold-5`` had read them.
-- Each memory's clock pin hangs on a leaf buffer of its own (BUFx16f, one
-  load) under a fifth-level buffer of the tree. On the final extraction at FF
-  the pins' early arrivals are 224.7 to 234.3 ps and those of their write
-  registers 218.7 to 231.0 ps, so a memory is clocked a few ps after its
-  write registers, and the late/early spread of the unshared branch makes the
-  rest of the shortfall. The pins were not moved (see below).
+- The 56 D pins of the AHB write data registers (``u_regs.host_wdata``,
+  ``u_regs.command_wdata``), with every hold buffer taken out and parasitics
+  estimated from placement, are all above 0 ps at FF in both modes; the worst
+  is +1.0 ps (``shift``, ``host_wdata[23]`` to ``command_wdata[23]``), and
+  +46.6 ps in ``func`` (``make hold-paths``, whose
+  ``scripts/hold_before_repair.tcl`` now reports this class; run
+  ``hold-paths-2``). The 1,215 buffers that end there in ``hold-5`` were
+  padding, not the AHB inputs' budgets, as the Not done section of
+  ``hold-5`` had read them.
+- Each memory clock pin hangs on a leaf buffer of its own (BUFx16f, one load,
+  16 of 16 pins) under a fifth-level buffer of the tree. On the sign-off
+  extraction at FF in ``func`` the pins' early arrivals are 228.6 to
+  237.9 ps and those of the registers behind the memories' other inputs
+  221.4 to 236.0 ps (``make memory-clock``, ``scripts/memory_clock.tcl``, run
+  ``memclk-1``), so a
+  memory is clocked a few ps after the registers that write it, and the
+  late/early spread of the unshared branch makes the rest of the shortfall.
+  The pins were not moved (see below).
 
 The top's repairs after the tree and after global routing now take
 ``-hold_missed_only`` too (``HOLD_REPAIR_ARGS`` in the top's route settings,
@@ -712,7 +720,322 @@ the sign-off command's extraction; on ``rebuild-101`` it gives the 252.3 and
 249.4 ps of ``lane-clk-F``): ``clk_half`` 252.6 ps and ``clk_qtr`` 249.9 ps
 from the lane pin to the registers on the lane of ``hold-5``, so ``clk_half``
 is 2.6 ps over its 250 ps share, where it was 2.3 ps over
-(``signoff/pending``).
+(``signoff/pending``). The probe of ``lane-ins-1`` was not kept;
+a committed check of the lane's insertion (design review I2) is to replace
+it, and its figures stand until that check reads them again.
+
+Routed repair against sign-off (``corr-1``)
+-------------------------------------------
+
+The routed repair (``flow/hold_eco.tcl``) aims at 3 ps on its own
+extraction, and the release read +0.8 ps at FF in ``shift`` with the
+sign-off command (``s_axis_tdata[176]``). ``make hold-correlation``
+(``scripts/hold_correlation.tcl``) loads the database that the repair reads
+(``5_route.odb``) and the one that it writes (``5_4_hold_eco.odb``) in the
+repair's own session, extracts and times them as the repair does (its
+constraints, both modes, the stream inputs' credit at the top), and sets each
+hold endpoint's slack at FF beside the slack that the sign-off run's own
+table gives the same endpoint. ``corr-1`` read the layouts of ``release-5``
+with that run's sign-off tables. Every endpoint of the flow's timer was found
+in the sign-off table and every sign-off hold endpoint was timed (lane 5,266
+in ``func`` and 7,876 in ``shift``, top 28,404 and 41,106).
+
+The gap is sign-off's slack less the flow's, so a negative gap is hold that
+the repair counts and sign-off does not. It is summed over the endpoints that
+the flow reads under 30 ps. The classes are those of ``make hold-buffers``,
+with the stream inputs' registers (ingress) apart from the lane's input
+registers (``dq_``, ``cfg_``) and every pin of the AHB register block
+(``u_regs``) but its scan inputs as one class. Figures of the written
+database (the read one differs only where the repair added its 6 buffers at
+the top):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level, mode, class
+     - pins under 30 ps
+     - mean gap
+     - first percentile
+     - worst gap
+     - worst flow / sign-off slack
+   * - lane, ``func``, scan inputs
+     - 1,822
+     - -0.7 ps
+     - -1.7 ps
+     - -5.1 ps
+     - +16.0 / +14.8 ps
+   * - lane, ``shift``, scan inputs
+     - 1,825
+     - -0.7 ps
+     - -1.8 ps
+     - -5.1 ps
+     - +9.7 / +7.6 ps
+   * - lane, ``shift``, lane inputs
+     - 25
+     - +0.8 ps
+     - +0.4 ps
+     - +0.4 ps
+     - +26.6 / +27.2 ps
+   * - lane, both, output ports
+     - 3
+     - +16.5 to +17.9 ps
+     - +12.6 ps
+     - +12.6 ps
+     - +22.9 / +38.7 ps
+   * - top, ``func``, scan inputs
+     - 8,384
+     - -0.5 ps
+     - -1.4 ps
+     - -3.1 ps
+     - +11.6 / +11.0 ps
+   * - top, ``func``, buffer macro pins
+     - 584
+     - -2.4 ps
+     - -4.3 ps
+     - -4.8 ps
+     - +3.9 / +1.1 ps
+   * - top, ``func``, register file pins
+     - 117
+     - -3.1 ps
+     - -4.2 ps
+     - -4.4 ps
+     - +11.3 / +8.1 ps
+   * - top, ``func``, AHB
+     - 11
+     - -1.4 ps
+     - -2.7 ps
+     - -2.7 ps
+     - +19.5 / +18.1 ps
+   * - top, ``func``, other registers
+     - 328
+     - -1.8 ps
+     - -4.4 ps
+     - -4.5 ps
+     - +7.0 / +4.7 ps
+   * - top, ``shift``, ingress registers
+     - 459
+     - -5.2 ps
+     - -8.3 ps
+     - -10.0 ps
+     - +6.5 / +0.8 ps
+   * - top, ``shift``, AHB
+     - 73
+     - -3.9 ps
+     - -6.5 ps
+     - -6.5 ps
+     - +8.2 / +5.5 ps
+   * - top, ``shift``, scan inputs
+     - 8,385
+     - -0.5 ps
+     - -1.4 ps
+     - -5.0 ps
+     - +11.6 / +7.8 ps
+   * - top, ``shift``, other registers
+     - 330
+     - -1.9 ps
+     - -4.5 ps
+     - -6.5 ps
+     - +7.0 / +4.7 ps
+
+The buffer macro and register file pins read as in ``func``. No ingress
+register and no lane pin of the top is under 30 ps in ``func`` (worst
++47.7 ps flow, +49.0 ps sign-off), and no lane pin in ``shift`` (+55.7 /
++52.5 ps). Before the repair the flow read the ingress registers' worst at
+-2.6 ps in ``shift``; its 6 buffers took that to +6.5 ps, and sign-off reads
++0.8 ps.
+
+Two causes show in the run:
+
+- **Reference pins.** Inputs counted from a register's clock pin take the
+  register nearest the mean clock arrival when the constraints are read. The
+  repair reads them on the routed database before it extracts, and sign-off
+  on its own extraction, so the two pick different registers. In ``shift`` at
+  the top the flow counts from ``u_cellbuf.rd_data[192]`` (early arrival
+  305.37 ps on the flow's extraction) and sign-off from
+  ``u_regs.leaf_quantum[20]`` (299.83 ps): the flow sees the ingress inputs
+  5.5 ps later than sign-off does, which is the mean gap of that class
+  (-5.2 ps). The lane's ``dq_`` and ``cfg_`` reference is 4.9 ps later in the
+  flow in ``func`` (``u_infifo.g_entry[2].data[16]`` against
+  ``u_infifo.g_entry[11].data[122]``) and 2.5 ps in ``shift``; the top's
+  ``clk_line`` and ``hclk`` references are 2.1 and 0.9 ps earlier in the flow.
+- **Extraction.** With the reference taken out, the rest of the spread is a
+  few ps and one-sided: the flow's extraction of the same wires reads a
+  little more hold than sign-off's, most at the memories (mean -2.4 and
+  -3.1 ps), whose clock pins sit on branches of their own. Sign-off sets the
+  via resistances of the kit itself before it extracts, with the same rules
+  file; which of the two makes the difference was not separated.
+
+The table supports these routed repair margins, each the worst gap of its
+level on the database that the repair writes:
+
+- **Top: 10 ps** as the flow stands, set by the ingress registers in
+  ``shift`` (-10.0 ps). On ``corr-1``'s table 92 endpoints lie under 10 ps
+  in the flow's reading (71 buffer macro pins, 10 ingress, 8 other registers
+  and 3 AHB pins). Were the constraints read again after the extraction, so
+  that the repair counts from sign-off's reference pins, the other classes
+  would set it at 7 ps (-6.5 ps on AHB and other registers in ``shift``).
+- **Lane: 6 ps**, set by the scan inputs (-5.1 ps in both modes); one lane
+  endpoint lies under 10 ps in the flow's reading and none under 6 ps.
+
+At 3 ps the release passed sign-off because no endpoint sat on the margin:
+the flow's worst written endpoint was +3.9 ps at the top and +9.7 ps in the
+lane. The flow keeps 3 ps.
+
+``make hold-correlation`` was seen to fail on a cut input: with one in ten
+hold lines taken out of copies of the lane's sign-off tables, each session
+stopped with ``CORR FAIL: func: 526 endpoints of the flow's timer are not in
+.../pktz_lane/timing/func/FF/sta.tsv`` and the target exited 2; with the
+top's tables missing it stopped with ``CORR FAIL: no file
+.../pktz_top/timing/func/FF/sta.tsv``.
+
+Setup and wire of the rebuilt lane (``lane-trace-1``, ``wire-1``)
+------------------------------------------------------------------
+
+The lane's worst setup at SS fell from +120.1 ps (``rebuild-101``) to
++102.6 ps (``release-5``) on the same path, ``lane_rst`` to
+``u_clkrst.divider_count[1]``, and its wire grew from 56,943 to 64,214 um
+(+12.8%).
+
+**Setup.** ``make path-trace`` (``scripts/path_trace.tcl``, run
+``lane-trace-1``) times one endpoint on
+a sign-off run's own layout, parasitics, libraries and constraints, gives the
+run's own slack again (it fails otherwise), and lists the place of each cell
+on the path and the constant inputs of the endpoint's cell. The worst path of
+``rebuild-101`` is the rising edge of ``lane_rst``, that of ``release-5`` the
+falling edge. Side by side on the falling edge (+120.8 ps in
+``rebuild-101``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the path
+     - ``rebuild-101``
+     - ``release-5``
+     - slack
+   * - clock at the input's reference register
+     - 273.0 ps
+     - 274.2 ps
+     - -1.2 ps
+   * - hold buffers on ``lane_rst``
+     - 72.3 ps (BUFx4, BUFx2)
+     - 84.5 ps (BUFx4, BUFx4)
+     - -12.3 ps
+   * - rest of the data path (inverter, input buffer, two buffers on the
+       82 um run east, inverter, OA332)
+     - 172.2 ps
+     - 170.2 ps
+     - +2.0 ps
+   * - clock at ``divider_count[1]``
+     - 1,117.0 ps
+     - 1,117.9 ps
+     - +0.9 ps
+   * - library setup time
+     - 6.1 ps
+     - 13.7 ps
+     - -7.6 ps
+   * - slack
+     - +120.8 ps
+     - +102.6 ps
+     - -18.2 ps
+
+.. code-block:: text
+
+   rebuild-101  0.5345 14.8889 40.6111  759.2586 v hold806/Y (BUFx4_ASAP7_75t_R)
+                1.1438 13.2818 31.6774  790.9360 v hold807/Y (BUFx2_ASAP7_75t_R)
+   release-5    0.5616 14.9532 40.6639  760.5347 v hold829/Y (BUFx4_ASAP7_75t_R)
+                2.2108 18.6531 43.8821  804.4167 v hold830/Y (BUFx4_ASAP7_75t_R)
+   rebuild-101  input u_clkrst.divider_count[1]$_DFF_P_/SI value 0
+   release-5    input u_clkrst.divider_count[1]$_DFF_P_/SI value X
+
+- The clocks and the ends are the same: ``lane_rst`` at (0.000,
+  2.400) um and ``divider_count[1]`` at (85.428, 3.780) um in both, and the
+  two clock arrivals within 1.2 ps. The path runs the same 82 um along the
+  south edge; of its two buffers on that run the second stands at 53.0 um
+  where it stood at 20.6 um, which the rest of the path absorbs (+2.0 ps).
+- The hold buffers in front of ``lane_rst``'s fanout cost 12.3 ps: the
+  second is a BUFx4 where it was a BUFx2, and it drives twice the load
+  (2.21 fF against 1.14 fF), since the inverter after it grew from INVx2 to
+  INVx4. These buffers hold the removal checks of the reset registers that
+  ``lane_rst`` feeds (``u_clkrst.reset_input``, ``symbols_off``), which read
+  +23.6 ps at FF in ``shift`` in ``release-5`` against +18.0 ps in
+  ``rebuild-101``, far over the 3 ps margin: the lane's repairs still pad
+  endpoints that meet their margin.
+- The setup time grew by 7.6 ps because the flop's scan input is no longer
+  constant. In ``rebuild-101`` it came from ``scan_in[2]``, held at 0 in
+  ``func``, so the timer took only the library's check for a scan input at 0.
+  The chains in tree order (``hold-5``) put ``divider_count[0]`` ahead of
+  it, and the timer now takes the larger of the checks for both values.
+
+The path keeps 52.6 ps over the 50 ps that setup may be spent to, so it
+needs no fix of its own. The trace supports the lane's repairs without
+padding (design review I4) for the 12.3 ps; the 7.6 ps is a cost of the
+chain order, which buys the lane's scan input hold.
+
+**Wire.** ``make wire-classes`` (``scripts/wire_classes.tcl``, run ``wire-1``)
+sums the routed length of
+each net of a sign-off run's DEF by class, checks the total against the run's
+own wire length (``rebuild-101`` ran ``--only slack``, so its total is held
+to the 56,943 um of the release record), and adds the Manhattan distance from
+the cell that drives each scan input, through buffers, to its flop:
+
+.. list-table::
+   :header-rows: 1
+
+   * - nets
+     - ``rebuild-101``
+     - ``release-5``
+     - change
+   * - clock (136 nets)
+     - 7,610.8 um
+     - 7,602.6 um
+     - -8.2 um
+   * - chain alone (scan inputs and their buffers only)
+     - 1,370.6 um (951 nets)
+     - 1,495.1 um (36 nets)
+     - +124.5 um
+   * - shared by a scan input and logic (a flop's output that is the next
+       flop's scan input)
+     - 16,014.9 um (2,639 nets)
+     - 22,021.6 um (2,624 nets)
+     - +6,006.7 um
+   * - other signal nets
+     - 31,947.1 um (5,041 nets)
+     - 33,094.6 um (4,952 nets)
+     - +1,147.5 um
+   * - all
+     - 56,943.4 um
+     - 64,213.9 um
+     - +7,270.5 um (+12.8%)
+   * - scan hops, driver to flop (2,607)
+     - 11,127.7 um
+     - 15,239.9 um
+     - +4,112.2 um
+
+The clock wire did not move. 6,131 um of the 7,271 um sit on nets that carry
+a scan hop, and the hops themselves grew by 4,112 um. The flow's own log of
+the chain order after the tree (``4_1_cts.log`` of ``release-5``) reads the
+same growth, by chain:
+
+.. code-block:: text
+
+   Scan chain 0: 869 flops, branch crossings 725 to 15, leaf changes 776 to 94, hop wire 5510 to 5470 um, 2 repeaters taken out
+   Scan chain 1: 869 flops, branch crossings 551 to 15, leaf changes 639 to 86, hop wire 1661 to 5178 um, 4 repeaters taken out
+   Scan chain 2: 869 flops, branch crossings 594 to 16, leaf changes 673 to 79, hop wire 3831 to 4420 um, 2 repeaters taken out
+
+The scan chain order is the cause. The other signal nets' 1,148 um (3.6%)
+were not traced further. Within a branch the order takes the leaves from the
+latest mean arrival to the earliest, not by place, so chain 1 walks back and
+forth across the lane. The trace supports taking each branch's leaves by
+place (nearest leaf next), which keeps the branch crossings at 15 and the
+hold that they buy; it was not tried.
+
+Both scripts were seen to fail: ``path_trace.tcl`` on the lane of
+``release-5`` read with the constraints of release 1.0.1, whose ``dq_``
+inputs count 0 ps of minimum delay (``TRACE FAIL: slack 0.0109 ns here,
+0.0359 ns in .../pktz_lane/timing/func/FF/sta.tsv``), ``wire_classes.tcl`` on ``rebuild-101`` without a recorded total
+(``WIRE FAIL: .../report.json holds no wire length, and WIRE_RECORDED_UM gives
+none``) and with a wrong one (``WIRE FAIL: the DEF's 56943.4 um is not the
+run's 60000.0 um``).
 
 Not done
 --------
@@ -728,6 +1051,16 @@ Not done
   ingress port registers, which count from a register reference pin in
   ``shift`` where sign-off gives no reconvergence credit, keep 1,380 of the
   2,018.
+- The routed repair keeps its margin of 3 ps; ``corr-1`` supports 10 ps at
+  the top and 6 ps in the lane, and 7 ps at the top with the constraints read
+  again after the repair's extraction. Neither was built.
+- The extraction part of the gap (flow against sign-off on the same wires)
+  was not split into its causes, and ``corr-1`` read the layouts of
+  ``release-5`` only.
+- The lane's chain order by place within each branch and the lane's repairs
+  without padding, which the traces of ``lane-trace-1`` and ``wire-1``
+  support, were not tried. The other signal nets' 1,148 um of the lane's
+  wire growth were not traced.
 - The figures of ``hold-1`` to ``hold-6`` are from builds at eight threads
   of the flow as it stood at each step; ``hold-5`` is the flow of commit
   45439c0, and ``hold-6`` differs from it in the margin only.

@@ -188,8 +188,10 @@ as well.
      -
 
 The lane's wire grew by 12.8%: its chains now run by branch and leaf before
-place, and a hop between leaves is longer than one between neighbours. The
-top's power moved little, since its lanes and memories carry most of it; the
+place, and a hop between leaves is longer than one between neighbours. Of
+the 7,271 um, 6,131 um sit on nets that carry a scan hop (``wire-1``; Hold
+buffers of the release layouts, section Setup and wire of the rebuilt lane).
+The top's power moved little, since its lanes and memories carry most of it; the
 lane's figure is one instance. The boundary hold fell from +38.3 to +4.3 ps as
 the top's padding of the lane inputs went: the lane counts 25 ps of minimum
 input delay, and the top now delivers 44.5 ps at the least (``make
@@ -314,8 +316,10 @@ the sign-off command:
 buffers; their setup was not read with the sign-off command, so the share of
 each fix inside ``hold-5`` is not known. The lane's setup path at SS is the
 same in both releases (``lane_rst`` to ``u_clkrst.divider_count[1]``), with
-17.5 ps less slack on the rebuilt layout; what in the rebuild cost it was not
-traced. The top's worst setup moved from
+17.5 ps less slack on the rebuilt layout. The hold record (Hold buffers of
+the release layouts, section Setup and wire of the rebuilt lane) traces it to
+the hold buffers on ``lane_rst`` and to the flop's setup check once its scan
+input is no longer constant (``lane-trace-1``). The top's worst setup moved from
 a register path (``u_sched.grant_group[0]`` to ``u_cellbuf.macro_address[1]``,
 +99.0 ps) to an output port (``u_lane3/sym_label[14]`` to ``sym_label[110]``,
 +111.4 ps); its worst register path is now +130.2 ps

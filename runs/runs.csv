@@ -91,3 +91,8 @@ release-4,both,make signoff from a clean clone of 38a6ff9 with the release bars;
 record-6,both,make record RECORD_CHECKS=power on the layouts of hold-7 with the lane's run in the folder (lane 1.5538 mW; top 108.901 mW),,,,,,,hold_recovery.rst
 release-5,pktz_lane,make signoff from a clean clone of 068299a with the release bars (release 1.1),102.6,0,7.6,0,0,1506.2,release_11.rst
 release-5,pktz_top,make signoff from a clean clone of 068299a with the release bars (release 1.1),111.4,0,0.8,0,0,10243.2,release_11.rst
+corr-1,both,make hold-correlation on the routed databases of release-5 (before and after the routed repair) against release-5's sign-off tables at FF; worst gap -10.0 ps at the top (ingress registers in shift) and -5.1 ps in the lane (scan inputs),,,,,,,hold_recovery.rst
+hold-paths-2,both,make hold-paths on the final databases of release-5 with the class of the AHB write data registers (56 D pins; worst +1.0 ps in shift and +46.6 ps in func at FF),,,,,,,hold_recovery.rst
+memclk-1,pktz_top,make memory-clock on release-5's sign-off run of the top (func at FF; memory clock pins 228.6 to 237.9 ps and the registers behind their other inputs 221.4 to 236.0 ps),,,,,,,hold_recovery.rst
+lane-trace-1,pktz_lane,make path-trace on lane_rst to u_clkrst.divider_count[1] at SS in the sign-off runs of rebuild-101 and release-5 (+120.1 and +102.6 ps; +120.8 ps on the falling edge in rebuild-101),,,,,,,hold_recovery.rst
+wire-1,pktz_lane,make wire-classes on the lane layouts of rebuild-101 and release-5 (56943 and 64214 um; nets that carry a scan hop +6131 um),,,,,,,hold_recovery.rst
