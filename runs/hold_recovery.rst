@@ -776,12 +776,12 @@ the top):
      - +0.4 ps
      - +0.4 ps
      - +26.6 / +27.2 ps
-   * - lane, both, output ports
+   * - lane, ``func`` / ``shift``, output ports
      - 3
-     - +16.5 to +17.9 ps
-     - +12.6 ps
-     - +12.6 ps
-     - +22.9 / +38.7 ps
+     - +17.9 / +16.5 ps
+     - +12.6 / +16.1 ps
+     - +12.6 / +16.1 ps
+     - +23.8 / +38.7 ps, +22.9 / +39.7 ps
    * - top, ``func``, scan inputs
      - 8,384
      - -0.5 ps
@@ -871,9 +871,14 @@ level on the database that the repair writes:
 - **Top: 10 ps** as the flow stands, set by the ingress registers in
   ``shift`` (-10.0 ps). On ``corr-1``'s table 92 endpoints lie under 10 ps
   in the flow's reading (71 buffer macro pins, 10 ingress, 8 other registers
-  and 3 AHB pins). Were the constraints read again after the extraction, so
-  that the repair counts from sign-off's reference pins, the other classes
-  would set it at 7 ps (-6.5 ps on AHB and other registers in ``shift``).
+  and 3 AHB pins). The worst gaps of the AHB and other register classes
+  in ``shift`` (-6.5 ps) are input paths too (``scan_en`` at SE pins,
+  ``host_wdata[10]``, ``u_ingress.in_valid``), counted from the same
+  reference pin. Were the constraints read again after the extraction, so
+  that the repair counts from sign-off's reference pins, the 5.5 ps of the
+  reference would go from them, and the scan inputs (-5.0 ps) and memory
+  pins (-4.8 ps) would set the margin at about 6 ps. That is an estimate;
+  it was not run.
 - **Lane: 6 ps**, set by the scan inputs (-5.1 ps in both modes); one lane
   endpoint lies under 10 ps in the flow's reading and none under 6 ps.
 
@@ -1052,8 +1057,8 @@ Not done
   ``shift`` where sign-off gives no reconvergence credit, keep 1,380 of the
   2,018.
 - The routed repair keeps its margin of 3 ps; ``corr-1`` supports 10 ps at
-  the top and 6 ps in the lane, and 7 ps at the top with the constraints read
-  again after the repair's extraction. Neither was built.
+  the top and 6 ps in the lane, and about 6 ps at the top (estimated) with
+  the constraints read again after the repair's extraction. None was built.
 - The extraction part of the gap (flow against sign-off on the same wires)
   was not split into its causes, and ``corr-1`` read the layouts of
   ``release-5`` only.
