@@ -74,6 +74,19 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file rootname $out].spef
 write_spef $spef
 read_spef $spef
+# CORR_REREAD=1 reads both modes' constraints again on the extracted wires, as a trial of what the
+# repair would see if it did so: inputs counted from a register's clock pin then take their
+# reference from the extracted arrivals.
+if {[info exists ::env(CORR_REREAD)] && $::env(CORR_REREAD) eq "1"} {
+  foreach {mode constraints} [list func $::env(POST_CTS_SDC) shift $::env(SHIFT_SDC)] {
+    set_mode $mode
+    read_sdc -mode $mode $constraints
+    set_propagated_clock [all_clocks]
+  }
+  set_false_path -from [get_ports -quiet {clk_line hclk}]
+  set_mode func
+  puts "corr: constraints read again on the extracted wires"
+}
 if {[info exists ::env(HOLD_ECO_TCL)] && $::env(HOLD_ECO_TCL) ne ""} {
   source $::env(HOLD_ECO_TCL)
 }
