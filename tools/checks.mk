@@ -176,14 +176,15 @@ hold-gap: $(call results_dir,pktz_lane)/6_final.odb $(call results_dir,pktz_top)
 # Each level's hold slack at FF in both modes, on the database that the routed repair reads and on
 # the one that it writes, as the repair extracts and times it, against the sign-off run's slack of
 # the same endpoints. The databases are no prerequisites, so that a fresh checkout does not
-# rebuild them; the script fails where one is missing.
-CORR_DIR         := $(BUILD)/hold/corr
+# rebuild them; the script fails where one is missing. CORR_REREAD=1 reads the constraints again
+# after the extraction, as a trial.
+CORR_DIR         ?= $(BUILD)/hold/corr
 CORR_SIGNOFF_DIR ?= $(BUILD)/signoff
 
 # $(1) level, $(2) database stem
 define corr_session
 log=$(CORR_DIR)/$(1)_$(2).log; \
-CORR_DB=$(2).odb CORR_SIGNOFF=$(abspath $(CORR_SIGNOFF_DIR))/$(1) CORR_OUT=$(abspath $(CORR_DIR))/$(1)_$(2).tsv \
+CORR_DB=$(2).odb CORR_REREAD=$(CORR_REREAD) CORR_SIGNOFF=$(abspath $(CORR_SIGNOFF_DIR))/$(1) CORR_OUT=$(abspath $(CORR_DIR))/$(1)_$(2).tsv \
   timeout 1200 $(call orfs,$(1),run RUN_SCRIPT=$(CURDIR)/scripts/hold_correlation.tcl RUN_LOG_NAME_STEM=hold_correlation_$(2)) > $$log 2>&1; \
 result=$$?; echo "$(1) $(2):"; grep -h -e '^corr' -e '^CORR' $$log; \
 grep -q '^CORR DONE' $$log && [ $$result -eq 0 ] || { echo "CORR FAIL: $(1) $(2) (exit $$result, $$log)"; status=1; }; \
