@@ -874,13 +874,22 @@ level on the database that the repair writes:
   and 3 AHB pins). The worst gaps of the AHB and other register classes
   in ``shift`` (-6.5 ps) are input paths too (``scan_en`` at SE pins,
   ``host_wdata[10]``, ``u_ingress.in_valid``), counted from the same
-  reference pin. Were the constraints read again after the extraction, so
-  that the repair counts from sign-off's reference pins, the 5.5 ps of the
-  reference would go from them, and the scan inputs (-5.0 ps) and memory
-  pins (-4.8 ps) would set the margin at about 6 ps. That is an estimate;
-  it was not run.
-- **Lane: 6 ps**, set by the scan inputs (-5.1 ps in both modes); one lane
-  endpoint lies under 10 ps in the flow's reading and none under 6 ps.
+  reference pin.
+- **Top: 6 ps** if the repair read its constraints again after it extracts.
+  ``corr-2`` is that trial (``make hold-correlation CORR_REREAD=1``, the same
+  layouts and tables). The flow's ``shift`` reference becomes
+  ``u_queue.leaf_cells[487]`` (301.22 ps, 1.4 ps after sign-off's), and the
+  worst gap at the top is -5.9 ps on the ingress registers in ``shift``
+  (496 pins under 30 ps, mean -1.1 ps), then -4.8 ps at the memories, -4.5 ps
+  on other registers, -3.6 ps on AHB in ``shift`` and -3.1 ps on the scan
+  inputs. The flow then reads the ingress registers' worst at +2.4 ps in
+  ``shift``, under its 3 ps margin, so the repair would act there.
+- **Lane: 6 ps**, set by the scan inputs (-5.1 ps in both modes), with or
+  without the constraints read again; one lane endpoint lies under 10 ps in
+  the flow's reading and none under 6 ps. Read again (``corr-2``), the lane
+  inputs come under 30 ps in the flow with gaps of +9.7 ps in ``func`` (31
+  pins, flow +26.4 ps, sign-off +35.9 ps) and +1.3 ps in ``shift``; sign-off
+  reads more hold there than the flow, and why was not traced.
 
 At 3 ps the release passed sign-off because no endpoint sat on the margin:
 the flow's worst written endpoint was +3.9 ps at the top and +9.7 ps in the
@@ -1057,8 +1066,9 @@ Not done
   ``shift`` where sign-off gives no reconvergence credit, keep 1,380 of the
   2,018.
 - The routed repair keeps its margin of 3 ps; ``corr-1`` supports 10 ps at
-  the top and 6 ps in the lane, and about 6 ps at the top (estimated) with
-  the constraints read again after the repair's extraction. None was built.
+  the top and 6 ps in the lane, and 6 ps at the top with the constraints
+  read again after the repair's extraction (``corr-2``, a trial in the
+  measurement, not in the flow). None was built.
 - The extraction part of the gap (flow against sign-off on the same wires)
   was not split into its causes, and ``corr-1`` read the layouts of
   ``release-5`` only.

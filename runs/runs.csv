@@ -96,3 +96,4 @@ hold-paths-2,both,make hold-paths on the final databases of release-5 with the c
 memclk-1,pktz_top,make memory-clock on release-5's sign-off run of the top (func at FF; memory clock pins 228.6 to 237.9 ps and the registers behind their other inputs 221.4 to 236.0 ps),,,,,,,hold_recovery.rst
 lane-trace-1,pktz_lane,make path-trace on lane_rst to u_clkrst.divider_count[1] at SS in the sign-off runs of rebuild-101 and release-5 (+120.1 and +102.6 ps; +120.8 ps on the falling edge in rebuild-101),,,,,,,hold_recovery.rst
 wire-1,pktz_lane,make wire-classes on the lane layouts of rebuild-101 and release-5 (56943 and 64214 um; nets that carry a scan hop +6131 um),,,,,,,hold_recovery.rst
+corr-2,both,make hold-correlation CORR_REREAD=1 on the layouts and tables of corr-1: constraints read again after the extraction; worst gap -5.9 ps at the top (ingress registers in shift) and -5.1 ps in the lane (scan inputs),,,,,,,hold_recovery.rst
