@@ -858,12 +858,12 @@ Two causes show in the run:
   flow in ``func`` (``u_infifo.g_entry[2].data[16]`` against
   ``u_infifo.g_entry[11].data[122]``) and 2.5 ps in ``shift``; the top's
   ``clk_line`` and ``hclk`` references are 2.1 and 0.9 ps earlier in the flow.
-- **Extraction.** With the reference taken out, the rest of the spread is a
-  few ps and one-sided: the flow's extraction of the same wires reads a
-  little more hold than sign-off's, most at the memories (mean -2.4 and
-  -3.1 ps), whose clock pins sit on branches of their own. Sign-off sets the
-  via resistances of the kit itself before it extracts, with the same rules
-  file; which of the two makes the difference was not separated.
+- **Parasitics.** The classes that count no input delay keep a small,
+  one-sided gap: the scan inputs -0.5 ps on the mean, the memories -2.4 and
+  -3.1 ps. The flow extracts the same wires with the same rules file, and
+  sign-off sets the via resistance of each cut layer before it extracts;
+  whether that or another difference in the two readings of the same wires
+  makes the gap was not separated.
 
 The table supports these routed repair margins, each the worst gap of its
 level on the database that the repair writes:
@@ -891,9 +891,10 @@ level on the database that the repair writes:
   pins, flow +26.4 ps, sign-off +35.9 ps) and +1.3 ps in ``shift``; sign-off
   reads more hold there than the flow, and why was not traced.
 
-At 3 ps the release passed sign-off because no endpoint sat on the margin:
-the flow's worst written endpoint was +3.9 ps at the top and +9.7 ps in the
-lane. The flow keeps 3 ps.
+At 3 ps the release passed sign-off only because the endpoints with the
+largest gaps were not the ones on the margin: the flow's worst at the top was
+a memory pin at +3.9 ps (+1.1 ps at sign-off), and the ingress register that
+sign-off reads at +0.8 ps the flow read at +6.5 ps. The flow keeps 3 ps.
 
 ``make hold-correlation`` was seen to fail on a cut input: with one in ten
 hold lines taken out of copies of the lane's sign-off tables, each session
