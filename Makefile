@@ -160,6 +160,46 @@ clock-cells: $(BUILD)/pktz_lane/pktz_lane_final.def $(BUILD)/pktz_top/pktz_top_f
 	  DIVIDER_GATES="$(DIVIDER_GATES)" FLOW_HOME=$(FLOW_HOME) openroad -exit -no_splash scripts/clock_cells.tcl > $(BUILD)/clock/pktz_top.log 2>&1; \
 	  status=$$?; sed -n '/^CLOCK CELLS/,$$p' $(BUILD)/clock/pktz_top.log; [ $$status -eq 0 ] && grep -q '^CLOCK CELLS PASS' $(BUILD)/clock/pktz_top.log
 
+# SIGN-OFF RUN PROBES
+# Each reads one sign-off run as it lies (default this build's), on its own layout and parasitics.
+# TRACE_ROOT is the checkout that the run was made from, and a $ in TRACE_TO is written $$ on
+# make's command line. wire-classes takes the total from the run's report, or from
+# WIRE_RECORDED_UM for a run that did not measure it. memory-inputs reads the top's run.
+PROBE_DIR   := $(BUILD)/probe
+PROBE_RUN   ?= $(BUILD)/signoff/pktz_lane
+TRACE_ROOT  ?= $(CURDIR)
+TRACE_MODE  ?= func
+TRACE_CORNER ?= SS
+TRACE_DELAY ?= max
+TRACE_EDGE  ?=
+TRACE_NAME  ?= trace
+MEMORY_RUN  ?= $(BUILD)/signoff/pktz_top
+
+.PHONY: path-trace wire-classes memory-inputs
+
+path-trace: scripts/path_trace.tcl scripts/signoff_session.tcl
+	@test -n "$$TRACE_TO" || { echo "TRACE FAIL: TRACE_TO names no endpoint"; exit 1; }
+	@mkdir -p $(PROBE_DIR)
+	TRACE_RUN=$(abspath $(PROBE_RUN)) TRACE_ROOT=$(abspath $(TRACE_ROOT)) TRACE_MODE=$(TRACE_MODE) TRACE_CORNER=$(TRACE_CORNER) \
+	  TRACE_TO="$$TRACE_TO" TRACE_DELAY=$(TRACE_DELAY) TRACE_EDGE=$(TRACE_EDGE) TRACE_OUT=$(abspath $(PROBE_DIR))/$(TRACE_NAME).rpt \
+	  openroad -exit -no_splash scripts/path_trace.tcl > $(PROBE_DIR)/$(TRACE_NAME).log 2>&1; \
+	  status=$$?; grep -h -e '^place' -e '^input' -e '^TRACE' $(PROBE_DIR)/$(TRACE_NAME).log; \
+	  [ $$status -eq 0 ] && grep -q '^TRACE DONE' $(PROBE_DIR)/$(TRACE_NAME).log
+
+wire-classes: scripts/wire_classes.tcl
+	@mkdir -p $(PROBE_DIR)
+	WIRE_RUN=$(abspath $(PROBE_RUN)) WIRE_RECORDED_UM=$(WIRE_RECORDED_UM) \
+	  openroad -exit -no_splash scripts/wire_classes.tcl > $(PROBE_DIR)/wire.log 2>&1; \
+	  status=$$?; grep -h -e '^wire' -e '^WIRE' $(PROBE_DIR)/wire.log; \
+	  [ $$status -eq 0 ] && grep -q '^WIRE DONE' $(PROBE_DIR)/wire.log
+
+memory-inputs: scripts/memory_inputs.tcl scripts/signoff_session.tcl
+	@mkdir -p $(PROBE_DIR)
+	MEMORY_RUN=$(abspath $(MEMORY_RUN)) MEMORY_ROOT=$(abspath $(TRACE_ROOT)) MEMORY_MODE=func MEMORY_CORNER=FF \
+	  openroad -exit -no_splash -threads 4 scripts/memory_inputs.tcl > $(PROBE_DIR)/memory_inputs.log 2>&1; \
+	  status=$$?; grep -h -e '^memory' -e '^MEMORY' $(PROBE_DIR)/memory_inputs.log; \
+	  [ $$status -eq 0 ] && grep -q '^MEMORY DONE' $(PROBE_DIR)/memory_inputs.log
+
 # WHOLE SIGN-OFF
 # Every level from the sources to GDS, the hand-off views from the same final
 # databases, the sign-off command on each (the top at four jobs, for memory)

@@ -96,3 +96,9 @@ rebuilt-1,both,signoff --only rebuilt on the views of views-1 with views/ as ren
 rebuilt-bad-1,both,signoff --only rebuilt on edited kept views: FAIL on a moved LEF pin / a 2% Liberty arc / an SDC period / a top SDC header / a missing built Liberty; PASS on 0.35 ps and 1.95 ps (0.53%) Liberty edits,,,,,,,handoff_views.rst
 renew-1,both,make renew-views RUN=renew-1 with the lane LEF deleted from the views-1 build: lane and top slow sessions and their constraints rewritten and copied in 23 s; the 20 kept views unchanged,,,,,,,handoff_views.rst
 lane-views-1,pktz_lane,signoff run --release -j 4 on the views-1 build with the kept views: SIGNOFF PASS (29 passed; rebuilt 10 of 10),102.6,0,7.6,,,1506.2,handoff_views.rst
+corr-1,both,make hold-correlation on the routed databases of release-5 (before and after the routed repair) against release-5's sign-off tables at FF; worst gap -10.0 ps at the top (ingress registers in shift) and -5.1 ps in the lane (scan inputs),,,,,,,hold_recovery.rst
+hold-paths-2,both,make hold-paths on the final databases of release-5 with the class of the AHB write data registers (56 D pins; worst +1.0 ps in shift and +46.6 ps in func at FF),,,,,,,hold_recovery.rst
+memclk-1,pktz_top,make memory-inputs on release-5's sign-off run of the top (func at FF; memory clock pins 228.6 to 237.9 ps and the registers behind their other inputs 221.4 to 236.0 ps),,,,,,,hold_recovery.rst
+lane-trace-1,pktz_lane,make path-trace on lane_rst to u_clkrst.divider_count[1] at SS in the sign-off runs of rebuild-101 and release-5 (+120.1 and +102.6 ps; +120.8 ps on the falling edge in rebuild-101),,,,,,,hold_recovery.rst
+wire-1,pktz_lane,make wire-classes on the lane layouts of rebuild-101 and release-5 (56943 and 64214 um; nets that carry a scan hop +6131 um),,,,,,,hold_recovery.rst
+corr-2,both,make hold-correlation CORR_REREAD=1 on the layouts and tables of corr-1: constraints read again after the extraction; worst gap -5.9 ps at the top (ingress registers in shift) and -5.1 ps in the lane (scan inputs),,,,,,,hold_recovery.rst
