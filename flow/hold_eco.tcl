@@ -48,6 +48,21 @@ proc extract_and_report {stage} {
   write_spef $::env(OBJECTS_DIR)/5_4_hold_eco_$stage.spef
   read_spef $::env(OBJECTS_DIR)/5_4_hold_eco_$stage.spef
 
+  # CONSTRAINTS ON THE EXTRACTED WIRES
+  # Inputs counted from a register's clock pin take their reference from the arrivals at hand, so
+  # both modes are read again once the wires are extracted. Read on the routing estimate, the top's
+  # stream inputs in shift took a register 5.5 ps later than sign-off does (corr-1, corr-2).
+  if {![info exists ::hold_eco_constraints_read]} {
+    foreach {mode constraints} [list func $::env(POST_CTS_SDC) shift $::env(SHIFT_SDC)] {
+      set_mode $mode
+      read_sdc -mode $mode $constraints
+      set_propagated_clock [all_clocks]
+    }
+    set_false_path -from [get_ports -quiet {clk_line hclk}]
+    set_mode func
+    set ::hold_eco_constraints_read 1
+  }
+
   # A level's own additions to the constraints, read once on the extracted wires.
   if {[env_var_exists_and_non_empty HOLD_ECO_TCL] && ![info exists ::hold_eco_tcl_read]} {
     source $::env(HOLD_ECO_TCL)

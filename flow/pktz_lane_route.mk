@@ -25,7 +25,6 @@ export DETAILED_ROUTE_END_ITERATION = 64
 
 # HOLD REPAIR ON THE EXTRACTED ROUTES
 # Routing the new cells' nets took under 0.1 ps from the repair's figure for up to 28 new buffers,
-# and 1.2 ps for 1,886 in a trial at the top. Sign-off's own extraction read single endpoints of
-# the lane up to 6 ps below the flow's, 0.6 ps in the median. With 3 ps the lane's worst hold was
-# 1.6 ps at sign-off in that trial, and flat timing of the top with the lanes read 1.5 ps.
-export HOLD_ECO_MARGIN = 3
+# and 1.2 ps for 1,886 in a trial at the top. Sign-off read no lane endpoint more than 5.1 ps
+# below this repair's figure (corr-1 and corr-2, scan inputs), so the margin is 6 ps.
+export HOLD_ECO_MARGIN = 6

@@ -43,9 +43,10 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/top_grt_after.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # HOLD REPAIR ON THE EXTRACTED ROUTES
-# The lane's margin, for the same reason, with the stream inputs' credit given again on the
-# extracted wires.
-export HOLD_ECO_MARGIN = 3
+# With the constraints read again on the extracted wires, sign-off read no endpoint more than
+# 5.9 ps below this repair's figure (corr-2, ingress registers in shift), so the margin is 6 ps.
+# The stream inputs' credit is given again on the extracted wires.
+export HOLD_ECO_MARGIN = 6
 export HOLD_ECO_TCL    = $(DESIGN_DIR)/top_eco_before.tcl
 
 # GDS
