@@ -171,3 +171,24 @@ hold-gap: $(call results_dir,pktz_lane)/6_final.odb $(call results_dir,pktz_top)
 	  done; \
 	done; \
 	exit $$status
+
+# LANE INSERTION
+# Each lane clock from the clk_line pin to its registers at SS, as the mean over the registers
+# of the midpoint of early and late arrival, on the sign-off run's final netlist and parasitics.
+# Each must stay within the lane's share of the insertion budget.
+LANE_INSERTION_LIMIT_PS ?= 250
+INSERTION_DIR           := $(CHECKS_DIR)/insertion
+INSERTION_LANE_RUN      ?= $(FLAT_LANE_RUN)
+
+.PHONY: lane-insertion
+
+lane-insertion: $(filter %_SS_nldm_220123.lib,$(FLAT_SEQ_LIBS)) scripts/lane_insertion.tcl
+	@mkdir -p $(INSERTION_DIR); \
+	log=$(INSERTION_DIR)/func_SS.log; \
+	INSERTION_LIBS="$(strip $(call flat_session_libs,SS))" INSERTION_SDC=constraints/pktz_lane_func.sdc \
+	  INSERTION_CLOCKS="clk_line clk_half clk_qtr" INSERTION_LIMIT_PS=$(LANE_INSERTION_LIMIT_PS) \
+	  LANE_NETLIST=$(INSERTION_LANE_RUN)/layout/final.v LANE_SPEF=$(INSERTION_LANE_RUN)/parasitics/SS.spef \
+	  timeout 900 $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/lane_insertion.tcl > $$log 2>&1; \
+	status=$$?; \
+	if grep -q '^clock ' $$log; then sed -n '/^clock /,$$p' $$log; else grep -h -e '^INSERTION FAIL' -e '^Error' $$log; fi; \
+	grep -q '^INSERTION PASS' $$log && [ $$status -eq 0 ] || { grep -q '^INSERTION' $$log || echo "INSERTION FAIL: no verdict (exit $$status, $$log)"; exit 1; }
