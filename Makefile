@@ -125,7 +125,7 @@ SLVT_TOP_NETLIST  ?= $(firstword $(wildcard $(BUILD)/signoff/pktz_top/layout/fin
 
 .PHONY: checks slvt hold-buffers
 
-checks: xcheck xtraffic slvt flat-timing phase hold-buffers lane-budget
+checks: xcheck xtraffic slvt flat-timing lane-insertion phase hold-buffers lane-budget
 
 slvt:
 	tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) pktz_lane $(SLVT_LANE_NETLIST) pktz_top $(SLVT_TOP_NETLIST)
