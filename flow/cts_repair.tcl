@@ -9,4 +9,5 @@ estimate_parasitics -placement
 source [file join [file dirname [info script]] scan_reorder.tcl]
 
 # REPAIR
+source [file join [file dirname [info script]] repair_args.tcl]
 repair_on_tree

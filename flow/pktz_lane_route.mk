@@ -16,9 +16,12 @@ export POST_CTS_SDC           = $(SDC_FILE)
 # margin of the repair on the extracted routes are cheaper to mend there than a wider margin on
 # every endpoint.
 export SHIFT_SDC            = $(DESIGN_DIR)/../constraints/pktz_lane_shift.sdc
-export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/shift_mode.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/lane_grt_before.tcl
 export HOLD_SLACK_MARGIN    = 3
 export SETUP_SLACK_MARGIN   = 0
+# As at the top, the repairs after the tree and global routing buffer only the endpoints under
+# the margin (flow/repair_args.tcl), and leave those that meet it narrowly unpadded.
+export HOLD_REPAIR_ARGS     = -hold_missed_only
 
 # DETAILED ROUTE
 export DETAILED_ROUTE_END_ITERATION = 64
