@@ -601,3 +601,42 @@ Findings at the hold measurement of release 1.1
        the registers' mean, would take them, and the top's target is met
        without.
      - ``make hold-buffers`` (class counts); the hold record
+
+Findings after release 1.1
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - I2
+     - Every lane branch is balanced to the FIFO branch, which runs through
+       the ``clk_qtr`` divider gate, a buffer and an entry gate. ``clk_half``
+       lands 2.6 ps over its 250 ps share at SS, and the figure came from a
+       probe that was not kept.
+     - minor
+     - The lane insertion is a committed check in ``make checks``, seen to
+       fail at 250 and 240 ps. No gate level came off the FIFO branch.
+       Sized, cloned or unbuffered divider gates made it later, because the
+       gates and the scan clock mux cannot drive the load. Entry gates from
+       the line root took 14 to 22 ps off the FIFO but put every other
+       branch 8 to 20 ps later through the mux, and would need a two-cycle
+       exception on the FIFO's read paths that the top's flat timing does
+       not see. Every branch sits at about 250 ps, and the miss stays
+       pending with its figures.
+     - ``make lane-insertion``; the lane clock record
+   * - I4
+     - The lane's hold repairs after the tree and global routing still pad
+       endpoints that meet their margin (220 hold buffers, 59 of them from
+       the pass after global routing).
+     - minor
+     - The lane's repairs take ``-hold_missed_only`` as the top's do: 161
+       hold buffers, none from the pass after global routing, with sign-off
+       hold at FF of +3.0 ps in ``shift`` and +9.9 ps in ``func``. The top's
+       half of this finding is not covered here.
+     - ``make hold-buffers``; sign-off hold at FF; ``make flat-timing``

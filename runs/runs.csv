@@ -91,3 +91,9 @@ release-4,both,make signoff from a clean clone of 38a6ff9 with the release bars;
 record-6,both,make record RECORD_CHECKS=power on the layouts of hold-7 with the lane's run in the folder (lane 1.5538 mW; top 108.901 mW),,,,,,,hold_recovery.rst
 release-5,pktz_lane,make signoff from a clean clone of 068299a with the release bars (release 1.1),102.6,0,7.6,0,0,1506.2,release_11.rst
 release-5,pktz_top,make signoff from a clean clone of 068299a with the release bars (release 1.1),111.4,0,0.8,0,0,10243.2,release_11.rst
+lane-ins-2,pktz_lane,make lane-insertion on the lane sign-off run of release-5 (clk_line 250.5 / clk_half 252.6 / clk_qtr 249.9 ps; INSERTION FAIL over 250 ps),,,,,,,lane_clock.rst
+lane-opt-1,pktz_lane,scripts/lane_tree_options.tcl on release-5's global routing database with placement estimates: gate buffers removed; divider gate cloned; entry gates from the line root (FIFO 231.2 to 311.1 ps against 253.7; no option lowers every branch),,,,,,,lane_clock.rst
+lane-opt-2,pktz_lane,scripts/lane_tree_options.tcl on release-5's sign-off extraction: FIFO leaf sizes (best as built 250.8 ps); clk_line and clk_half stage and leaf sizes (clk_half at best 249.7 ps),,,,,,,lane_clock.rst
+lane-clk-1,pktz_lane,lane repairs after the tree and global routing with -hold_missed_only; make final-lane and signoff run -j 4 (so_lane1: SIGNOFF PASS; 161 hold buffers),102.3,0,3.0,,0,1497.5,lane_clock.rst
+lane-ins-3,pktz_lane,make lane-insertion on lane-clk-1 (251.0 / 253.9 / 250.5 ps; INSERTION FAIL over 250 ps and with LANE_INSERTION_LIMIT_PS=240),,,,,,,lane_clock.rst
+flat-lane1,both,make flat-timing with release-5's top and lane-clk-1's lane (FLAT PASS in both modes at SS and FF; boundary hold at FF +8.5 ps func and +4.5 ps shift),,,,,,,lane_clock.rst
