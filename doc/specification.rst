@@ -676,6 +676,11 @@ Both levels share one structure:
   ``INVx2_ASAP7_75t_R`` (the inverter on ``test_mode``), so each clock passes
   one pin of one AND-OR stage. A synthesized mux had become an OA222 that took
   each clock on two pins, which cost the top's tree five levels.
+- In the lane, the layout adds a copy of the mux's AND-OR cell on the same
+  inputs. The mux drives the ``clk_qtr`` divider gate and the copy drives the
+  buffer ahead of the ``clk_half`` divider gate and the ``clk_line``
+  registers, so each drives one load. The cell drives weakly, and each
+  femtofarad on it cost every branch about 4.6 ps at SS.
 - The dividers ``u_clkrst/u_icg_half`` and ``u_clkrst/u_icg_qtr`` are clock
   gates on ``clk_line``, enabled every second and fourth cycle by a two-bit
   counter. Their outputs carry generated clocks, and the divided trees are

@@ -186,7 +186,8 @@ move_to $mux [expr {$root_x + 0.8}] $pin_y
 move_to $qtr_gate [expr {$root_x + 1.6}] $pin_y
 move_to $half_gate [expr {$root_x + 1.6}] [expr {$pin_y + 2 * $row}]
 
-# The port buffer drives only the mux, where a fast cell gains 12 ps at SS over the flow's BUFx4.
+# The port buffer drives only the mux and its copy, where a fast cell gains 12 ps at SS over the
+# flow's BUFx4.
 resize $port_buffer BUFx6f_ASAP7_75t_R
 
 # ROOT BUFFER
@@ -198,6 +199,21 @@ resize $qtr_gate ICGx5_ASAP7_75t_R
 resize $half_gate ICGx8DC_ASAP7_75t_R
 set side_loads [list [$half_gate findITerm CLK] {*}$line_flops]
 set root_buffer [buffer_loads BUFx6f_ASAP7_75t_R $side_loads clk_root [list [expr {$root_x + 0.8}] [expr {$pin_y + $row}]]]
+
+# MUX COPY
+# The AO22 of the mux drives weakly, and every femtofarad on it cost each branch about 4.6 ps
+# at SS. A copy of the cell on the same four inputs drives the root buffer, so that each copy
+# has one load; every branch gained 7 to 10 ps on the release layout.
+set side_mux [odb::dbInst_create $block [$mux getMaster] clk_mux_side]
+foreach pin {A1 A2 B1 B2} {
+  [$side_mux findITerm $pin] connect [[$mux findITerm $pin] getNet]
+}
+set side_net [odb::dbNet_create $block clk_side_root]
+[$side_mux findITerm Y] connect $side_net
+set root_input [$root_buffer findITerm A]
+$root_input disconnect
+$root_input connect $side_net
+move_to $side_mux $root_x [expr {$pin_y + $row}]
 set line_stage [buffer_loads BUFx4_ASAP7_75t_R $line_flops clk_line_stage [list [expr {$root_x + 1.6}] [expr {$pin_y + $row}]]]
 set line_drive [buffer_loads BUFx12f_ASAP7_75t_R $line_flops clk_line_drive [list [expr {$root_x + 2.4}] [expr {$pin_y + $row}]]]
 
@@ -240,7 +256,7 @@ build_leaves [output_net $line_trunk] 34 BUFx6f_ASAP7_75t_R clk_line
 
 # LEGAL PLACES
 detailed_placement
-set root_cells [list $port_buffer $mux $half_gate $qtr_gate {*}$entry_gates]
+set root_cells [list $port_buffer $mux $side_mux $half_gate $qtr_gate {*}$entry_gates]
 foreach inst $root_cells {
   $inst setPlacementStatus FIRM
 }
@@ -252,7 +268,7 @@ foreach inst [concat $tree_cells $root_cells] {
 # Every clock net that feeds the tree rather than registers runs at twice the width and spacing.
 create_ndr -name clock_trunk -width {M4:M6 *2} -spacing {M4:M6 *2}
 set trunk_count 0
-foreach inst [concat [list $mux $half_gate $qtr_gate] $entry_gates $tree_cells] {
+foreach inst [concat [list $mux $side_mux $half_gate $qtr_gate] $entry_gates $tree_cells] {
   set net [output_net $inst]
   set feeds_tree 0
   foreach iterm [load_iterms $net] {

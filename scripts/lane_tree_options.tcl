@@ -206,5 +206,24 @@ switch $variant {
             means "fold, everything behind a $cell root buffer"
         }
     }
+    mux_copy {
+        # A copy of the scan clock mux on the same inputs drives the root buffer.
+        set mux [inst u_clkrst.u_mux_line.u_mux]
+        set copy [odb::dbInst_create $block [$mux getMaster] clk_mux_side]
+        foreach pin {A1 A2 B1 B2} { [$copy findITerm $pin] connect [[$mux findITerm $pin] getNet] }
+        set copy_net [odb::dbNet_create $block clk_side_root]
+        [$copy findITerm Y] connect $copy_net
+        lassign [$mux getLocation] x y
+        $copy setLocation $x [expr {$y + 270}]
+        $copy setPlacementStatus PLACED
+        set root_input [[inst $root_buffer] findITerm A]
+        $root_input disconnect
+        $root_input connect $copy_net
+        means "mux copy drives the root buffer"
+        foreach cell {BUFx3 BUFx4f BUFx6f BUFx12f} {
+            resize [lrange $stages 1 2] ${cell}_ASAP7_75t_R
+            means "mux copy, clk_line and clk_half stages $cell"
+        }
+    }
     default { fail "no variant $variant" }
 }
