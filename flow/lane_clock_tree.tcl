@@ -138,7 +138,7 @@ proc balance {stage flops target cells} {
   }
   replace_cell [get_cells $name] [get_lib_cells [lindex $best 0]]
   set_dont_touch [get_cells $name]
-  puts [format "balance: %s as %s, %.1f ps from the FIFO at SS" $name [lindex $best 0] [lindex $best 1]]
+  puts [format "balance: %s as %s, %.1f ps from its target at SS" $name [lindex $best 0] [lindex $best 1]]
 }
 
 # The same for a leaf buffer, judged on three of its registers, within the clock slew that
@@ -314,9 +314,15 @@ foreach leaf $tree_cells {
 # global routing stage routes again from scratch.
 global_route
 estimate_parasitics -global_routing
+# The clk_half branch met the FIFO here in three layouts and landed 1.8, 2.6 and 7.1 ps after it
+# on the sign-off extraction, which took it over the lane's share, so its stage aims 4 ps early.
 set target [arrival_mean $fifo_flops]
 foreach stage $stages {
-  balance $stage [branch_flops $stage] $target $stage_cells
+  set aim $target
+  if {$stage eq $half_stage} {
+    set aim [expr {$target - 4.0}]
+  }
+  balance $stage [branch_flops $stage] $aim $stage_cells
 }
 
 # REPORT
