@@ -621,22 +621,25 @@ Findings after release 1.1
        probe that was not kept.
      - minor
      - The lane insertion is a committed check in ``make checks``, seen to
-       fail at 250 and 240 ps. No gate level came off the FIFO branch.
-       Sized, cloned or unbuffered divider gates made it later, because the
-       gates and the scan clock mux cannot drive the load. Entry gates from
-       the line root took 14 to 22 ps off the FIFO but put every other
-       branch 8 to 20 ps later through the mux, and would need a two-cycle
-       exception on the FIFO's read paths that the top's flat timing does
-       not see. Every branch sits at about 250 ps, and the miss stays
-       pending with its figures.
-     - ``make lane-insertion``; the lane clock record
+       fail at 250 and 240 ps. No gate level came off the FIFO branch:
+       sized, cloned or unbuffered divider gates made it later, and entry
+       gates from the line root took 14 to 22 ps off the FIFO but put the
+       other branches 8 to 20 ps later through the scan clock mux, with a
+       two-cycle exception on the FIFO's read paths that the top's flat
+       timing would not see. The mux, which every branch shares, now has a
+       copy that drives the root buffer, so each drives one load, and the
+       ``clk_half`` stage aims 4 ps ahead of the FIFO for its measured
+       offset at extraction: 240.6, 244.6 and 242.2 ps.
+     - ``make lane-insertion``; lane sign-off; ``make equiv-lane``; ``make
+       phase``; the lane clock record
    * - I4
      - The lane's hold repairs after the tree and global routing still pad
        endpoints that meet their margin (220 hold buffers, 59 of them from
        the pass after global routing).
      - minor
      - The lane's repairs take ``-hold_missed_only`` as the top's do: 161
-       hold buffers, none from the pass after global routing, with sign-off
-       hold at FF of +3.0 ps in ``shift`` and +9.9 ps in ``func``. The top's
-       half of this finding is not covered here.
+       hold buffers, none from the pass after global routing, and 178, 2 of
+       them from that pass, with the tree of I2. Sign-off hold at FF is then
+       +10.7 ps in ``shift`` and +11.7 ps in ``func``. The top's half of this
+       finding is not covered here.
      - ``make hold-buffers``; sign-off hold at FF; ``make flat-timing``

@@ -97,3 +97,8 @@ lane-opt-2,pktz_lane,scripts/lane_tree_options.tcl on release-5's sign-off extra
 lane-clk-1,pktz_lane,lane repairs after the tree and global routing with -hold_missed_only; make final-lane and signoff run -j 4 (so_lane1: SIGNOFF PASS; 161 hold buffers),102.3,0,3.0,,0,1497.5,lane_clock.rst
 lane-ins-3,pktz_lane,make lane-insertion on lane-clk-1 (251.0 / 253.9 / 250.5 ps; INSERTION FAIL over 250 ps and with LANE_INSERTION_LIMIT_PS=240),,,,,,,lane_clock.rst
 flat-lane1,both,make flat-timing with release-5's top and lane-clk-1's lane (FLAT PASS in both modes at SS and FF; boundary hold at FF +8.5 ps func and +4.5 ps shift),,,,,,,lane_clock.rst
+lane-opt-3,pktz_lane,scripts/lane_tree_options.tcl OPTIONS_VARIANT=mux_copy on release-5's global routing database: a copy of the scan clock mux drives the root buffer (FIFO 253.7 to 246.7 ps; clk_half 257.4 to 247.0; clk_line 260.5 to 250.1),,,,,,,lane_clock.rst
+lane-clk-2,pktz_lane,lane-clk-1 with the mux copy; make final-lane and signoff run -j 4 (so_lane2: SIGNOFF FAIL; the copy's net had the cell's name and the netlist reader refused the netlist),98.5,0,11.9,,,1499.1,lane_clock.rst
+lane-clk-3,pktz_lane,lane-clk-2 with the copy's net renamed and the clk_half stage aimed 4 ps ahead of the FIFO; make final-lane and signoff run -j 4 (so_lane3: SIGNOFF PASS; 178 hold buffers),98.4,0,10.7,,0,1499.2,lane_clock.rst
+lane-ins-4,pktz_lane,make lane-insertion on lane-clk-3 (240.6 / 244.6 / 242.2 ps; INSERTION PASS at 250 ps and INSERTION FAIL with LANE_INSERTION_LIMIT_PS=240),,,,,,,lane_clock.rst
+flat-lane3,both,make flat-timing with release-5's top and lane-clk-3's lane (FLAT PASS in both modes at SS and FF; boundary hold at FF +6.7 ps func and +3.2 ps shift),,,,,,,lane_clock.rst
