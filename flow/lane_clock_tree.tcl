@@ -191,8 +191,8 @@ move_to $half_gate [expr {$root_x + 1.6}] [expr {$pin_y + 2 * $row}]
 resize $port_buffer BUFx6f_ASAP7_75t_R
 
 # ROOT BUFFER
-# The mux drives the clk_qtr gate, which has the deepest branch behind it, and one buffer that
-# feeds the clk_half gate and the clk_line branch. The clk_line branch has a balance stage at the
+# The mux drives the clk_qtr gate, which has the deepest branch behind it, and its copy drives
+# one buffer that feeds the clk_half gate and the clk_line branch. The clk_line branch has a balance stage at the
 # root ahead of a strong driver on its long wire east, so that the stage's delay does not hang
 # on that wire's estimate: behind a weak stage the wire was 13 ps faster routed than estimated.
 resize $qtr_gate ICGx5_ASAP7_75t_R
@@ -214,6 +214,7 @@ set root_input [$root_buffer findITerm A]
 $root_input disconnect
 $root_input connect $side_net
 move_to $side_mux $root_x [expr {$pin_y + $row}]
+
 set line_stage [buffer_loads BUFx4_ASAP7_75t_R $line_flops clk_line_stage [list [expr {$root_x + 1.6}] [expr {$pin_y + $row}]]]
 set line_drive [buffer_loads BUFx12f_ASAP7_75t_R $line_flops clk_line_drive [list [expr {$root_x + 2.4}] [expr {$pin_y + $row}]]]
 
