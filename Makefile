@@ -9,8 +9,8 @@ FLOORPLAN_SCRIPTS_pktz_lane := flow/scan_swap.tcl flow/lane_pdn.tcl
 PLACE_SCRIPTS_pktz_lane     := flow/lane_pins.tcl flow/scan_stitch.tcl
 FLOORPLAN_SCRIPTS_pktz_top  := flow/scan_swap.tcl flow/top_floorplan.tcl flow/top_lane_regions.tcl flow/top_pdn.tcl $(LANE_VIEWS)/pktz_lane.lef $(LANE_VIEWS)/pktz_lane_fast.lib
 PLACE_SCRIPTS_pktz_top      := flow/top_pins.tcl flow/scan_stitch.tcl
-CTS_SCRIPTS_pktz_lane       := flow/lane_clock_tree.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/shift_mode.tcl constraints/pktz_lane_func.sdc constraints/pktz_lane_shift.sdc
-GRT_SCRIPTS_pktz_lane       := flow/shift_mode.tcl
+CTS_SCRIPTS_pktz_lane       := flow/lane_clock_tree.tcl flow/cts_setup.tcl flow/cts_repair.tcl flow/scan_reorder.tcl flow/shift_mode.tcl flow/repair_args.tcl constraints/pktz_lane_func.sdc constraints/pktz_lane_shift.sdc
+GRT_SCRIPTS_pktz_lane       := flow/lane_grt_before.tcl flow/shift_mode.tcl flow/repair_args.tcl
 CTS_SCRIPTS_pktz_top        := flow/cts_setup.tcl flow/top_clock_tree.tcl flow/shift_mode.tcl flow/top_cts_before.tcl flow/top_cts_after.tcl flow/scan_reorder.tcl flow/port_hold_credit.tcl flow/repair_args.tcl constraints/pktz_top_func.sdc constraints/pktz_top_shift.sdc tools/crosstalk_off.tcl
 GRT_SCRIPTS_pktz_top        := flow/shift_mode.tcl flow/repair_args.tcl flow/top_grt_before.tcl flow/port_hold_credit.tcl flow/top_grt_after.tcl
 ECO_SCRIPTS_pktz_top        := flow/top_eco_before.tcl flow/port_hold_credit.tcl
@@ -125,7 +125,7 @@ SLVT_TOP_NETLIST  ?= $(firstword $(wildcard $(BUILD)/signoff/pktz_top/layout/fin
 
 .PHONY: checks slvt hold-buffers clock-cells
 
-checks: xcheck xtraffic slvt flat-timing phase hold-buffers lane-budget clock-cells
+checks: xcheck xtraffic slvt flat-timing lane-insertion phase hold-buffers lane-budget clock-cells
 
 slvt:
 	tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) pktz_lane $(SLVT_LANE_NETLIST) pktz_top $(SLVT_TOP_NETLIST)

@@ -607,13 +607,42 @@ Review of release 1.1
 
 .. list-table::
    :header-rows: 1
-   :widths: 5 38 7 30 20
+   :widths: 5 35 8 30 22
 
    * - id
-     - case
-     - status
-     - fix, or what remains
+     - failing case
+     - severity
+     - fix, or reason for none
      - covered by
+   * - I2
+     - Every lane branch is balanced to the FIFO branch, which runs through
+       the ``clk_qtr`` divider gate, a buffer and an entry gate. ``clk_half``
+       lands 2.6 ps over its 250 ps share at SS, and the figure came from a
+       probe that was not kept.
+     - minor
+     - The lane insertion is a committed check in ``make checks``, seen to
+       fail at 250 and 240 ps. No gate level came off the FIFO branch:
+       sized, cloned or unbuffered divider gates made it later, and entry
+       gates from the line root took 14 to 22 ps off the FIFO but put the
+       other branches 8 to 20 ps later through the scan clock mux, with a
+       two-cycle exception on the FIFO's read paths that the top's flat
+       timing would not see. The mux, which every branch shares, now has a
+       copy that drives the root buffer, so each drives one load, and the
+       ``clk_half`` stage aims 4 ps ahead of the FIFO for its measured
+       offset at extraction: 240.6, 244.6 and 242.2 ps.
+     - ``make lane-insertion``; lane sign-off; ``make equiv-lane``; ``make
+       phase``; the lane clock record
+   * - I4
+     - The lane's hold repairs after the tree and global routing still pad
+       endpoints that meet their margin (220 hold buffers, 59 of them from
+       the pass after global routing).
+     - minor
+     - The lane's repairs take ``-hold_missed_only`` as the top's do: 161
+       hold buffers, none from the pass after global routing, and 178, 2 of
+       them from that pass, with the tree of I2. Sign-off hold at FF is then
+       +10.7 ps in ``shift`` and +11.7 ps in ``func``. The top's half of this
+       finding is not covered here.
+     - ``make hold-buffers``; sign-off hold at FF; ``make flat-timing``
    * - I6
      - The hand-off views existed only in a build folder after ``make
        views``, so integration got them only by running the flow, and the
