@@ -171,3 +171,26 @@ hold-gap: $(call results_dir,pktz_lane)/6_final.odb $(call results_dir,pktz_top)
 	  done; \
 	done; \
 	exit $$status
+
+# MEMORY CLOCK PINS
+# Each memory clock pin's arrival against the registers that feed it, with the read and write
+# paths' slack, on the top's final database and the flow's extraction, one corner a session.
+MEMORY_DIR := $(BUILD)/hold/memory_clock
+memory_libs = $(foreach vt,RVT LVT SLVT,$(wildcard $(CHECK_LIB_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*)) \
+  $(CHECK_LIB_DIR)/fakeram_256x128.lib $(CHECK_LIB_DIR)/fakeregfile_128x64.lib $(CHECK_LIB_DIR)/fakeregfile_64x64.lib \
+  $(LANE_VIEWS)/pktz_lane_$(if $(filter SS,$(1)),slow,fast).lib
+
+.PHONY: memory-clock
+
+memory-clock: $(call results_dir,pktz_top)/6_final.odb scripts/memory_clock.tcl
+	@mkdir -p $(MEMORY_DIR); \
+	status=0; \
+	for corner in SS FF; do \
+	  libs="$$([ $$corner = SS ] && echo '$(call memory_libs,SS)' || echo '$(call memory_libs,FF)')"; \
+	  MEMORY_LIBS="$$libs" MEMORY_DB=$(call results_dir,pktz_top)/6_final.odb MEMORY_SPEF=$(call results_dir,pktz_top)/6_final.spef \
+	    MEMORY_SDC=constraints/pktz_top_func.sdc MEMORY_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
+	    timeout 1200 $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/memory_clock.tcl > $(MEMORY_DIR)/$$corner.log 2>&1 || status=1; \
+	  sed -n '/^MEMORY CLOCK/,/^MEMORY DONE/p' $(MEMORY_DIR)/$$corner.log; \
+	  grep -q "^MEMORY DONE $$corner" $(MEMORY_DIR)/$$corner.log || { echo "MEMORY FAIL: $$corner, see $(MEMORY_DIR)"; status=1; }; \
+	done; \
+	exit $$status
