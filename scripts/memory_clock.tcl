@@ -1,5 +1,5 @@
 # Clock arrival at each memory's clock pins against the registers that feed it, with the read and
-# write paths' slack, on one database, corner and mode a session.
+# write paths' slack, on one layout, corner and mode a session.
 proc input {name} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "MEMORY FAIL: $name is not set"
@@ -8,12 +8,13 @@ proc input {name} {
   return $::env($name)
 }
 
+# The layout is a database, or a DEF with the lane's LEF, such as the sign-off command's.
 set libs [input MEMORY_LIBS]
-set database [input MEMORY_DB]
+set layout [input MEMORY_LAYOUT]
 set spef [input MEMORY_SPEF]
 set constraints [input MEMORY_SDC]
 set corner [input MEMORY_CORNER]
-foreach file [list {*}$libs $database $spef $constraints] {
+foreach file [list {*}$libs $layout $spef $constraints] {
   if {![file readable $file]} {
     puts "MEMORY FAIL: no file $file"
     exit 1
@@ -22,7 +23,12 @@ foreach file [list {*}$libs $database $spef $constraints] {
 foreach lib $libs {
   read_liberty $lib
 }
-read_db $database
+if {[string match *.def $layout]} {
+  source [file join [file dirname [info script]] read_layout.tcl]
+  read_layout $layout [input MEMORY_LANE_LEF]
+} else {
+  read_db $layout
+}
 set ::clock_tree_built 1
 read_sdc $constraints
 set_propagated_clock [all_clocks]
@@ -112,7 +118,7 @@ set memories [lsort [lmap inst [$block getInsts] {
   expr {[string match fake* [[$inst getMaster] getName]] ? [$inst getName] : [continue]}
 }]]
 if {![llength $memories]} {
-  puts "MEMORY FAIL: $database holds no memories"
+  puts "MEMORY FAIL: $layout holds no memories"
   exit 1
 }
 puts "MEMORY CLOCK $corner: ps; clock at the pin, then each register group's mean clock less the pin's"
