@@ -187,7 +187,7 @@ memory-clock: $(call results_dir,pktz_top)/6_final.odb scripts/memory_clock.tcl
 	status=0; \
 	for corner in SS FF; do \
 	  libs="$$([ $$corner = SS ] && echo '$(call memory_libs,SS)' || echo '$(call memory_libs,FF)')"; \
-	  MEMORY_LIBS="$$libs" MEMORY_DB=$(call results_dir,pktz_top)/6_final.odb MEMORY_SPEF=$(call results_dir,pktz_top)/6_final.spef \
+	  MEMORY_LIBS="$$libs" MEMORY_LAYOUT=$(call results_dir,pktz_top)/6_final.odb MEMORY_SPEF=$(call results_dir,pktz_top)/6_final.spef \
 	    MEMORY_SDC=constraints/pktz_top_func.sdc MEMORY_CORNER=$$corner FLOW_HOME=$(FLOW_HOME) \
 	    timeout 1200 $(LAYPNR) -exit -no_splash -threads $(CHECK_THREADS) scripts/memory_clock.tcl > $(MEMORY_DIR)/$$corner.log 2>&1 || status=1; \
 	  sed -n '/^MEMORY CLOCK/,/^MEMORY DONE/p' $(MEMORY_DIR)/$$corner.log; \
