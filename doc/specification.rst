@@ -684,6 +684,12 @@ Both levels share one structure:
 - The top's tree takes each lane's ``clk_line`` pin as a sink with the latency
   of the lane's timing view, so that the lane's registers are clocked at the
   top's arrival.
+- Each memory clock pin drives off a leaf buffer of its own. Where the pin
+  would land less than 20 ps before the registers that feed it at FF, that
+  leaf hangs one level higher on its branch, because the memories' 50 ps hold
+  time exceeds a register's clock-to-output and wire at FF. The read path pays
+  for it out of the address register's setup slack to the memory (Buffer
+  read).
 
 .. list-table:: Clock budgets at SS with derates, from the top's ``clk_line`` port
    :header-rows: 1

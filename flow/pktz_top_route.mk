@@ -1,12 +1,12 @@
 # CLOCK TREE
 # The tree builder builds the top's own tree below the clk_line scan mux, with the divider gates
-# on it, so clk_half and clk_qtr are its branches; the memories' clock pins stay its sinks, which
-# lands them within 15 ps of their registers. Skew is bounded, because the tree builder otherwise
-# spends it on timing, and it copies no gates, because it would otherwise copy the scan clock
-# muxes that the structure is built around (the make rules give it these arguments). The port
-# wire, the trunk to the lanes' clk_line pins, the delay that lines the top's registers up with
-# the lanes', the scan clock and the forwarded clock are built by flow/top_clock_tree.tcl around
-# it.
+# on it, so clk_half and clk_qtr are its branches; the memories' clock pins stay its sinks, and
+# flow/top_cts_after.tcl then hangs their leaves higher to clock them before their registers.
+# Skew is bounded, because the tree builder otherwise spends it on timing, and it copies no
+# gates, because it would otherwise copy the scan clock muxes that the structure is built around
+# (the make rules give it these arguments). The port wire, the trunk to the lanes' clk_line pins,
+# the delay that lines the top's registers up with the lanes', the scan clock and the forwarded
+# clock are built by flow/top_clock_tree.tcl around it.
 export PRE_CTS_TCL            = $(DESIGN_DIR)/top_cts_before.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(DESIGN_DIR)/top_cts_after.tcl

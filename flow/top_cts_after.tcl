@@ -70,6 +70,110 @@ detailed_placement
 hold_structure
 estimate_parasitics -placement
 
+# MEMORY CLOCK PINS EARLY
+# The memories' 50 ps hold time is more than a register's clock-to-output and wire at FF, so a
+# memory clocked with its registers needs hold buffers on its inputs. Each memory clock pin's leaf
+# buffer, which drives that pin alone, is therefore hung one level higher on its branch where the
+# pin lands less than 20 ps before the mean clock of the registers that feed it at FF. The leaf
+# stays beside the memory. The read path pays for it out of the setup slack from the address
+# register to the memory (Buffer read in the specification). The scan chains are ordered after
+# this, on the final tree.
+set memory_aim_ps 20.0
+set memory_windows {
+  fakeram {fast {5.0 60.0} slow {5.0 120.0}}
+  fakeregfile {fast {-10.0 60.0} slow {-10.0 120.0}}
+}
+
+# A memory's clock pins by leaf net, each with the input pins that it times.
+proc memory_clock_nets {} {
+  set nets {}
+  foreach pin [get_pins -hierarchical {*u_macro/clk *u_macro/rclk *u_macro/wclk}] {
+    set name [get_full_name $pin]
+    set iterm [[ord::get_db_block] findITerm $name]
+    dict lappend nets [[$iterm getNet] getName] $name
+  }
+  return $nets
+}
+
+proc memory_timed_inputs {clock_pin} {
+  set memory [file dirname $clock_pin]
+  switch -- [file tail $clock_pin] {
+    clk { set pattern * }
+    wclk { set pattern w* }
+    rclk { set pattern r* }
+  }
+  lmap pin [get_pins -of_objects [get_cells $memory] -filter "direction == input"] {
+    expr {![get_property $pin is_clock] && [string match $pattern [get_property $pin lib_pin_name]] ? $pin : [continue]}
+  }
+}
+
+# The clock pins of the registers whose paths end at the given pins.
+proc memory_register_pins {inputs} {
+  set found {}
+  foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $start is_port]} continue
+    set inst [get_property $start instance]
+    if {![get_property $inst is_sequential]} continue
+    foreach pin [get_pins -of_objects $inst -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        dict set found [get_full_name $pin] 1
+      }
+    }
+  }
+  if {![dict size $found]} {
+    error "no register feeds [get_full_name [lindex $inputs 0]]"
+  }
+  dict keys $found
+}
+
+proc net_registers {pins} {
+  memory_register_pins [concat {*}[lmap pin $pins { memory_timed_inputs $pin }]]
+}
+
+proc memory_earliness {pin registers corner} {
+  expr {[mean [lmap register $registers { clock_arrival $register $corner }]] - [clock_arrival $pin $corner]}
+}
+
+proc input_iterm {inst} {
+  lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0
+}
+
+# One level only. A leaf hung higher adds its pin and its wire to the memory to a net of the
+# register tree, which moves every register below that net: every memory hung up to four levels
+# took 297 more hold endpoints than the tree as built (mem-try3), and a second level for the two
+# queue tables alone put two buffer macros back behind their registers (mem-try5).
+dict for {net_name pins} [memory_clock_nets] {
+  set net [$block findNet $net_name]
+  set leaf [[driver_iterm $net] getInst]
+  if {[llength [load_iterms $net]] != [llength $pins] || ![string match BUF* [[$leaf getMaster] getName]]} {
+    error "[join $pins {, }] not alone on a leaf buffer"
+  }
+  set earliness [memory_earliness [lindex $pins 0] [net_registers $pins] fast]
+  puts [format "%s: %.1f ps before its registers at FF" [join $pins {, }] $earliness]
+  if {$earliness >= $memory_aim_ps} {
+    continue
+  }
+  set leaf_input [input_iterm $leaf]
+  set parent [[driver_iterm [$leaf_input getNet]] getInst]
+  if {![string match BUF* [[$parent getMaster] getName]]} {
+    error "[join $pins {, }]: [$parent getName] above the leaf is no buffer"
+  }
+  $leaf_input disconnect
+  $leaf_input connect [[input_iterm $parent] getNet]
+  if {![llength [load_iterms [output_net $parent]]]} {
+    error "[$parent getName] is left with no load"
+  }
+  puts "[join $pins {, }]: leaf [$leaf getName] hung above [$parent getName]"
+}
+detailed_placement
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  dict for {net_name pins} [memory_clock_nets] {
+    puts [format "%s %s: %.1f ps before its registers before the repair" $corner [join $pins {, }] \
+      [memory_earliness [lindex $pins 0] [net_registers $pins] $corner]]
+  }
+}
+
 # SCAN CHAIN ORDER
 # The hclk buffers above move that whole tree against the line trees, and no chain holds flops of
 # both, so the order reads the same arrivals either way; it comes after them to read the final tree.
@@ -83,19 +187,28 @@ top_port_hold_credit
 repair_on_tree
 
 # MACRO CLOCK PINS
-# The memories' clock pins are sinks of the register tree, and each lane's clk_line pin a sink
-# whose insertion is the latency of the lane's timing view. Each must land within 30 ps of the
-# mean arrival of the top's registers at every corner, the lanes counted with that latency. The
-# forwarded clock must land within 50 ps of the ingress port registers at its pin.
+# Each buffer macro's clock pin must land 5 to 60 ps before the mean clock of the registers that
+# feed it at FF, and 5 to 120 ps before it at SS. A register file's pin may land up to 10 ps after
+# its registers: the two queue tables' registers are clocked early, and a second level up for them
+# moves the buffer macros beside them (mem-try5). Each lane's clk_line pin, a sink whose insertion
+# is the latency of the lane's timing view, must land within 30 ps of the mean arrival of the
+# top's registers at every corner. The forwarded clock must land within 50 ps of the ingress port
+# registers at its pin.
 set faults {}
 foreach corner $::env(CORNERS) {
   set lane_latency [view_latency $corner]
   set line_mean [mean [lmap pin $line_registers { clock_arrival $pin $corner }]]
-  foreach pin [get_pins -hierarchical {*u_macro/clk *u_macro/rclk *u_macro/wclk u_lane*/clk_line}] {
-    set arrival [clock_arrival [get_full_name $pin] $corner]
-    if {[string match *clk_line [get_full_name $pin]]} {
-      set arrival [expr {$arrival + $lane_latency}]
+  dict for {net_name pins} [memory_clock_nets] {
+    set master [get_property [get_cells [file dirname [lindex $pins 0]]] ref_name]
+    lassign [dict get $memory_windows [lindex [split $master _] 0] $corner] earliest_ps latest_ps
+    set earliness [memory_earliness [lindex $pins 0] [net_registers $pins] $corner]
+    puts [format "%s %s %.1f ps before its registers' mean" $corner [join $pins {, }] $earliness]
+    if {$earliness < $earliest_ps || $earliness > $latest_ps} {
+      lappend faults "$corner [join $pins {, }] [format %.1f $earliness] ps before its registers, outside $earliest_ps to $latest_ps ps"
     }
+  }
+  foreach pin [get_pins -hierarchical u_lane*/clk_line] {
+    set arrival [expr {[clock_arrival [get_full_name $pin] $corner] + $lane_latency}]
     set offset [expr {$arrival - $line_mean}]
     puts [format "%s %s %.1f ps from the line registers' mean" $corner [get_full_name $pin] $offset]
     if {abs($offset) > 30.0} {
