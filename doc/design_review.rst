@@ -596,8 +596,42 @@ Findings at the hold measurement of release 1.1
        early/late spread makes up the rest of the 50 ps hold time of the
        memory model: 163 hold buffers end at memory pins.
      - minor
-     - Not changed: a branch of its own ahead of each memory's leaf, and a
-       change to the flow's check that keeps every memory within 30 ps of
-       the registers' mean, would take them, and the top's target is met
-       without.
-     - ``make hold-buffers`` (class counts); the hold record
+     - Each memory clock pin's leaf hangs one level higher on its branch
+       where the pin lands under 20 ps before its registers at FF, and the
+       flow's macro pin check holds each memory to an earliness window
+       against its own registers in place of the 30 ps from the registers'
+       mean (I3).
+     - ``make hold-buffers`` (class counts); ``make memory-clock``; the
+       flow's macro pin check; the hold record
+
+Findings at the review of release 1.1
+-------------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - I3
+     - Buffer macro clock pins sit on a later branch than their write
+       registers (H7): at FF the registers' mean lay up to 7.0 ps before the
+       memory pin, 163 hold buffers ended at memory pins, and the top's
+       worst hold in ``func`` at FF was +1.1 ps at a buffer macro's
+       ``wd_in[37]``.
+     - minor
+     - Each memory clock pin's leaf buffer hangs one level higher on its
+       branch where the pin lands under 20 ps before its registers at FF,
+       paid from the address register's setup slack to the memory (least
+       +228.8 ps at SS at a buffer macro after the move). Buffer macros now
+       land 9.2 to 19.8 ps before their write registers at FF: 27 buffers at
+       memory pins, 1,769 at the top. A second level loads nets that clock
+       hundreds of registers and cost more hold than it saved, so the two
+       queue tables, whose registers are clocked early, still land up to
+       6.5 ps after them and keep their 12 buffers.
+     - ``make hold-buffers`` (class counts); ``make memory-clock``; the
+       flow's macro pin check (fails on the tree of release 1.1); sign-off
+       hold at FF
