@@ -189,11 +189,11 @@ repair_on_tree
 # MACRO CLOCK PINS
 # Each buffer macro's clock pin must land 5 to 60 ps before the mean clock of the registers that
 # feed it at FF, and 5 to 120 ps before it at SS. A register file's pin may land up to 10 ps after
-# its registers: the two queue tables' registers are clocked early, and a second level up for them
-# moves the buffer macros beside them (mem-try5). Each lane's clk_line pin, a sink whose insertion
-# is the latency of the lane's timing view, must land within 30 ps of the mean arrival of the
-# top's registers at every corner. The forwarded clock must land within 50 ps of the ingress port
-# registers at its pin.
+# its registers: the two queue tables share a branch with two buffer macros, and a second level up
+# for them puts those back behind their registers (mem-try5). Each lane's clk_line pin, a sink
+# whose insertion is the latency of the lane's timing view, must land within 30 ps of the mean
+# arrival of the top's registers at every corner. The forwarded clock must land within 50 ps of
+# the ingress port registers at its pin.
 set faults {}
 foreach corner $::env(CORNERS) {
   set lane_latency [view_latency $corner]
