@@ -630,8 +630,10 @@ Findings at the review of release 1.1
        land 9.2 to 19.8 ps before their write registers at FF: 27 buffers at
        memory pins, 1,769 at the top. A second level loads nets that clock
        hundreds of registers and cost more hold than it saved, so the two
-       queue tables, whose registers are clocked early, still land up to
-       6.5 ps after them and keep their 12 buffers.
+       queue tables, on one branch with two buffer macros, land up to
+       6.5 ps after their registers at the flow's check (2.0 to 3.6 ps
+       before them on the final extraction), and the register files keep
+       12 buffers.
      - ``make hold-buffers`` (class counts); ``make memory-clock``; the
        flow's macro pin check (fails on the tree of release 1.1); sign-off
        hold at FF
