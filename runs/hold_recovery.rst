@@ -714,6 +714,273 @@ from the lane pin to the registers on the lane of ``hold-5``, so ``clk_half``
 is 2.6 ps over its 250 ps share, where it was 2.3 ps over
 (``signoff/pending``).
 
+Memory clock pins (``mem-1``)
+-----------------------------
+
+``hold-7`` left 163 hold buffers at memory pins (122 at buffer macros, 41 at
+register files), and the top's worst hold at FF in ``func`` was +1.1 ps at
+``u_cellbuf.u_bank0_slice2.u_macro/wd_in[37]``. ``make memory-clock``
+(``scripts/memory_clock.tcl``) reads each memory clock pin's arrival against
+the mean clock of the registers that feed it, with the write, address and read
+paths' slack, on a final layout and its extraction. On the layout of
+``release-5`` (``mem-probe-1``) every memory hung on a leaf buffer of its own
+under a fifth-level buffer, and at FF the registers' mean lay between 7.0 ps
+before and 6.3 ps after the memory pin. A register's clock-to-output and wire
+at FF (65.7 ps on the worst path of ``hold-paths-0``) leave under 8 ps over
+the memory's 50 ps hold time and the 8 ps uncertainty. The memory pin's
+lateness and its branch's early/late spread take that, so most write pins
+needed hold buffers. The read paths left room to move the
+memory clock earlier: from the registers that feed a memory to its pins the
+least setup slack at SS was +139.3 ps (the link table's write port), +232.9 ps
+at a buffer macro's address, and from a memory to its read register
++255.7 ps. Moving a memory clock earlier takes from the first and gives to
+the second. The read data hold from a memory was at least
++157.6 ps at FF, since the memory's clock-to-output is 218 ps.
+
+The fix hangs each memory clock pin's leaf buffer one level higher on its
+branch, on the net of the fourth-level buffer, wherever the pin lands less
+than 20 ps before its registers at FF. The leaf stays beside the memory, so
+the branch above sees one more pin and the wire to the leaf. This is done
+after the tree and before the scan chains are ordered
+(``flow/top_cts_after.tcl``). Trials at the clock tree step decided the
+form:
+
+.. list-table:: Trials after the tree (flow's estimate from placement)
+   :header-rows: 1
+
+   * - run
+     - memory leaves
+     - hold endpoints, buffers of the repair
+   * - ``release-5``
+     - as built
+     - 631, 1,857
+   * - ``mem-try1``
+     - up to 20 ps at FF, after the scan chain order
+     - 1,017, 3,706
+   * - ``mem-try2``
+     - moved beside the buffer that they hang on
+     - 763, 2,939; the leaf's long wire left some pins later than before
+   * - ``mem-try3``
+     - up to 20 ps at FF, repeated until none moved (up to four levels)
+     - 928, 3,487
+   * - ``mem-try4``, ``mem-1``
+     - one level where under 20 ps
+     - 485, 1,630
+   * - ``mem-try5``
+     - a second and third level while under 5 ps
+     - 526, 1,686
+   * - ``mem-try6``
+     - as ``mem-try5``, the moved leaves resized to BUFx4
+     - 537, 1,691; the gain lost on the leaf's own wire
+
+A leaf hung two or more levels up loads a net that also clocks hundreds of
+registers, which moves them against the rest of the tree: ``mem-try3``
+clocked every memory 30 to 70 ps early at FF and took 297 more hold
+endpoints than the tree as built. In ``mem-try5`` a second level for the two
+queue tables put the two buffer macros that share their branch back 7 ps
+behind their registers. One level is therefore all that is taken.
+
+The flow's check of the macro pins now reads each memory clock pin against
+the registers that feed it, at both corners: a buffer macro must land 5 to
+60 ps before their mean at FF and 5 to 120 ps before at SS, and a register
+file between 10 ps after and 60 or 120 ps before. The lanes' pins keep their
+30 ps from the top's registers and the forwarded clock its 50 ps. A first
+form with one window of 10 ps after to 60 ps before for every memory passed
+on the tree of ``release-5`` (worst -9.9 ps), so it could not tell the old
+tree from the new one; the buffer macros got a floor of their own. Run on the
+tree as the flow of ``release-5`` builds it (the leaf move left out,
+``mem-check-1``), the check failed on all eight buffer macros:
+
+.. code-block:: text
+
+   Error: cts.tcl, 90 clock pins off the register tree:
+   slow u_cellbuf.u_bank0_slice0.u_macro/clk -7.9 ps before its registers, outside 5.0 to 120.0 ps
+   ...
+   fast u_cellbuf.u_bank0_slice0.u_macro/clk -9.9 ps before its registers, outside 5.0 to 60.0 ps
+
+``mem-1`` rebuilt both levels from synthesis at four threads. The lane's
+final DEF equals that of ``release-5`` (220 hold buffers), and the top's tree
+without the move (``mem-check-1``) took the same 631 endpoints and 1,857
+buffers in its repair as ``release-5``. ``signoff --only slack`` ran on it
+(``so_mem1``). The check at the tree read:
+
+.. code-block:: text
+
+   fast u_cellbuf.u_bank0_slice0.u_macro/clk 9.7 ps before its registers' mean
+   fast u_cellbuf.u_bank0_slice1.u_macro/clk 19.1 ps before its registers' mean
+   fast u_queue.u_queue_table.u_macro/rclk -3.3 ps before its registers' mean
+   fast u_queue.u_sched_table.u_macro/rclk -6.2 ps before its registers' mean
+   slow u_cellbuf.u_bank0_slice2.u_macro/clk 38.4 ps before its registers' mean
+
+.. list-table:: ``release-5`` against ``mem-1``
+   :header-rows: 1
+
+   * - figure
+     - ``release-5``
+     - ``mem-1``
+   * - hold buffers at buffer macro pins
+     - 122
+     - 15
+   * - hold buffers at register file pins
+     - 41
+     - 12
+   * - hold buffers at the top
+     - 2,018
+     - 1,769
+   * - worst memory pin hold, FF, ``func``
+     - +1.1 ps (sign-off, ``bank0_slice2/wd_in[37]``)
+     - +6.6 ps (``mem-probe-3``, ``bank0_slice3`` write data)
+   * - worst hold, FF, ``func`` / ``shift`` (sign-off)
+     - +1.1 / +0.8 ps
+     - +1.8 / +1.8 ps (``u_ingress.in_data[339]`` to
+       ``u_cellbuf.macro_write_data[339]``)
+   * - worst setup, SS, ``func`` (sign-off)
+     - +111.4 ps
+     - +105.6 ps (``u_ingress.in_user[1]`` to
+       ``u_cellbuf.macro_enable[1]``)
+   * - address register to buffer macro, setup at SS
+     - +232.9 ps
+     - +228.8 ps
+   * - buffer macro to read register, setup at SS
+     - +286.0 ps
+     - +288.8 ps
+   * - memory to read register, hold at FF
+     - +157.6 ps
+     - +151.2 ps
+
+The class counts are ``make hold-buffers``; the address, read and memory pin
+figures are ``make memory-clock`` on the flow's extraction (``mem-probe-1``,
+``mem-probe-2``), except the memory pin hold of ``mem-1``, which the same
+script read on the sign-off command's final DEF and extraction
+(``mem-probe-3``). The sign-off command's report keeps only the worst paths,
+so it gives no memory pin figure once a register path is worse. The memories'
+timing views are typical only, so every memory figure is an estimate.
+
+.. list-table:: Per memory, ``mem-probe-1`` / ``mem-probe-2`` (flow's extraction)
+   :header-rows: 1
+
+   * - memory
+     - write registers' mean after the pin, FF
+     - write pin hold, FF
+     - address setup, SS
+     - write pin setup, SS
+     - read setup from the memory, SS
+   * - ``u_cellbuf.u_bank0_slice0``
+     - -6.6 / +9.2 ps
+     - +7.5 / +9.8 ps
+     - +275.0 / +231.7 ps
+     - +464.2 / +451.5 ps
+     - +310.6 / +305.1 ps
+   * - ``u_cellbuf.u_bank0_slice1``
+     - -4.1 / +19.8 ps
+     - +5.4 / +15.7 ps
+     - +367.6 / +341.3 ps
+     - +389.1 / +355.9 ps
+     - +288.4 / +323.7 ps
+   * - ``u_cellbuf.u_bank0_slice2``
+     - -5.1 / +19.4 ps
+     - +3.9 / +27.7 ps
+     - +390.3 / +366.1 ps
+     - +446.3 / +448.5 ps
+     - +301.2 / +334.9 ps
+   * - ``u_cellbuf.u_bank0_slice3``
+     - -1.0 / +15.6 ps
+     - +4.5 / +9.4 ps
+     - +234.6 / +240.3 ps
+     - +483.6 / +434.0 ps
+     - +426.1 / +440.2 ps
+   * - ``u_cellbuf.u_bank1_slice0``
+     - -5.2 / +10.5 ps
+     - +11.0 / +13.0 ps
+     - +271.2 / +228.8 ps
+     - +465.1 / +448.5 ps
+     - +295.8 / +288.8 ps
+   * - ``u_cellbuf.u_bank1_slice1``
+     - -4.5 / +19.5 ps
+     - +6.7 / +17.1 ps
+     - +385.6 / +360.2 ps
+     - +386.3 / +352.6 ps
+     - +286.0 / +322.1 ps
+   * - ``u_cellbuf.u_bank1_slice2``
+     - -5.4 / +19.1 ps
+     - +4.9 / +30.3 ps
+     - +436.6 / +391.2 ps
+     - +444.4 / +446.5 ps
+     - +305.2 / +338.5 ps
+   * - ``u_cellbuf.u_bank1_slice3``
+     - -1.4 / +15.2 ps
+     - +5.3 / +11.1 ps
+     - +232.9 / +238.2 ps
+     - +482.0 / +432.2 ps
+     - +418.2 / +427.4 ps
+   * - ``u_freelist.u_store``
+     - -1.9 / +11.9 ps
+     - +14.2 / +10.5 ps
+     - +343.7 / +313.2 ps
+     - +303.3 / +353.9 ps
+     - +255.7 / +286.7 ps
+   * - ``u_linkmem.u_store``
+     - -7.0 / +17.6 ps
+     - +11.3 / +10.6 ps
+     - +227.1 / +320.4 ps
+     - +139.3 / +250.0 ps
+     - +364.7 / +408.7 ps
+   * - ``u_queue.u_queue_table``
+     - +6.3 / +3.6 ps
+     - +67.3 / +56.1 ps
+     - +178.9 / +219.9 ps
+     - +172.2 / +225.4 ps
+     - +305.0 / +333.5 ps
+   * - ``u_queue.u_sched_table``
+     - +4.4 / +2.0 ps
+     - +53.5 / +57.5 ps
+     - +272.6 / +341.4 ps
+     - +269.9 / +283.2 ps
+     - +519.8 / +535.1 ps
+
+For a register file the address is the read port's and the clock pin the
+write clock's.
+
+At FF the buffer macros now land 9.2 to 19.8 ps before their write
+registers, and their write pins' hold at FF rose from +3.9 to +11.0 ps to
++9.4 to +30.3 ps with 107 fewer buffers. The address paths at SS lost up to
+45 ps (``bank1_slice2``, +436.6 to +391.2 ps), the least at a buffer macro
+going from +232.9 to +228.8 ps, and the read paths from the buffer macros
+gained up to 36 ps, well inside the read's slack. Sign-off's worst setup in
+``func`` is not a memory path.
+
+``mem-2`` rebuilt the top from the tree with the committed flow (the check
+with its two windows) and gave the same final DEF as ``mem-1``, byte for
+byte. ``signoff --only slack,clocks,electrical,macros`` on it
+(``so_mem2``) passed every item of the four groups, with the figures of
+``so_mem1`` (+105.6 / +1.8 ps). The clocks group read a skew of 31.6 ps, a
+port skew of 22.5 ps and an insertion of 564.4 ps (``release-5``: 28.0, 15.8
+and 563.7 ps). ``make flat-timing`` on ``so_mem2`` with
+the lane's own ``--only slack`` run (``so_mem_lane``: +102.6 / +7.6 ps, as in
+``release-5``) passed in both modes at SS and FF (``flat-5``): hold over the
+1,256 boundary bits at FF +8.2 ps in ``func`` and +6.5 ps in ``shift``
+(``flat-4``: +8.2 / +4.3 ps), hold over all paths at FF +1.8 ps.
+
+Not done, or not met:
+
+- The two queue tables (``u_queue.u_queue_table``,
+  ``u_queue.u_sched_table``) hang under the same fifth-level buffer as
+  ``bank0_slice0`` and ``bank1_slice0``, and all six leaves now hang on the
+  net above it, which they load. The queue tables' pins land between 2.4 ps
+  before and 6.5 ps after their registers at the check (3.6 and 2.0 ps
+  before at FF on the final extraction, against 6.3 and 4.4 ps in
+  ``release-5``). A second level for them moved the buffer macros
+  back (``mem-try5``), so they keep one, and the register files' window
+  starts 10 ps after the registers. The 12 buffers at register file pins
+  stay.
+- Mutants 16 and 23 (``clk_line`` inverted at a memory's clock pin) were not
+  run through this flow. Read from the script, the move now stops on them
+  before the check does, since an inverter, not a leaf buffer, drives the
+  pin.
+- The lane keeps its flow; the record of the top (``--record``) and a whole
+  sign-off of the top were not run.
+
+
 Not done
 --------
 
@@ -721,8 +988,8 @@ Not done
   meet the margin, and its 220 buffers are under its target of 623. The same
   setting would likely take more of them, and was not tried, since it would
   move the lane's views and with them the top.
-- The memories' clock pins were not moved (163 buffers end at memory pins in
-  ``hold-7``).
+- The memories' clock pins were not moved in ``hold-7`` (163 buffers end at
+  memory pins); ``mem-1`` moves them (Memory clock pins, above).
 - What ``hold-5``'s Not done list gave as the cause of the top's remainder is
   corrected above: the AHB write data registers needed no buffers, and the
   ingress port registers, which count from a register reference pin in

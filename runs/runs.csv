@@ -91,3 +91,16 @@ release-4,both,make signoff from a clean clone of 38a6ff9 with the release bars;
 record-6,both,make record RECORD_CHECKS=power on the layouts of hold-7 with the lane's run in the folder (lane 1.5538 mW; top 108.901 mW),,,,,,,hold_recovery.rst
 release-5,pktz_lane,make signoff from a clean clone of 068299a with the release bars (release 1.1),102.6,0,7.6,0,0,1506.2,release_11.rst
 release-5,pktz_top,make signoff from a clean clone of 068299a with the release bars (release 1.1),111.4,0,0.8,0,0,10243.2,release_11.rst
+mem-probe-1,pktz_top,make memory-clock (scripts/memory_clock.tcl) on the layout of release-5 at SS and FF with the flow's extraction,,,,,,,hold_recovery.rst
+mem-try1,pktz_top,clock tree trial: memory leaves hung higher until 20 ps before their registers at FF after the scan chain order; 1017 hold endpoints and 3706 buffers after the tree; macro pin check failed,,,,,,,hold_recovery.rst
+mem-try2,pktz_top,clock tree trial: memory leaves moved beside the buffer that they hang on; 763 hold endpoints and 2939 buffers; macro pin check failed,,,,,,,hold_recovery.rst
+mem-try3,pktz_top,clock tree trial: memory leaves hung up to four levels higher until 20 ps before their registers at FF; 928 hold endpoints and 3487 buffers; macro pin check failed,,,,,,,hold_recovery.rst
+mem-try4,pktz_top,clock tree trial: memory leaves one level higher where under 20 ps at FF; 485 hold endpoints and 1630 buffers; check with a 5 ps floor failed on the queue tables,,,,,,,hold_recovery.rst
+mem-try5,pktz_top,clock tree trial: as mem-try4 with a second and third level while under 5 ps; 526 hold endpoints and 1686 buffers; two buffer macros back behind their registers,,,,,,,hold_recovery.rst
+mem-try6,pktz_top,clock tree trial: as mem-try5 with the moved leaves resized to BUFx4; 537 hold endpoints and 1691 buffers; check failed,,,,,,,hold_recovery.rst
+mem-check-1,pktz_top,the memory clock check of mem-1's flow on the tree of release-5 (leaf move left out): failed on all eight buffer macros (-9.9 ps at FF),,,,,,,hold_recovery.rst
+mem-1,pktz_top,both levels rebuilt from synthesis at four threads; top memory leaves one level higher where under 20 ps at FF; signoff --only slack on the top (so_mem1); 1769 hold buffers at the top (27 at memory pins),105.6,0,1.8,,,,hold_recovery.rst
+mem-probe-2,pktz_top,make memory-clock on mem-1 with the flow's extraction,,,,,,,hold_recovery.rst
+mem-probe-3,pktz_top,scripts/memory_clock.tcl on the final DEF and extraction of so_mem1 (mem-1),,,,,,,hold_recovery.rst
+mem-2,pktz_top,top rebuilt from the tree with the flow of 10d2bbc (the same final DEF as mem-1); signoff --only slack clocks electrical macros (so_mem2); all passed,105.6,0,1.8,,,,hold_recovery.rst
+flat-5,both,make flat-timing on so_mem2 with the lane's signoff --only slack run (so_mem_lane: +102.6 / +7.6 ps); passed in both modes at SS and FF,,,,,,,hold_recovery.rst
