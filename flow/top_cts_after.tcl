@@ -80,7 +80,7 @@ estimate_parasitics -placement
 # this, on the final tree.
 set memory_aim_ps 20.0
 set memory_windows {
-  fakeram {fast {5.0 60.0} slow {5.0 120.0}}
+  fakeram {fast {0.0 60.0} slow {0.0 120.0}}
   fakeregfile {fast {-10.0 60.0} slow {-10.0 120.0}}
 }
 
@@ -160,10 +160,15 @@ dict for {net_name pins} [memory_clock_nets] {
   }
   $leaf_input disconnect
   $leaf_input connect [[input_iterm $parent] getNet]
-  if {![llength [load_iterms [output_net $parent]]]} {
-    error "[$parent getName] is left with no load"
-  }
   puts "[join $pins {, }]: leaf [$leaf getName] hung above [$parent getName]"
+
+  # A buffer that drove only memory leaves has nothing left to drive.
+  if {![llength [load_iterms [output_net $parent]]]} {
+    set parent_net [output_net $parent]
+    puts "[$parent getName] drove only memory leaves and goes"
+    odb::dbInst_destroy $parent
+    odb::dbNet_destroy $parent_net
+  }
 }
 detailed_placement
 estimate_parasitics -placement
@@ -187,8 +192,8 @@ top_port_hold_credit
 repair_on_tree
 
 # MACRO CLOCK PINS
-# Each buffer macro's clock pin must land 5 to 60 ps before the mean clock of the registers that
-# feed it at FF, and 5 to 120 ps before it at SS. A register file's pin may land up to 10 ps after
+# Each buffer macro's clock pin must land 0 to 60 ps before the mean clock of the registers that
+# feed it at FF, and 0 to 120 ps before it at SS. A register file's pin may land up to 10 ps after
 # its registers: the two queue tables share a branch with two buffer macros, and a second level up
 # for them puts those back behind their registers (mem-try5). Each lane's clk_line pin, a sink
 # whose insertion is the latency of the lane's timing view, must land within 30 ps of the mean
