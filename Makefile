@@ -115,6 +115,7 @@ SKEW_LIMIT_PS              := 100
 LINE_INSERTION_LIMIT_PS    := 595
 DIVIDED_INSERTION_LIMIT_PS := 714
 BOUNDARY_LIMIT_PS          := 100
+BOUNDARY_HOLD_LIMIT_PS     := 0
 
 include tools/checks.mk
 include tools/phase.mk

@@ -22,6 +22,7 @@ set skew_limit [input FLAT_SKEW_PS]
 set line_insertion_limit [input FLAT_LINE_INSERTION_PS]
 set divided_insertion_limit [input FLAT_DIVIDED_INSERTION_PS]
 set boundary_limit [input FLAT_BOUNDARY_PS]
+set lane_hold_limit [input FLAT_LANE_HOLD_PS]
 
 set files [list {*}$libs $sdc $top_netlist $lane_netlist $lane_spef]
 if {$top_spef ne "none"} { lappend files $top_spef }
@@ -210,6 +211,8 @@ foreach lane $lanes {
                               "$lane cap_ lane" [llength $lane_outputs] "$lane cap_ top" [llength $top_outputs]] {
         if {!$count} { fail "no registers found on $side side" }
     }
+    dict set sides $lane top [lsort -unique [concat $top_inputs $top_outputs]]
+    dict set sides $lane lane [lsort -unique [concat $lane_inputs $lane_outputs]]
     foreach gaps [list [boundary_gap $lane_inputs $top_inputs] [boundary_gap $lane_outputs $top_outputs]] {
         dict for {family values} $gaps {
             dict lappend boundary $family {*}$values
@@ -230,10 +233,111 @@ foreach lane $lanes {
         if {$lane_worst eq "" || $slack < $lane_worst} { set lane_worst $slack }
     }
     if {$lane_worst eq ""} { fail "no hold path through the ports of $lane" }
+    dict set lane_hold $lane $lane_worst
     if {$boundary_hold eq "" || $lane_worst < $boundary_hold} { set boundary_hold $lane_worst }
 }
 close $hold_file
 judge "hold, worst of $boundary_bits boundary bits" $boundary_hold 0 1
+
+# BOUNDARY BY LANE
+# For each lane, the worst hold path through its ports, the last pin that its launch and capture
+# clock paths share (where common path pessimism removal stops crediting), the credit taken, and
+# the mean clock arrival, midway between early and late, at the boundary registers of each side.
+proc clock_paths {text startpoint} {
+    set launch {}
+    set capture {}
+    set part launch
+    set credit ""
+    foreach line [split $text \n] {
+        if {[string match "*slack (*" $line]} break
+        if {[string match "*data arrival time*" $line]} {
+            set part capture
+            continue
+        }
+        regexp {^\s*(-?[0-9.]+)\s+-?[0-9.]+\s+clock reconvergence pessimism} $line -> credit
+        if {![regexp {[\^v] (\S+) \(\S+\)\s*$} $line -> pin]} continue
+        if {$part eq "launch"} {
+            if {$startpoint ne ""} { lappend launch $pin }
+            if {$pin eq $startpoint} { set startpoint "" }
+        } else {
+            lappend capture $pin
+        }
+    }
+    if {$startpoint ne "" || ![llength $launch] || ![llength $capture]} { return "" }
+    set common ""
+    foreach launch_pin $launch capture_pin $capture {
+        if {$launch_pin ne $capture_pin} break
+        set common $launch_pin
+    }
+    if {$credit eq ""} { set credit 0.0 }
+    return [list $common [expr {abs($credit)}] $launch $capture]
+}
+
+# The spread between the late and the early rising arrival at a pin, which is what common path
+# pessimism removal would credit if the two sides parted there.
+proc arrival_spread {pin} {
+    with_output_to_variable text [list report_arrival $pin]
+    set spread ""
+    foreach {line clock early late} [regexp -all -inline -line {^\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text] {
+        if {$spread eq "" || $late - $early > $spread} { set spread [expr {$late - $early}] }
+    }
+    return $spread
+}
+
+proc side_arrival {pins family} {
+    set times {}
+    foreach pin $pins {
+        lassign [dict get $::arrival $pin] pin_family early late
+        if {$pin_family eq $family} { lappend times [expr {($early + $late) / 2.0}] }
+    }
+    if {![llength $times]} { return "-" }
+    format %.1f [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+puts "\nBOUNDARY BY LANE"
+puts "credit: taken where the clock paths part; at pin: what parting at the lane's own clock pin would give"
+set lane_file [open $work/boundary_lanes.txt w]
+set header [format "%-8s %-28s %6s %6s %7s  %s" lane "last common clock pin" credit "at pin" hold "clock arrival top/lane, boundary registers"]
+puts $header
+puts $lane_file "$mode $corner\n$header"
+foreach lane $lanes {
+    set ports [get_pins [list $lane/dq_* $lane/cap_* $lane/cfg_*]]
+    set path ""
+    foreach candidate [find_timing_paths -path_delay min -through $ports -group_path_count 1] {
+        if {$path eq "" || [get_property $candidate slack] < [get_property $path slack]} { set path $candidate }
+    }
+    if {$path eq ""} { fail "no hold path through the ports of $lane" }
+    set startpoint [get_full_name [get_property $path startpoint]]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    with_output_to_variable text {report_checks -path_delay min -from $startpoint -through $ports -to $endpoint \
+        -format full_clock_expanded -fields {input_pin} -digits 1}
+    set parting [clock_paths $text $startpoint]
+    if {$parting eq ""} { fail "clock paths of the worst hold path through $lane not read from the report" }
+    lassign $parting common credit launch capture
+
+    # The lane's own clock input: the last pin outside the lane on the lane side's clock path.
+    set lane_side [expr {[string match $lane/* [lindex $launch end]] ? $launch : $capture}]
+    set lane_pin ""
+    foreach pin $lane_side {
+        if {![string match $lane/* $pin]} { set lane_pin $pin }
+    }
+    if {$lane_pin eq ""} { fail "no clock pin outside $lane on its side of the worst hold path" }
+    set at_pin [arrival_spread $lane_pin]
+    if {$at_pin eq ""} { fail "no rising clock arrival at $lane_pin" }
+    if {$common eq ""} { set common "none" }
+
+    set top_pins [dict get $sides $lane top]
+    set lane_pins [dict get $sides $lane lane]
+    set families [lsort -unique [lmap pin [concat $top_pins $lane_pins] { lindex [dict get $arrival $pin] 0 }]]
+    set arrivals [lmap family $families { format "%s %s/%s" $family [side_arrival $top_pins $family] [side_arrival $lane_pins $family] }]
+    set row [format "%-8s %-28s %6.1f %6.1f %7.1f  %s" $lane $common $credit $at_pin [dict get $lane_hold $lane] [join $arrivals ", "]]
+    puts $row
+    puts $lane_file "$row\n    $startpoint to $endpoint, [format %.1f [get_property $path slack]] ps, lane clock enters at $lane_pin"
+}
+close $lane_file
+foreach lane $lanes {
+    judge "hold through the ports of $lane" [dict get $lane_hold $lane] $lane_hold_limit 1
+}
 
 set divided [dict filter $boundary key clk_half clk_qtr]
 if {![dict size $divided]} { puts "no divided clock at the lane ports in this mode" }
