@@ -11,7 +11,11 @@ create_clock -name clk_line -period $line_period [get_ports clk_line]
 # Their source is the gate's own clock pin, so the latency is traced through the gate alone and not
 # through the counter that drives its enable.
 create_generated_clock -name clk_half -master_clock clk_line -source [get_pins u_clkrst.u_icg_half.u_icg/CLK] -edges {1 2 5} [get_pins u_clkrst.u_icg_half.u_icg/GCLK]
-create_generated_clock -name clk_qtr -master_clock clk_line -source [get_pins u_clkrst.u_icg_qtr.u_icg/CLK] -edges {1 2 9} [get_pins u_clkrst.u_icg_qtr.u_icg/GCLK]
+
+# clk_qtr also leaves a gate of its own for each lane's port registers, fed from that lane's tap.
+# Its source is the root mux output, which every clk_qtr gate shares: from one gate's own clock pin
+# the timer finds no way to the other gates and drops their source latency.
+create_generated_clock -name clk_qtr -master_clock clk_line -source [get_pins u_clkrst.u_mux_line.u_mux/Y] -edges {1 2 9} [get_pins {u_clkrst.u_icg_qtr.u_icg/GCLK u_clkrst.g_lane*.u_icg_lane.u_icg/GCLK}]
 
 create_clock -name hclk -period $hclk_period [get_ports hclk]
 

@@ -166,6 +166,116 @@ foreach pin $lane_pins {
 detailed_placement
 estimate_parasitics -placement
 
+# LANE PORT CLOCKS
+# Each lane's port registers at the top hang on a scan clock mux and a clk_qtr gate of their own
+# (clkrst's g_lane), which the tree builder took for a branch of the root. The mux moves to the
+# tap that feeds the lane's clk_line pin, with the gate beside it, so that both ends of a boundary
+# path share the trunk. Buffers between mux and gate then bring the port registers' mean to the
+# lane's registers at the slow corner, which the lanes' pins reach with their view's latency.
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [load_iterms $net] {
+    set inst [$iterm getInst]
+    if {[$iterm isClocked]} {
+      lappend sinks [pin_name $iterm]
+    } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      lappend sinks {*}[clock_sinks [output_net $inst]]
+    }
+  }
+  return $sinks
+}
+
+set ::lane_ports {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set mux [[driver_iterm [[$inst findITerm CLK] getNet]] getInst]
+  if {$mux eq $root_mux || ![string match AO22* [[$mux getMaster] getName]]} continue
+  if {![regexp {g_lane\\?\[([0-9]+)\\?\]} [$inst getName] -> index]} {
+    error "[$inst getName] is a clock gate behind a mux other than the root's, but of no lane"
+  }
+  set lane_pin ""
+  foreach pin $lane_pins {
+    if {[[$pin getInst] getName] eq "u_lane$index"} { set lane_pin $pin }
+  }
+  if {$lane_pin eq ""} {
+    error "no lane u_lane$index for the port clock gate [$inst getName]"
+  }
+  dict set ::lane_ports $index [list $mux $inst $lane_pin]
+}
+if {[dict size $::lane_ports] != [llength $lane_pins]} {
+  error "[dict size $::lane_ports] lane port clock gates for [llength $lane_pins] lanes"
+}
+
+dict for {index parts} $::lane_ports {
+  lassign $parts mux gate lane_pin
+  set func_pin [$mux findITerm A1]
+  set old_net [$func_pin getNet]
+  $func_pin disconnect
+  $func_pin connect [$lane_pin getNet]
+  # The builder's buffer that fed the mux alone goes with it.
+  if {![llength [load_iterms $old_net]]} {
+    set old_driver [[driver_iterm $old_net] getInst]
+    if {[string match BUF* [[$old_driver getMaster] getName]]} {
+      puts "[$old_driver getName] taken off with the port clock mux of u_lane$index"
+      odb::dbInst_destroy $old_driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set y [expr {[pin_y $lane_pin] / $microns}]
+  set x [expr {$::trunk_x - 2.0}]
+  $mux setLocation [expr {round($x * $microns)}] [expr {round($y * $microns)}]
+  $mux setPlacementStatus PLACED
+  $gate setLocation [expr {round(($x - 2.0) * $microns)}] [expr {round($y * $microns)}]
+  $gate setPlacementStatus PLACED
+  lappend ::clock_structure $mux $gate
+  dict set lane_sinks $index [clock_sinks [output_net $gate]]
+  puts "u_lane$index port clock: [$mux getName] on [[$lane_pin getNet] getName], [llength [dict get $lane_sinks $index]] registers"
+}
+detailed_placement
+estimate_parasitics -placement
+
+set lane_latency [view_latency slow]
+set port_delays [dict map {index parts} $::lane_ports { list }]
+set port_gap [dict create]
+set settled {}
+while {[llength $settled] < [dict size $::lane_ports]} {
+  dict for {index parts} $::lane_ports {
+    if {$index in $settled} continue
+    lassign $parts mux gate lane_pin
+    set lane_time [expr {[clock_arrival [pin_name $lane_pin] slow] + $lane_latency}]
+    set top_time [mean [lmap pin [dict get $lane_sinks $index] { clock_arrival $pin slow }]]
+    set gap [expr {$lane_time - $top_time}]
+    set count [llength [dict get $port_delays $index]]
+    puts [format "slow: u_lane%d registers %.1f ps, its port registers %.1f ps, %d delay buffers" $index $lane_time $top_time $count]
+    if {$count > 0 && abs($gap) >= abs([dict get $port_gap $index])} {
+      take_back [lindex [dict get $port_delays $index] end]
+      dict set port_delays $index [lrange [dict get $port_delays $index] 0 end-1]
+      lappend settled $index
+      continue
+    }
+    if {$gap <= 0 || $count >= 12} {
+      lappend settled $index
+      continue
+    }
+    dict set port_gap $index $gap
+    set spot [$gate getLocation]
+    dict lappend port_delays $index [buffer_before [list [$gate findITerm CLK]] BUFx4_ASAP7_75t_R \
+      [expr {[lindex $spot 0] / $microns - 1.0}] [expr {[lindex $spot 1] / $microns}] clk_port_delay]
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+estimate_parasitics -placement
+foreach corner $corners {
+  dict for {index parts} $::lane_ports {
+    lassign $parts mux gate lane_pin
+    set lane_time [expr {[clock_arrival [pin_name $lane_pin] $corner] + [view_latency $corner]}]
+    set top_time [mean [lmap pin [dict get $lane_sinks $index] { clock_arrival $pin $corner }]]
+    puts [format "%s: u_lane%d registers %.1f ps, its port registers %.1f ps, %d delay buffers" $corner $index \
+      $lane_time $top_time [llength [dict get $port_delays $index]]]
+  }
+}
+
 # TOP REGISTERS LINED UP WITH THE LANES
 # The lanes' registers come their view's latency after the lanes' pins. A chain of buffers goes
 # between the mux and whichever side is early: the builder's first level, under which the top's
@@ -224,10 +334,13 @@ set scan_net [$scan_port getNet]
 set line_scan_pins {}
 set hclk_scan_pins {}
 set lane_scan_pins {}
+set port_muxes [dict map {index parts} $::lane_ports { lindex $parts 0 }]
 foreach iterm [load_iterms $scan_net] {
   set inst [$iterm getInst]
   if {$inst eq $root_mux} {
     lappend line_scan_pins $iterm
+  } elseif {$inst in [dict values $port_muxes]} {
+    $iterm disconnect
   } elseif {[[$inst getMaster] getName] eq "pktz_lane"} {
     lappend lane_scan_pins $iterm
   } else {
@@ -250,6 +363,13 @@ set scan_middle [buffer_before [list [$scan_hub findITerm A]] BUFx12f_ASAP7_75t_
   [expr {($scan_y + $mouth_y) / 2}] clk_scan_feed]
 buffer_before [list [$scan_middle findITerm A]] BUFx12f_ASAP7_75t_R $scan_x [expr {$scan_y - 3.0}] clk_scan_feed
 trunk_level $lane_scan_pins 0 clk_scan_trunk [expr {$::trunk_x - 1.5}]
+
+# Each lane's port clock mux takes the scan clock from the tap of that lane's scan_clk pin.
+dict for {index mux} $port_muxes {
+  set lane [$block findInst u_lane$index]
+  [$mux findITerm B1] connect [[$lane findITerm scan_clk] getNet]
+  puts "u_lane$index port clock: [$mux getName] scan input on [[[$lane findITerm scan_clk] getNet] getName]"
+}
 set ::hclk_scan_pins $hclk_scan_pins
 set ::hclk_scan_hub $scan_hub
 set ::hclk_mux $hclk_mux

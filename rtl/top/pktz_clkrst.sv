@@ -12,6 +12,7 @@ module pktz_clkrst (
   output logic clk_line_root,
   output logic clk_half,
   output logic clk_qtr,
+  output logic [pktz_pkg::LANES-1:0] clk_qtr_lane,   // clk_qtr of each lane's port registers
   output logic hclk_root,
   output logic line_phase,          // 0 in phase 0, 1 in phase 1 of clk_half
 
@@ -106,6 +107,28 @@ module pktz_clkrst (
     .test_enable (test_mode),
     .gclk        (clk_qtr)
   );
+
+  // LANE PORT CLOCKS
+  // Each lane's port registers at the top take clk_qtr from a mux and a gate of their own, which
+  // the layout feeds from the taps that drive that lane's clk_line and scan_clk pins, so that
+  // the clock path both ends of a boundary path share runs to the lane in either mode.
+  logic [pktz_pkg::LANES-1:0] lane_root;
+
+  for (genvar lane = 0; lane < pktz_pkg::LANES; lane++) begin : g_lane
+    pktz_clkmux u_mux_lane (
+      .clk_func  (clk_line_root),
+      .clk_scan  (scan_clk),
+      .test_mode (test_mode),
+      .clk_out   (lane_root[lane])
+    );
+
+    pktz_icg u_icg_lane (
+      .clk         (lane_root[lane]),
+      .enable      (enable_qtr),
+      .test_enable (test_mode),
+      .gclk        (clk_qtr_lane[lane])
+    );
+  end
 
   // DIVIDED RESETS
   // release_count counts clk_line cycles from the alignment edge and stops at

@@ -5,6 +5,7 @@ module pktz_dequeue
   // CLOCKS AND RESETS
   input  logic                          clk_half,
   input  logic                          clk_qtr,
+  input  logic [LANES-1:0]              clk_qtr_lane,   // clk_qtr of each lane's port registers
   input  logic                          rst_half,
   input  logic                          rst_qtr,
 
@@ -83,13 +84,15 @@ module pktz_dequeue
   } dispatch_t;
 
   // LANE INPUT REGISTERS
-  always_ff @(posedge clk_qtr) begin
-    if (rst_qtr) begin
-      credit_return <= '0;
-      lane_idle     <= '0;
-    end else begin
-      credit_return <= cap_credit;
-      lane_idle     <= cap_idle;
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_capacity
+    always_ff @(posedge clk_qtr_lane[lane]) begin
+      if (rst_qtr) begin
+        credit_return[lane] <= 1'b0;
+        lane_idle[lane]     <= 1'b0;
+      end else begin
+        credit_return[lane] <= cap_credit[lane];
+        lane_idle[lane]     <= cap_idle[lane];
+      end
     end
   end
 
@@ -600,8 +603,8 @@ module pktz_dequeue
     end
   end
 
-  always_ff @(posedge clk_qtr) begin
-    for (int i = 0; i < LANES; i++) begin
+  for (genvar i = 0; i < LANES; i++) begin : g_port
+    always_ff @(posedge clk_qtr_lane[i]) begin
       if (rst_qtr) begin
         dq_valid[i] <= 1'b0;
       end else begin

@@ -45,6 +45,7 @@ module pktz_top
   logic clk_line_root;
   logic clk_half;
   logic clk_qtr;
+  logic [LANES-1:0] clk_qtr_lane;
   logic hclk_root;
   logic line_phase;
   logic line_in_reset;
@@ -65,6 +66,7 @@ module pktz_top
     .clk_line_root      (clk_line_root),
     .clk_half           (clk_half),
     .clk_qtr            (clk_qtr),
+    .clk_qtr_lane       (clk_qtr_lane),
     .hclk_root          (hclk_root),
     .line_phase         (line_phase),
     .line_in_reset      (line_in_reset),
@@ -375,6 +377,7 @@ module pktz_top
   pktz_dequeue u_dequeue (
     .clk_half           (clk_half),
     .clk_qtr            (clk_qtr),
+    .clk_qtr_lane       (clk_qtr_lane),
     .rst_half           (rst_half),
     .rst_qtr            (rst_qtr),
     .group_width        (group_width),
