@@ -43,9 +43,10 @@ export POST_GLOBAL_ROUTE_TCL = $(DESIGN_DIR)/top_grt_after.tcl
 export DETAILED_ROUTE_END_ITERATION = 64
 
 # HOLD REPAIR ON THE EXTRACTED ROUTES
-# The lane's margin, for the same reason, with the stream inputs' credit given again on the
-# extracted wires.
-export HOLD_ECO_MARGIN = 3
+# The stream inputs' credit is given again on the extracted wires. The margin is 6 ps, over the
+# lane's 3, because sign-off's extraction read up to 6.3 ps less hold than this one on the layout
+# with a clock gate per lane (an AHB input in shift, +3.2 ps here and -3.1 ps at sign-off).
+export HOLD_ECO_MARGIN = 6
 export HOLD_ECO_TCL    = $(DESIGN_DIR)/top_eco_before.tcl
 
 # GDS
