@@ -55,25 +55,35 @@ read_sdc $sdc
 # LANE DIVIDERS
 # The top's constraints define the divided clocks at the top's own dividers only. Each lane's
 # dividers sit at the same instance path and get a copy of the top's clock, named CLOCK_LANE,
-# with the same edges and uncertainty.
+# with the same edges and uncertainty. A clock on several gates is copied from the one gate that
+# the lane has too.
 write_sdc $work/top.sdc
 set written [open $work/top.sdc]
 set top_sdc [read $written]
 close $written
+regsub -all {\\\n\s*} $top_sdc " " top_sdc
 
 set families {}
-foreach {line name source master edges target} [regexp -all -inline -line \
-        {^create_generated_clock -name (\S+) -source \[get_pins \{(\S+)\}\] -master_clock \[get_clocks \{(\S+)\}\] -edges \{([0-9 ]+)\} \[get_pins \{(\S+)\}\]} $top_sdc] {
+foreach {line name source master edges targets} [regexp -all -inline -line \
+        {^create_generated_clock -name (\S+) -source \[get_pins \{(\S+)\}\] -master_clock \[get_clocks \{(\S+)\}\] -edges \{([0-9 ]+)\} (.*)$} $top_sdc] {
     dict set families $name $name
     foreach lane $lanes {
         set lane_source [get_pins -quiet $lane/$source]
-        set lane_target [get_pins -quiet $lane/$target]
-        if {![llength $lane_source] || ![llength $lane_target]} { fail "$lane has no divider at $source" }
+        set lane_target {}
+        foreach {match target} [regexp -all -inline {get_pins \{([^\}]+)\}} $targets] {
+            if {[llength [set lane_target [get_pins -quiet $lane/$target]]]} break
+        }
+        if {![llength $lane_source] || ![llength $lane_target]} { fail "$lane has no divider for $name" }
         create_generated_clock -name ${name}_$lane -master_clock $master -source $lane_source -edges $edges $lane_target
         dict set families ${name}_$lane $name
         foreach {line check value} [regexp -all -inline -line "^set_clock_uncertainty -(setup|hold) (\\S+) $name\$" $top_sdc] {
             set_clock_uncertainty -$check $value [get_clocks ${name}_$lane]
         }
+    }
+}
+foreach name {clk_half clk_qtr} {
+    if {[llength [get_clocks -quiet $name]] && ![dict exists $families ${name}_[lindex $lanes 0]]} {
+        fail "$name in the constraints, but no copy of it in the lanes"
     }
 }
 foreach clock [all_clocks] {

@@ -156,12 +156,17 @@ if {$level eq "flat"} {
     set channel [open [file rootname $out]_top.sdc]
     set written [read $channel]
     close $channel
-    set pattern {^create_generated_clock -name (\S+) -source \[get_pins \{(\S+)\}\] -master_clock \[get_clocks \{(\S+)\}\] -edges \{([0-9 ]+)\} \[get_pins \{(\S+)\}\]}
-    foreach {line name source master edges target} [regexp -all -inline -line $pattern $written] {
+    regsub -all {\\\n\s*} $written " " written
+    # A clock on several gates is copied from the one gate that the lane has too.
+    set pattern {^create_generated_clock -name (\S+) -source \[get_pins \{(\S+)\}\] -master_clock \[get_clocks \{(\S+)\}\] -edges \{([0-9 ]+)\} (.*)$}
+    foreach {line name source master edges targets} [regexp -all -inline -line $pattern $written] {
         foreach lane $lanes {
             set lane_source [get_pins -quiet $lane/$source]
-            set lane_target [get_pins -quiet $lane/$target]
-            if {![llength $lane_source] || ![llength $lane_target]} { fail "$lane has no divider at $target" }
+            set lane_target {}
+            foreach {match target} [regexp -all -inline {get_pins \{([^\}]+)\}} $targets] {
+                if {[llength [set lane_target [get_pins -quiet $lane/$target]]]} break
+            }
+            if {![llength $lane_source] || ![llength $lane_target]} { fail "$lane has no divider for $name" }
             create_generated_clock -name ${name}_$lane -master_clock $master -source $lane_source -edges $edges $lane_target
             dict set families ${name}_$lane $name
             foreach {all check value} [regexp -all -inline -line "^set_clock_uncertainty -(setup|hold) (\\S+) $name\$" $written] {
