@@ -68,6 +68,7 @@ module pktz_phase_tb;
   // TOP is the top's own pair; the lanes' follow their instance numbers.
   logic [TOP:0] half_clock;
   logic [TOP:0] qtr_clock;
+  logic [TOP-1:0] port_clock;   // the top's clk_qtr gate for each lane's port registers
 
 `ifdef PHASE_GATES
   assign half_clock[TOP] = dut.\u_clkrst.u_icg_half.u_icg .GCLK;
@@ -99,6 +100,14 @@ module pktz_phase_tb;
     release scope.\u_clkrst.divider_count[1]$_DFF_P_ .IQN;
   `define PHASE_COUNT(scope) \
     ~{scope.\u_clkrst.divider_count[1]$_DFF_P_ .IQN, scope.\u_clkrst.divider_count[0]$_DFF_P_ .IQN}
+  assign port_clock[0]  = dut.\u_clkrst.g_lane[0].u_icg_lane.u_icg .GCLK;
+  assign port_clock[1]  = dut.\u_clkrst.g_lane[1].u_icg_lane.u_icg .GCLK;
+  assign port_clock[2]  = dut.\u_clkrst.g_lane[2].u_icg_lane.u_icg .GCLK;
+  assign port_clock[3]  = dut.\u_clkrst.g_lane[3].u_icg_lane.u_icg .GCLK;
+  assign port_clock[4]  = dut.\u_clkrst.g_lane[4].u_icg_lane.u_icg .GCLK;
+  assign port_clock[5]  = dut.\u_clkrst.g_lane[5].u_icg_lane.u_icg .GCLK;
+  assign port_clock[6]  = dut.\u_clkrst.g_lane[6].u_icg_lane.u_icg .GCLK;
+  assign port_clock[7]  = dut.\u_clkrst.g_lane[7].u_icg_lane.u_icg .GCLK;
 `else
   assign half_clock[TOP] = dut.u_clkrst.u_icg_half.u_icg.GCLK;
   assign qtr_clock[TOP]  = dut.u_clkrst.u_icg_qtr.u_icg.GCLK;
@@ -118,6 +127,14 @@ module pktz_phase_tb;
   assign qtr_clock[6]    = dut.u_lane6.u_clkrst.u_icg_qtr.u_icg.GCLK;
   assign half_clock[7]   = dut.u_lane7.u_clkrst.u_icg_half.u_icg.GCLK;
   assign qtr_clock[7]    = dut.u_lane7.u_clkrst.u_icg_qtr.u_icg.GCLK;
+  assign port_clock[0]  = dut.u_clkrst.g_lane[0].u_icg_lane.u_icg.GCLK;
+  assign port_clock[1]  = dut.u_clkrst.g_lane[1].u_icg_lane.u_icg.GCLK;
+  assign port_clock[2]  = dut.u_clkrst.g_lane[2].u_icg_lane.u_icg.GCLK;
+  assign port_clock[3]  = dut.u_clkrst.g_lane[3].u_icg_lane.u_icg.GCLK;
+  assign port_clock[4]  = dut.u_clkrst.g_lane[4].u_icg_lane.u_icg.GCLK;
+  assign port_clock[5]  = dut.u_clkrst.g_lane[5].u_icg_lane.u_icg.GCLK;
+  assign port_clock[6]  = dut.u_clkrst.g_lane[6].u_icg_lane.u_icg.GCLK;
+  assign port_clock[7]  = dut.u_clkrst.g_lane[7].u_icg_lane.u_icg.GCLK;
 
   `define PHASE_LOAD(scope, value) \
     force scope.u_clkrst.divider_count = value; \
@@ -132,6 +149,20 @@ module pktz_phase_tb;
   int      qtr_rises  [TOP+1];
   realtime half_time  [TOP+1];
   realtime qtr_time   [TOP+1];
+
+  int      port_rises [TOP];
+  realtime port_time  [TOP];
+
+  for (genvar index = 0; index < TOP; index++) begin : g_port_edges
+    initial begin
+      port_rises[index] = 0;
+    end
+
+    always @(posedge port_clock[index]) begin
+      port_rises[index]++;
+      port_time[index] = $realtime;
+    end
+  end
 
   for (genvar index = 0; index <= TOP; index++) begin : g_edges
     initial begin
@@ -191,6 +222,7 @@ module pktz_phase_tb;
   // edges as the top's, and its last rising edge at the top's time.
   int half_seen [TOP+1];
   int qtr_seen  [TOP+1];
+  int port_seen [TOP];
 
   always @(posedge clk_line) begin
     #SAMPLE_DELAY;
@@ -200,6 +232,7 @@ module pktz_phase_tb;
         armed = 1'b1;
         half_seen = half_rises;
         qtr_seen  = qtr_rises;
+        port_seen = port_rises;
         $display("dividers known %0d clk_line cycles after the power-on release", power_on_wait);
       end else if (++power_on_wait > POWER_ON_LIMIT) begin
         report($sformatf("divided clocks still unknown %0d cycles after the power-on release: half %b qtr %b",
@@ -207,6 +240,7 @@ module pktz_phase_tb;
         armed = 1'b1;
         half_seen = half_rises;
         qtr_seen  = qtr_rises;
+        port_seen = port_rises;
       end
     end else if (armed) begin
       int top_half;
@@ -243,6 +277,18 @@ module pktz_phase_tb;
         end
       end
 
+      for (int lane = 0; lane < TOP; lane++) begin
+        int port_qtr;
+
+        port_qtr = port_rises[lane] - port_seen[lane];
+        if (port_clock[lane] !== qtr_clock[TOP] || port_qtr != top_qtr ||
+            (top_qtr > 0 && (port_time[lane] - qtr_time[TOP] > EDGE_TOLERANCE ||
+                             qtr_time[TOP] - port_time[lane] > EDGE_TOLERANCE))) begin
+          report($sformatf("top clk_qtr of lane%0d's ports value %b rises %0d last %0.4f ns, top value %b rises %0d last %0.4f ns",
+                           lane, port_clock[lane], port_qtr, port_time[lane], qtr_clock[TOP], top_qtr, qtr_time[TOP]));
+        end
+      end
+
       if (released) begin
         case_cycles[current]++;
         case_half[current] += top_half;
@@ -251,6 +297,7 @@ module pktz_phase_tb;
 
       half_seen = half_rises;
       qtr_seen  = qtr_rises;
+      port_seen = port_rises;
     end
   end
 
