@@ -74,6 +74,30 @@ foreach inst $root_cells {
   puts [format "%s (%s) at %.2f %.2f" [$inst getName] [[$inst getMaster] getName] [expr {$x / $microns}] [expr {$channel_y / $microns}]]
 }
 
+# LANE PORT CLOCK CELLS
+# Each lane's port clock mux and gate (clkrst's g_lane) go beside that lane's clk_line pin, west of
+# the trunk, where they will hang on the lane's tap, so that the tree builder builds their branch
+# from there.
+foreach iterm [$root_net getITerms] {
+  set mux [$iterm getInst]
+  if {![$iterm isInputSignal] || $mux eq $root_mux || ![string match AO22* [[$mux getMaster] getName]]} continue
+  if {![regexp {g_lane\\?\[([0-9]+)\\?\]} [$mux getName] -> index]} continue
+  set lane [$block findInst u_lane$index]
+  set gate ""
+  foreach load [[output_net $mux] getITerms] {
+    if {[$load isInputSignal] && [string match ICG* [[[$load getInst] getMaster] getName]]} { set gate [$load getInst] }
+  }
+  if {$lane eq "NULL" || $gate eq ""} {
+    error "[$mux getName] has no lane u_lane$index or no clock gate after it"
+  }
+  set y [lindex [[$lane findITerm clk_line] getAvgXY] 2]
+  set x [expr {$mouth_x - round(4.0 * $microns)}]
+  $mux setLocation $x $y
+  $mux setPlacementStatus PLACED
+  $gate setLocation [expr {$x - round(2.0 * $microns)}] $y
+  $gate setPlacementStatus PLACED
+}
+
 # LANE PINS OFF THE ROOT
 set ::lane_clock_pins {}
 foreach lane [lsort -command {apply {{a b} { expr {[[$b getBBox] yMin] - [[$a getBBox] yMin]} }}} $lanes] {
