@@ -283,10 +283,15 @@ outline were reviewed by working cases at SS and FF.
        take about 30 of the 40 ps of a flop-wire-flop path, leaving about
        10 ps of real skew.
      - checked
-     - The boundary is timed flat at FF after common path pessimism
-       removal, bit by bit, and hold cells go on the top side where it
-       needs them.
-     - flat timing script, hold through each of the 1,256 boundary bits
+     - The top's port and capacity registers for each lane are clocked
+       from that lane's taps of the ``clk_line`` and scan trunks, through a
+       mux and a ``clk_qtr`` gate of their own, so both ends share the clock
+       path to the tap (I1). The boundary is timed flat at FF after common
+       path pessimism removal, bit by bit and lane by lane, and hold cells go
+       on the top side where it needs them.
+     - flat timing script: hold through each of the 1,256 boundary bits, and
+       each lane's parting point, hold and clock arrivals, failing a lane
+       under 0 ps
    * - D3
      - An input launched by the host on its received ``s_axis_aclk`` arrives
        after the clock's flight, the host's tree and clock-to-output and the
@@ -601,3 +606,41 @@ Findings at the hold measurement of release 1.1
        the registers' mean, would take them, and the top's target is met
        without.
      - ``make hold-buffers`` (class counts); the hold record
+
+Findings on release 1.1
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - I1
+     - The specification had the top's boundary registers for each lane
+       clocked from the trunk tap that feeds that lane's pin, but the layout
+       hung them on the top's own tree, so a boundary path's two clock paths
+       shared only the port wire and the root mux (5.5 ps of credit at FF),
+       or the scan clock wire to the hub in ``shift`` (13.1 ps). With the
+       top's padding of the lane inputs gone, flat boundary hold at FF was
+       +8.2 ps in ``func`` (lane 3) and +4.3 ps in ``shift`` (lane 0) in
+       ``release-5``.
+     - serious
+     - Each lane's port and capacity registers at the top take ``clk_qtr``
+       from a mux and gate of their own in the clock and reset unit, fed from
+       that lane's taps of both trunks and lined up with the lane's registers
+       by a buffer chain. They part at the tap in both modes (16.9 to
+       28.0 ps of credit at FF), and the worst boundary hold at FF rose to
+       +25.0 ps (``func``) and +28.1 ps (``shift``), with no hold cell at a
+       lane input (``d2-7``). The routed hold repair at the top aims at 6 ps
+       since (sign-off read 3.1 ps under 0 on the first layout, ``d2-4``).
+       The top's hold buffers rose from 2,018 to 2,255, most at registers
+       fed from input ports, away from the boundary, and sign-off setup at SS
+       fell from +111.4 to +71.4 ps.
+     - ``make flat-timing`` (boundary by lane, both modes, SS and FF, seen
+       failing at a 10 ps limit, ``d2-2``); ``make phase`` (the eight new
+       gates against the top's); locked testbench; ``make scan-top``;
+       sign-off slack

@@ -708,16 +708,30 @@ Both levels share one structure:
 The port wire runs from the east edge through the channel between lanes 3 and
 4 to the mux at that channel's west mouth, on the top's upper layers with a
 wide rule. The trunk to the lane pins runs from there along the lanes' west
-face. The top's boundary registers for each lane (staging, port and capacity
-registers) are clocked from the trunk tap that feeds that lane's pin, so the
-clock path that a boundary path shares runs nearly to the lane. ``s_axis_aclk``
-leaves the branch that clocks the ingress port registers. In ``shift`` the scan
-clock reaches the ``hclk`` mux late enough that the ``hclk`` and line trees
-reach their sinks together.
+face: one buffer at the mouth, one in the middle of each half of the lane
+column, and one tap beside each lane's ``clk_line`` pin. In ``shift`` the scan
+clock runs to a hub beside the mux, which feeds the mux, a second trunk of the
+same shape to the lanes' ``scan_clk`` pins, and the ``hclk`` mux late enough
+that the ``hclk`` and line trees reach their sinks together. ``s_axis_aclk``
+leaves the branch that clocks the ingress port registers.
+
+The top's port and capacity registers for each lane (``dq_*``, ``lane_idle``
+and ``credit_return`` of the dequeue unit, 138 registers a lane) are clocked
+from the taps that feed that lane's pins. The clock and reset unit has, for
+each lane, a scan clock mux and a ``clk_qtr`` gate of its own
+(``u_clkrst.g_lane[N]``) on the same enable as the top's divider gate. The mux
+takes ``clk_line`` from the lane's tap of the ``clk_line`` trunk and the scan
+clock from its tap of the scan trunk. Mux and gate sit beside the tap from
+before the tree, and a chain of buffers between them lines the port registers
+up with the lane's registers at SS. The two ends of a boundary path then share
+the clock path up to the lane's tap in either mode. The staging registers
+behind them (``clk_half``), and the configuration registers that drive the
+lanes' ``cfg_`` ports, stay on the top's own tree. ``clk_qtr`` is one
+generated clock on all nine gates, with its source at the root mux output.
 
 Skew is not the boundary's hold budget (see Hold at the lane boundary). The
-boundary is checked flat at FF after common path pessimism removal, and hold
-cells go on the top side where that check needs them (D2).
+boundary is checked flat at FF after common path pessimism removal, lane by
+lane, and hold cells go on the top side where that check needs them (D2).
 
 The clock tree script measures the insertion, skew and boundary arrival
 targets over top and lanes together, and the flat timing script checks the
@@ -1122,10 +1136,69 @@ constraints count 25 ps of that as the minimum delay on ``dq_`` and ``cfg_``,
 and ``make lane-budget`` fails when the flat figure falls within 10 ps of it.
 
 The top's boundary registers for each lane are therefore clocked from the
-trunk tap that feeds that lane's pin, which moves the parting point nearly to
-the lane and shortens both branches. The boundary is checked flat at FF after
-common path pessimism removal, and any path left short is fixed with hold
-cells on the top side.
+trunk taps that feed that lane's pins, which moves the parting point to the
+tap. The boundary is checked flat after common path pessimism removal, and the
+check reports, for each lane and mode, the last clock pin that the worst
+boundary path's two ends share, its hold and the clock arrival at both sides'
+boundary registers. Any path left short is fixed with hold cells on the top
+side. On the layout of run ``d2-7`` no lane needs any:
+
+.. list-table:: Boundary hold at FF, by lane, release 1.1 (``d2-1``) and with the taps (``d2-7``)
+   :header-rows: 1
+
+   * - lane
+     - ``func``, ``d2-1``
+     - ``func``, ``d2-7``
+     - ``shift``, ``d2-1``
+     - ``shift``, ``d2-7``
+   * - 0
+     - +9.5 ps
+     - +34.1 ps
+     - +4.3 ps
+     - +37.6 ps
+   * - 1
+     - +14.5 ps
+     - +43.6 ps
+     - +4.9 ps
+     - +43.1 ps
+   * - 2
+     - +13.2 ps
+     - +42.8 ps
+     - +9.5 ps
+     - +46.1 ps
+   * - 3
+     - +8.2 ps
+     - +38.2 ps
+     - +6.7 ps
+     - +41.3 ps
+   * - 4
+     - +12.3 ps
+     - +25.0 ps
+     - +17.3 ps
+     - +28.1 ps
+   * - 5
+     - +24.9 ps
+     - +40.0 ps
+     - +26.4 ps
+     - +43.0 ps
+   * - 6
+     - +28.1 ps
+     - +46.9 ps
+     - +36.9 ps
+     - +44.1 ps
+   * - 7
+     - +66.9 ps
+     - +56.6 ps
+     - +41.8 ps
+     - +45.6 ps
+
+In release 1.1 every lane's paths parted at the root mux output in ``func``
+(5.5 ps of credit at FF) and at the scan clock hub in ``shift`` (13.1 ps). With
+the taps they part at the lane's tap, with 16.9 to 17.6 ps and 25.2 to 28.0 ps.
+Paths from the ``cfg_`` registers still part at the mux or the hub, and set
+lane 6's worst figure in ``shift``. The port registers land 1.5 to 5.8 ps after
+the lane's registers at FF, except lane 4's at 17.2 ps, whose chain took a
+fourth buffer (about 31 ps at SS) where the others took two or three.
 
 Outlines and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~

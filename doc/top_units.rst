@@ -46,6 +46,14 @@ edge makes that edge the start of a ``clk_qtr`` cycle. ``test_mode`` forces
 both gates open. ``line_phase`` is bit 0 of the counter, and the free list and
 the cell buffer use it to pick the ``clk_line`` edge of their macro accesses.
 
+For each lane a further ``pktz_clkmux`` and ``pktz_icg`` (``g_lane[N]``) give
+``clk_qtr_lane[N]``, which clocks that lane's port and capacity registers in
+the dequeue unit. The mux takes ``clk_line_root`` and ``scan_clk`` like the
+root mux, and the gate takes ``enable_qtr`` and ``test_mode`` like
+``u_icg_qtr``, so each ``clk_qtr_lane[N]`` has the edges of ``clk_qtr``. The
+layout feeds the mux from the taps beside that lane's pins (Specification,
+Clock trees).
+
 ``clk_half`` leaves the block as ``s_axis_aclk`` (``assign s_axis_aclk =
 clk_half`` in ``pktz_top``), with no other logic on it. The layout takes it
 from the branch of the ``clk_half`` tree that clocks the ingress port

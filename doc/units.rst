@@ -12,7 +12,7 @@ asynchronously set stages that carry the line reset to the lanes
 Clocks and resets (``pktz_clkrst``)
 -----------------------------------
 
-``pktz_clkrst`` owns the scan clock muxes, the two divider clock gates, their
+``pktz_clkrst`` owns the scan clock muxes, the divider clock gates, their
 two-bit ``clk_line`` counter, and the reset synchronizers. Its outputs:
 
 .. list-table::
@@ -25,6 +25,9 @@ two-bit ``clk_line`` counter, and the reset synchronizers. Its outputs:
    * - ``clk_half``, ``clk_qtr``
      - divider clock gate outputs; forced open in ``test_mode``; ``clk_half``
        also leaves the block as ``s_axis_aclk``
+   * - ``clk_qtr_lane[N]``
+     - ``clk_qtr`` from a mux and gate of lane N's own, for that lane's port
+       and capacity registers in the dequeue unit
    * - ``hclk_root``
      - ``hclk``, or ``scan_clk`` when ``test_mode`` is high
    * - ``line_in_reset``

@@ -91,3 +91,12 @@ release-4,both,make signoff from a clean clone of 38a6ff9 with the release bars;
 record-6,both,make record RECORD_CHECKS=power on the layouts of hold-7 with the lane's run in the folder (lane 1.5538 mW; top 108.901 mW),,,,,,,hold_recovery.rst
 release-5,pktz_lane,make signoff from a clean clone of 068299a with the release bars (release 1.1),102.6,0,7.6,0,0,1506.2,release_11.rst
 release-5,pktz_top,make signoff from a clean clone of 068299a with the release bars (release 1.1),111.4,0,0.8,0,0,10243.2,release_11.rst
+d2-1,both,make flat-timing with the boundary by lane on the sign-off netlists and parasitics of release-5,129.9,0,1.2,,,,boundary_clock.rst
+d2-2,both,make flat-timing func FF on release-5 with BOUNDARY_HOLD_LIMIT_PS=10 (the per-lane check seen failing on lanes 0 and 3),,,,,,,boundary_clock.rst
+d2-3,both,flat func FF session of d2-1 with clk_qtr on the top's and lane 0's divider gates (generated clock source trial),,,,,,,boundary_clock.rst
+d2-4,pktz_top,make final-top with a clk_qtr gate per lane from its trunk taps and the routed hold margin at 3 ps; lane of release-5; signoff --only slack (hold -3.1 ps shift FF),90.5,0,-3.1,,,,boundary_clock.rst
+d2-5,pktz_top,clock tree with the lanes' port clock muxes off the root while the tree is built; stopped in the repair after the tree,,,,,,,boundary_clock.rst
+d2-6,pktz_top,d2-4 with the routed hold margin at 6 ps; signoff --only slack sdc constrained exceptions clocks,90.5,0,1.4,,,,boundary_clock.rst
+d2-6,both,make flat-timing on the extraction of d2-6 with the lane of release-5,86.5,0,3.2,,,,boundary_clock.rst
+d2-7,pktz_top,d2-6 with each lane's port clock mux and gate placed at its tap before the tree; signoff --only slack,71.4,0,4.0,,,,boundary_clock.rst
+d2-7,both,make flat-timing on the extraction of d2-7 with the lane of release-5,67.4,0,4.7,,,,boundary_clock.rst
