@@ -261,8 +261,8 @@ Run and not run
   ``d2-6`` and ``d2-7``; ``make flat-timing`` on each one's extraction.
 - Sign-off ``sdc`` (21 of 21 items), ``constrained`` (19 of 19),
   ``exceptions`` (3 of 3) and ``clocks`` (19 of 19) passed on ``d2-6``, with
-  the constraints of ``d2-7``; ``design`` (14 of 14) and ``crossings`` (9 of
-  9) passed on the RTL of both.
+  the constraints of ``d2-7``; ``design`` (14 of 14), ``crossings`` (9 of
+  9) and ``rtl`` (7 of 7) passed on ``d2-7``.
 - Not run: the whole sign-off of either level, mutants, coverage, gate
   simulation, equivalence of the top, ``make views`` (so the ratio script's
   change and the lane input budget were not run on the new layout), CI, and
