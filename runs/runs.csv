@@ -126,3 +126,12 @@ mem-probe-2,pktz_top,make memory-clock on mem-1 with the flow's extraction,,,,,,
 mem-probe-3,pktz_top,scripts/memory_clock.tcl on the final DEF and extraction of so_mem1 (mem-1),,,,,,,hold_recovery.rst
 mem-2,pktz_top,top rebuilt from the tree with the flow of 10d2bbc (the same final DEF as mem-1); signoff --only slack clocks electrical macros (so_mem2); all passed,105.6,0,1.8,,,,hold_recovery.rst
 flat-5,both,make flat-timing on so_mem2 with the lane's signoff --only slack run (so_mem_lane: +102.6 / +7.6 ps); passed in both modes at SS and FF,,,,,,,hold_recovery.rst
+d2-1,both,make flat-timing with the boundary by lane on the sign-off netlists and parasitics of release-5,129.9,0,1.2,,,,boundary_clock.rst
+d2-2,both,make flat-timing func FF on release-5 with BOUNDARY_HOLD_LIMIT_PS=10 (the per-lane check seen failing on lanes 0 and 3),,,,,,,boundary_clock.rst
+d2-3,both,flat func FF session of d2-1 with clk_qtr on the top's and lane 0's divider gates (generated clock source trial),,,,,,,boundary_clock.rst
+d2-4,pktz_top,make final-top with a clk_qtr gate per lane from its trunk taps and the routed hold margin at 3 ps; lane of release-5; signoff --only slack (hold -3.1 ps shift FF),90.5,0,-3.1,,,,boundary_clock.rst
+d2-5,pktz_top,clock tree with the lanes' port clock muxes off the root while the tree is built; stopped in the repair after the tree,,,,,,,boundary_clock.rst
+d2-6,pktz_top,d2-4 with the routed hold margin at 6 ps; signoff --only slack sdc constrained exceptions clocks,90.5,0,1.4,,,,boundary_clock.rst
+d2-6,both,make flat-timing on the extraction of d2-6 with the lane of release-5,86.5,0,3.2,,,,boundary_clock.rst
+d2-7,pktz_top,d2-6 with each lane's port clock mux and gate placed at its tap before the tree; signoff --only slack,71.4,0,4.0,,,,boundary_clock.rst
+d2-7,both,make flat-timing on the extraction of d2-7 with the lane of release-5,67.4,0,4.7,,,,boundary_clock.rst
