@@ -96,6 +96,18 @@ foreach iterm [$root_net getITerms] {
   $mux setPlacementStatus PLACED
   $gate setLocation [expr {$x - round(2.0 * $microns)}] $y
   $gate setPlacementStatus PLACED
+
+  # The mux's select inverter goes with it: placed by its logic, one drove 97 um of wire and broke
+  # the slew limit at the mux (0.322 ns at SS).
+  foreach input [$mux getITerms] {
+    set net [$input getNet]
+    if {![$input isInputSignal] || $net eq "NULL"} continue
+    set driver [lindex [lmap term [$net getITerms] { expr {[$term isOutputSignal] ? [$term getInst] : [continue]} }] 0]
+    if {$driver ne "" && [string match INV* [[$driver getMaster] getName]] && [llength [load_insts $net]] == 1} {
+      $driver setLocation $x [expr {$y + [[$mux getMaster] getHeight]}]
+      $driver setPlacementStatus PLACED
+    }
+  }
 }
 
 # LANE PINS OFF THE ROOT
