@@ -135,3 +135,8 @@ d2-6,pktz_top,d2-4 with the routed hold margin at 6 ps; signoff --only slack sdc
 d2-6,both,make flat-timing on the extraction of d2-6 with the lane of release-5,86.5,0,3.2,,,,boundary_clock.rst
 d2-7,pktz_top,d2-6 with each lane's port clock mux and gate placed at its tap before the tree; signoff --only slack,71.4,0,4.0,,,,boundary_clock.rst
 d2-7,both,make flat-timing on the extraction of d2-7 with the lane of release-5,67.4,0,4.7,,,,boundary_clock.rst
+lane-int-1,pktz_lane,make THREADS=8 final-lane views-lane from synthesis on the merged flow (lane clock tree with the mux copy; repairs without padding; routed repair at 6 ps with the constraints read again: nothing to repair) and a whole sign-off without the release bars: 28 passed; rebuilt failed (views not yet renewed),98.4,0,10.7,0,,1499.2,release_12.rst
+int-1,pktz_top,make THREADS=8 final-top from synthesis with the clk_qtr gate per lane and the memory pins moved; signoff --only slack electrical macros (so12_top): slew failed at lane 7's port clock mux select (0.322 ns at SS); 2411 hold buffers,,,,,,,release_12.rst
+int-2,pktz_top,int-1 with each lane mux's select inverter placed beside the mux; signoff --only slack electrical macros (so12b_top): all passed; 2162 hold buffers,114.4,0,4.2,,,,release_12.rst
+flat-6,both,make flat-timing lane-insertion clock-cells on int-2 (so12b_top) and lane-int-1: FLAT PASS in both modes at SS and FF; boundary hold at FF +34.4 ps func and +30.9 ps shift; lane insertion 240.6 / 244.6 / 242.2 ps; clock cells lane 136 and top 723,,,4.1,,,,release_12.rst
+budget-3,both,make lane-budget ratio-slack on the views of int-2: BUDGET PASS (earliest lane input 47.1 ps after the lane's registers in func and 38.7 ps in shift),,,,,,,release_12.rst

@@ -34,8 +34,8 @@ set_load 4 [all_outputs]
 # Registered at the top and again here, with only wire between: half of the period is outside.
 set_propagated_clock [all_clocks]
 set line_clock {-clock clk_line -source_latency_included}
-set_input_delay {*}$line_clock -max [expr {444 + 138.42}] [get_ports lane_rst]
-set_input_delay {*}$line_clock -min [expr {0 + 117.13}] [get_ports lane_rst]
+set_input_delay {*}$line_clock -max [expr {444 + 132.56}] [get_ports lane_rst]
+set_input_delay {*}$line_clock -min [expr {0 + 113.22}] [get_ports lane_rst]
 
 # CELL WORDS, CAPACITY AND FORMAT (clk_qtr)
 # Every port is registered on both sides with only wire between. The top times the lane by its
@@ -47,17 +47,17 @@ set_input_delay {*}$line_clock -min [expr {0 + 117.13}] [get_ports lane_rst]
 set qtr_clock {-clock clk_qtr -source_latency_included}
 set qtr_outside [expr {$qtr_period - $line_period + 444}]
 set input_min 25
-set_input_delay {*}$qtr_clock -max [expr {$qtr_outside + 143.13}] [get_ports {dq_* cfg_*}]
-set_input_delay {*}$qtr_clock -min [expr {$input_min + 118.15}] [get_ports {dq_* cfg_*}]
-set_output_delay {*}$qtr_clock -max [expr {$qtr_outside - 118.15}] [get_ports cap_*]
-set_output_delay {*}$qtr_clock -min [expr {0 - 143.13}] [get_ports cap_*]
+set_input_delay {*}$qtr_clock -max [expr {$qtr_outside + 138.38}] [get_ports {dq_* cfg_*}]
+set_input_delay {*}$qtr_clock -min [expr {$input_min + 113.91}] [get_ports {dq_* cfg_*}]
+set_output_delay {*}$qtr_clock -max [expr {$qtr_outside - 113.91}] [get_ports cap_*]
+set_output_delay {*}$qtr_clock -min [expr {0 - 138.38}] [get_ports cap_*]
 
 # SYMBOLS (clk_line)
 # The top's sym_ ports take 356 ps; 94 ps more cover its wire and port buffer.
-set_output_delay {*}$line_clock -max [expr {450 - 117.13}] [get_ports sym_*]
-set_output_delay {*}$line_clock -min [expr {0 - 138.42}] [get_ports sym_*]
+set_output_delay {*}$line_clock -max [expr {450 - 113.22}] [get_ports sym_*]
+set_output_delay {*}$line_clock -min [expr {0 - 132.56}] [get_ports sym_*]
 
 # SCAN OUTPUTS (clk_line)
 # Unused in functional mode, and timed only so that no endpoint is left open.
-set_output_delay {*}$line_clock -max [expr {444 - 117.13}] [get_ports scan_out*]
-set_output_delay {*}$line_clock -min [expr {0 - 138.42}] [get_ports scan_out*]
+set_output_delay {*}$line_clock -max [expr {444 - 113.22}] [get_ports scan_out*]
+set_output_delay {*}$line_clock -min [expr {0 - 132.56}] [get_ports scan_out*]

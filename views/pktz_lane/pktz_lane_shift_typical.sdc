@@ -24,11 +24,11 @@ set_propagated_clock [all_clocks]
 set scan_clock {-clock scan_clk -source_latency_included}
 set scan_inputs [get_ports {clk_line lane_rst dq_* cfg_* scan_en scan_in*}]
 set scan_outputs [get_ports {cap_* sym_* scan_out*}]
-set_input_delay {*}$scan_clock -max [expr {4000 + 201.01}] $scan_inputs
-set_input_delay {*}$scan_clock -min [expr {0 + 163.89}] $scan_inputs
+set_input_delay {*}$scan_clock -max [expr {4000 + 192.95}] $scan_inputs
+set_input_delay {*}$scan_clock -min [expr {0 + 162.00}] $scan_inputs
 
 # The top's register and wire ahead of each boundary input, as in the functional mode.
 set input_min 25
-set_input_delay {*}$scan_clock -min [expr {$input_min + 163.89}] [get_ports {dq_* cfg_*}]
-set_output_delay {*}$scan_clock -max [expr {4000 - 163.89}] $scan_outputs
-set_output_delay {*}$scan_clock -min [expr {0 - 201.01}] $scan_outputs
+set_input_delay {*}$scan_clock -min [expr {$input_min + 162.00}] [get_ports {dq_* cfg_*}]
+set_output_delay {*}$scan_clock -max [expr {4000 - 162.00}] $scan_outputs
+set_output_delay {*}$scan_clock -min [expr {0 - 192.95}] $scan_outputs

@@ -11,7 +11,11 @@ create_clock -name clk_line -period $line_period [get_ports clk_line]
 # Their source is the gate's own clock pin, so the latency is traced through the gate alone and not
 # through the counter that drives its enable.
 create_generated_clock -name clk_half -master_clock clk_line -source [get_pins u_clkrst.u_icg_half.u_icg/CLK] -edges {1 2 5} [get_pins u_clkrst.u_icg_half.u_icg/GCLK]
-create_generated_clock -name clk_qtr -master_clock clk_line -source [get_pins u_clkrst.u_icg_qtr.u_icg/CLK] -edges {1 2 9} [get_pins u_clkrst.u_icg_qtr.u_icg/GCLK]
+
+# clk_qtr also leaves a gate of its own for each lane's port registers, fed from that lane's tap.
+# Its source is the root mux output, which every clk_qtr gate shares: from one gate's own clock pin
+# the timer finds no way to the other gates and drops their source latency.
+create_generated_clock -name clk_qtr -master_clock clk_line -source [get_pins u_clkrst.u_mux_line.u_mux/Y] -edges {1 2 9} [get_pins {u_clkrst.u_icg_qtr.u_icg/GCLK u_clkrst.g_lane*.u_icg_lane.u_icg/GCLK}]
 
 create_clock -name hclk -period $hclk_period [get_ports hclk]
 
@@ -55,25 +59,25 @@ set_output_delay {*}$ingress_clock -min 0 [get_ports s_axis_tready]
 # SYMBOLS (clk_line)
 set_propagated_clock [all_clocks]
 set line_clock {-clock clk_line -source_latency_included}
-set_output_delay {*}$line_clock -max [expr {356 - 294.83}] [get_ports {sym_label* sym_valid* sym_sof*}]
-set_output_delay {*}$line_clock -min [expr {0 - 340.87}] [get_ports {sym_label* sym_valid* sym_sof*}]
+set_output_delay {*}$line_clock -max [expr {356 - 301.74}] [get_ports {sym_label* sym_valid* sym_sof*}]
+set_output_delay {*}$line_clock -min [expr {0 - 348.22}] [get_ports {sym_label* sym_valid* sym_sof*}]
 
 # REGISTERS (hclk)
 set hclk_clock {-clock hclk -source_latency_included}
-set_input_delay {*}$hclk_clock -max [expr {2000 + 216.62}] [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
-set_input_delay {*}$hclk_clock -min [expr {0 + 190.48}] [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
-set_output_delay {*}$hclk_clock -max [expr {2000 - 190.48}] [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
-set_output_delay {*}$hclk_clock -min [expr {0 - 216.62}] [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_input_delay {*}$hclk_clock -max [expr {2000 + 165.61}] [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_input_delay {*}$hclk_clock -min [expr {0 + 143.01}] [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_output_delay {*}$hclk_clock -max [expr {2000 - 143.01}] [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_output_delay {*}$hclk_clock -min [expr {0 - 165.61}] [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 
 # SCAN OUTPUTS
 # Unused in functional mode, and timed only so that no endpoint is left open, with all but 50 ps
 # of the period, since the lanes' chains end up to 250 um from the north edge. Chain 0 holds the
 # hclk flops; the other chains, the lanes' too, hold flops of the line clocks.
 set line_chains [lsearch -all -inline -not -exact [lmap port [get_ports scan_out*] { get_name $port }] {scan_out[0]}]
-set_output_delay {*}$hclk_clock -max [expr {50 - 190.48}] [get_ports {scan_out[0]}]
-set_output_delay {*}$hclk_clock -min [expr {0 - 216.62}] [get_ports {scan_out[0]}]
-set_output_delay {*}$line_clock -max [expr {50 - 294.83}] [get_ports $line_chains]
-set_output_delay {*}$line_clock -min [expr {0 - 340.87}] [get_ports $line_chains]
+set_output_delay {*}$hclk_clock -max [expr {50 - 143.01}] [get_ports {scan_out[0]}]
+set_output_delay {*}$hclk_clock -min [expr {0 - 165.61}] [get_ports {scan_out[0]}]
+set_output_delay {*}$line_clock -max [expr {50 - 301.74}] [get_ports $line_chains]
+set_output_delay {*}$line_clock -min [expr {0 - 348.22}] [get_ports $line_chains]
 
 # RESETS
 # Both resets assert asynchronously and are released through their synchronizers. Each is
