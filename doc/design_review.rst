@@ -693,9 +693,32 @@ Review of release 1.1
      - The lane's repairs take ``-hold_missed_only`` as the top's do: 161
        hold buffers, none from the pass after global routing, and 178, 2 of
        them from that pass, with the tree of I2. Sign-off hold at FF is then
-       +10.7 ps in ``shift`` and +11.7 ps in ``func``. The top's half of this
-       finding is not covered here.
-     - ``make hold-buffers``; sign-off hold at FF; ``make flat-timing``
+       +10.7 ps in ``shift`` and +11.7 ps in ``func``. At the top, sign-off
+       read up to 10.0 ps less hold than the routed repair on the same
+       endpoints (``corr-1``), mostly on inputs whose reference register the
+       repair had picked before extraction, and 5.9 ps with the constraints
+       read again after it (``corr-2``; 5.1 ps in the lane). The routed repair
+       now reads them again and aims at 6 ps at both levels: sign-off hold at
+       FF on ``int-2`` is +4.2 ps at the top.
+     - ``make hold-buffers``; ``make hold-correlation``; sign-off hold at
+       FF; ``make flat-timing``
+   * - I5
+     - The lane lost 17.5 ps of setup at SS in release 1.1 (``lane_rst`` to
+       ``u_clkrst.divider_count[1]``) and its wire grew 12.8%, neither traced,
+       and the hold record cited figures of probes that were not kept.
+     - minor
+     - Traced (``lane-trace-1``, ``wire-1``): 12.3 ps of the setup came from
+       two hold buffers that the lane's repairs padded onto ``lane_rst``, and
+       7.6 ps from the flop's scan input, which the chain order no longer
+       holds constant. The wire grew on the nets that carry a scan hop
+       (6,131 of 7,271 um), so the chain order by branch and leaf set it. The
+       lane's repairs no longer pad, and ``lane-int-1`` has no hold buffer on
+       ``lane_rst``, but the path reads +98.4 ps there, 4.2 ps under
+       release 1.1; that difference was not traced. The chain order by place
+       within each branch was not tried. The AHB and memory figures are read
+       again by committed probes (``hold-paths-2``, ``memclk-1``).
+     - ``make path-trace``; ``make wire-classes``; ``make memory-inputs``;
+       ``make hold-paths``; sign-off setup
    * - I6
      - The hand-off views existed only in a build folder after ``make
        views``, so integration got them only by running the flow, and the

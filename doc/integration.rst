@@ -233,8 +233,8 @@ that captures an output shares no clock path with the block's reference
 register. A reference pin that the constraints name themselves, the port
 ``s_axis_aclk`` for the ingress, stays in the file with its credit.
 
-The present hand-off files come from run ``release-5`` (commit 068299a) and
-are kept in ``views/LEVEL/``.
+The present hand-off files come from run ``int-2`` and are kept in
+``views/LEVEL/``.
 Each file's first line names the database it was measured on.
 
 The committed constraints stay the sign-off's. The hand-off files hold
@@ -471,7 +471,8 @@ corner. The input setup slack fell from +478.2 ps on the layout of
 record Release 1.0, Rebuild after the fix), and from +370.3 ps in release 1.0.1
 to +345.5 ps in release 1.1, whose forwarded clock leaves after the latest
 ingress port register; the input hold slack fell from +44.8 ps to +30.4 ps with
-fewer hold buffers on the stream inputs.
+fewer hold buffers on the stream inputs. In release 1.2, with more of them, the
+two are +391.0 ps and +35.7 ps.
 
 .. list-table:: Room left inside the block on the ingress inputs
    :header-rows: 1
@@ -480,11 +481,11 @@ fewer hold buffers on the stream inputs.
      - value
    * - input setup slack that the ingress registers leave, SS, ``func``
        (how much more input delay the block could take)
-     - +345.5 ps (``s_axis_tdata[13]``), run ``release-5``
+     - +391.0 ps (``s_axis_tdata[13]``), run ``int-2``
    * - input hold slack, FF, ``func``
-     - +30.4 ps (``s_axis_tdata[176]``), run ``release-5``
+     - +35.7 ps (``s_axis_tdata[64]``), run ``int-2``
    * - ``s_axis_tready`` output setup slack, SS, and hold slack, FF
-     - +622.0 ps and +56.8 ps, run ``release-5``
+     - +658.7 ps and +56.0 ps, run ``int-2``
 
 Resets
 ------
@@ -574,9 +575,9 @@ sources). The top's grid script sets the M7 straps' width and pitch, and the
 straps join the lanes' M6 straps and the memories' straps below. The memories are counted at 3 mW per 256x128, 1 mW
 per 128x64 and 0.5 mW per 64x64, 27 mW in all.
 
-The top's drop was 5.85% on VDD and 3.08% on VSS in ``top-signoff-1``
-against its 2.0%, and is an open item. The rebuilt layout's drop is not
-measured yet.
+The top's drop was 5.85% on VDD and 3.08% on VSS in ``top-signoff-1``,
+against its 2.0%, before the grid of M7 straps and these feed points. It was
+1.383% on VDD and 1.381% on VSS in release 1.1 (``release-5``).
 
 Two blocks in the hub
 ---------------------
@@ -613,7 +614,7 @@ At the top with the lanes as views, the top-to-lane paths therefore appear as
 boundary, from the top's ``clk_qtr`` to the lanes' ``clk_qtr`` and back.
 
 The tables below were written by ``make ratio-slack`` on the routed layouts
-of run ``release-5`` (commit 068299a) and are pasted here unchanged.
+of run ``int-2`` and are pasted here unchanged.
 
 Slack between the line clocks, ``func``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -631,164 +632,164 @@ Slack between the line clocks, ``func``
      - hold FF
    * - lane alone
      - ``clk_line`` to ``clk_half``
-     - +479.8 (1)
-     - +130.2 (1)
-     - +614.0 (1)
-     - +87.3 (1)
-     - +689.6 (1)
-     - +58.5 (1)
+     - +454.9 (1)
+     - +130.3 (1)
+     - +602.2 (1)
+     - +86.0 (1)
+     - +682.1 (1)
+     - +56.3 (1)
    * - lane alone
      - ``clk_half`` to ``clk_line``
-     - +545.2 (34)
-     - +74.0 (34)
-     - +656.1 (34)
-     - +46.6 (34)
+     - +551.8 (34)
+     - +75.8 (34)
+     - +658.2 (34)
+     - +48.9 (34)
      - +717.4 (34)
-     - +32.1 (34)
+     - +34.4 (34)
    * - lane alone
      - ``clk_line`` to ``clk_qtr``
-     - +387.7 (2)
-     - +121.9 (2)
-     - +547.7 (2)
-     - +76.8 (2)
-     - +640.1 (2)
-     - +46.7 (2)
+     - +371.6 (2)
+     - +26.7 (2)
+     - +542.3 (2)
+     - +19.0 (2)
+     - +634.4 (2)
+     - +10.2 (2)
    * - lane alone
      - ``clk_qtr`` to ``clk_line``
-     - +602.6 (1)
-     - +99.0 (1)
-     - +693.2 (1)
-     - +63.3 (1)
-     - +744.3 (1)
-     - +40.7 (1)
+     - +582.5 (1)
+     - +101.8 (1)
+     - +679.5 (1)
+     - +67.2 (1)
+     - +733.3 (1)
+     - +45.8 (1)
    * - lane alone
      - ``clk_half`` to ``clk_qtr``
-     - +1053.9 (9)
-     - +68.8 (9)
-     - +1297.1 (9)
-     - +42.5 (9)
-     - +1425.2 (9)
-     - +24.6 (9)
+     - +1058.5 (9)
+     - +61.2 (9)
+     - +1296.0 (9)
+     - +39.0 (9)
+     - +1421.9 (9)
+     - +23.4 (9)
    * - lane alone
      - ``clk_qtr`` to ``clk_half``
-     - +367.5 (503)
-     - +84.7 (503)
-     - +836.9 (503)
-     - +55.5 (503)
-     - +1092.1 (503)
-     - +37.9 (503)
+     - +374.8 (503)
+     - +76.2 (503)
+     - +840.6 (503)
+     - +47.9 (503)
+     - +1096.3 (503)
+     - +31.3 (503)
    * - top, lanes by their views
      - ``clk_line`` to ``clk_half``
-     - +140.9 (657)
-     - +50.1 (657)
-     - +375.3 (657)
-     - +22.7 (657)
-     - +430.1 (657)
-     - +7.0 (657)
+     - +144.3 (657)
+     - +59.4 (657)
+     - +378.7 (657)
+     - +31.5 (657)
+     - +434.9 (657)
+     - +15.9 (657)
    * - top, lanes by their views
      - ``clk_half`` to ``clk_line``
-     - +121.4 (880)
-     - +32.3 (880)
-     - +371.3 (880)
-     - +17.6 (880)
-     - +501.4 (880)
-     - +7.7 (880)
+     - +125.7 (885)
+     - +18.6 (885)
+     - +369.3 (885)
+     - +12.8 (885)
+     - +502.9 (885)
+     - +6.4 (885)
    * - top, lanes by their views
      - ``clk_line`` to ``clk_qtr``
-     - +417.9 (17)
-     - +68.6 (17)
-     - +570.4 (17)
-     - +29.6 (17)
-     - +650.1 (17)
-     - +7.8 (17)
+     - +396.2 (22)
+     - +61.7 (22)
+     - +551.0 (22)
+     - +31.7 (22)
+     - +638.1 (22)
+     - +15.1 (22)
    * - top, lanes by their views
      - ``clk_qtr`` to ``clk_line``
-     - +124.6 (1258)
-     - +91.6 (1258)
-     - +373.7 (1258)
-     - +49.9 (1258)
-     - +510.8 (1258)
-     - +22.4 (1258)
+     - +163.3 (1251)
+     - +98.2 (1251)
+     - +390.6 (1251)
+     - +67.4 (1251)
+     - +516.9 (1251)
+     - +47.4 (1251)
    * - top, lanes by their views
      - ``clk_half`` to ``clk_qtr``
-     - +152.5 (1277)
-     - +64.8 (1277)
-     - +678.2 (1277)
-     - +38.7 (1277)
-     - +960.9 (1277)
-     - +21.6 (1277)
+     - +97.4 (1272)
+     - +70.8 (1272)
+     - +640.9 (1272)
+     - +43.5 (1272)
+     - +939.0 (1272)
+     - +22.3 (1272)
    * - top, lanes by their views
      - ``clk_qtr`` to ``clk_half``
-     - +162.4 (4634)
-     - +51.7 (4634)
-     - +686.8 (4634)
-     - +32.7 (4634)
-     - +969.8 (4634)
-     - +20.0 (4634)
+     - +136.3 (4634)
+     - +85.6 (4634)
+     - +675.8 (4634)
+     - +49.7 (4634)
+     - +974.3 (4634)
+     - +28.0 (4634)
    * - flat, both levels
      - ``clk_line`` to ``clk_half``
-     - +140.9 (665)
-     - +50.1 (665)
-     - +375.3 (665)
-     - +22.7 (665)
-     - +430.1 (665)
-     - +7.0 (665)
+     - +144.3 (665)
+     - +59.4 (665)
+     - +378.7 (665)
+     - +31.5 (665)
+     - +434.9 (665)
+     - +15.9 (665)
    * - flat, both levels
      - ``clk_half`` to ``clk_line``
-     - +121.4 (1152)
-     - +32.3 (1152)
-     - +371.3 (1152)
-     - +17.6 (1152)
-     - +501.4 (1152)
-     - +7.7 (1152)
+     - +125.7 (1157)
+     - +18.6 (1157)
+     - +369.3 (1157)
+     - +12.8 (1157)
+     - +502.9 (1157)
+     - +6.4 (1157)
    * - flat, both levels
      - ``clk_line`` to ``clk_qtr``
-     - +387.7 (17)
-     - +93.8 (17)
-     - +547.7 (17)
-     - +60.9 (17)
-     - +640.1 (17)
-     - +41.0 (17)
+     - +371.6 (22)
+     - +26.7 (22)
+     - +542.3 (22)
+     - +19.0 (22)
+     - +634.4 (22)
+     - +10.2 (22)
    * - flat, both levels
      - ``clk_qtr`` to ``clk_line``
-     - +124.6 (26)
-     - +91.6 (26)
-     - +373.7 (26)
-     - +49.9 (26)
-     - +510.8 (26)
-     - +22.4 (26)
+     - +163.3 (19)
+     - +101.8 (19)
+     - +390.6 (19)
+     - +67.2 (19)
+     - +516.9 (19)
+     - +45.8 (19)
    * - flat, both levels
      - ``clk_half`` to ``clk_qtr``
-     - +152.5 (1349)
-     - +64.8 (1349)
-     - +678.2 (1349)
-     - +38.7 (1349)
-     - +960.9 (1349)
-     - +21.6 (1349)
+     - +97.4 (1344)
+     - +61.2 (1344)
+     - +640.9 (1344)
+     - +39.0 (1344)
+     - +939.0 (1344)
+     - +22.3 (1344)
    * - flat, both levels
      - ``clk_qtr`` to ``clk_half``
-     - +162.4 (8658)
-     - +51.7 (8658)
-     - +686.8 (8658)
-     - +32.7 (8658)
-     - +969.8 (8658)
-     - +20.0 (8658)
+     - +136.3 (8658)
+     - +76.2 (8658)
+     - +675.8 (8658)
+     - +47.9 (8658)
+     - +974.3 (8658)
+     - +28.0 (8658)
    * - flat, both levels
      - the top's ``clk_qtr`` to the lanes' ``clk_qtr``
-     - +3023.0 (1240)
-     - +106.2 (1240)
-     - +3190.9 (1240)
-     - +75.0 (1240)
-     - +3284.1 (1240)
-     - +55.9 (1240)
+     - +2970.6 (1240)
+     - +98.2 (1240)
+     - +3161.4 (1240)
+     - +67.5 (1240)
+     - +3268.2 (1240)
+     - +47.5 (1240)
    * - flat, both levels
      - the lanes' ``clk_qtr`` to the top's ``clk_qtr``
-     - +3085.2 (16)
-     - +68.9 (16)
-     - +3236.5 (16)
-     - +29.7 (16)
-     - +3315.9 (16)
-     - +8.0 (16)
+     - +3205.9 (16)
+     - +102.2 (16)
+     - +3319.6 (16)
+     - +60.3 (16)
+     - +3379.3 (16)
+     - +35.5 (16)
 
 Slack between the line clocks, ``shift``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -829,7 +830,6 @@ Slack between the line clocks, ``shift``
      - no paths
      - no paths
 
-
 Limits of the views
 -------------------
 
@@ -839,8 +839,8 @@ Limits of the views
 - The lane's stand-alone constraints count 25 ps of minimum input delay on
   ``dq_*`` and ``cfg_*`` in both modes, so a level that drives these pins
   must hold them at least that long after the lane's registers are clocked.
-  The top does so with 44.5 ps at the least, flat at FF (``make
-  lane-budget``), and times the pins' hold through the lane's view.
+  The top does so with 38.7 ps at the least, flat at FF (``make
+  lane-budget``, ``budget-3``), and times the pins' hold through the lane's view.
 - The lane's Liberty has one clock, ``clk_line``, and its arcs at the
   ``dq_*``, ``cfg_*`` and ``cap_*`` pins count from the ``clk_line`` pin
   through the lane's own dividers and trees. A timer that uses the view must

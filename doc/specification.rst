@@ -1152,64 +1152,66 @@ tap. The boundary is checked flat after common path pessimism removal, and the
 check reports, for each lane and mode, the last clock pin that the worst
 boundary path's two ends share, its hold and the clock arrival at both sides'
 boundary registers. Any path left short is fixed with hold cells on the top
-side. On the layout of run ``d2-7`` no lane needs any:
+side. On the layout of run ``int-2`` (flat check ``flat-6``) no lane needs
+any:
 
-.. list-table:: Boundary hold at FF, by lane, release 1.1 (``d2-1``) and with the taps (``d2-7``)
+.. list-table:: Boundary hold at FF, by lane, release 1.1 (``d2-1``) and release 1.2 (``flat-6``)
    :header-rows: 1
 
    * - lane
-     - ``func``, ``d2-1``
-     - ``func``, ``d2-7``
-     - ``shift``, ``d2-1``
-     - ``shift``, ``d2-7``
+     - ``func``, release 1.1
+     - ``func``, release 1.2
+     - ``shift``, release 1.1
+     - ``shift``, release 1.2
    * - 0
      - +9.5 ps
-     - +34.1 ps
+     - +53.5 ps
      - +4.3 ps
-     - +37.6 ps
+     - +42.5 ps
    * - 1
      - +14.5 ps
-     - +43.6 ps
+     - +46.1 ps
      - +4.9 ps
-     - +43.1 ps
+     - +42.3 ps
    * - 2
      - +13.2 ps
-     - +42.8 ps
+     - +39.1 ps
      - +9.5 ps
-     - +46.1 ps
+     - +43.2 ps
    * - 3
      - +8.2 ps
-     - +38.2 ps
+     - +34.4 ps
      - +6.7 ps
-     - +41.3 ps
+     - +38.2 ps
    * - 4
      - +12.3 ps
-     - +25.0 ps
+     - +38.5 ps
      - +17.3 ps
-     - +28.1 ps
+     - +30.9 ps
    * - 5
      - +24.9 ps
-     - +40.0 ps
+     - +40.5 ps
      - +26.4 ps
-     - +43.0 ps
+     - +40.8 ps
    * - 6
      - +28.1 ps
-     - +46.9 ps
+     - +52.9 ps
      - +36.9 ps
-     - +44.1 ps
+     - +34.1 ps
    * - 7
      - +66.9 ps
-     - +56.6 ps
+     - +50.1 ps
      - +41.8 ps
-     - +45.6 ps
+     - +32.6 ps
 
 In release 1.1 every lane's paths parted at the root mux output in ``func``
 (5.5 ps of credit at FF) and at the scan clock hub in ``shift`` (13.1 ps). With
-the taps they part at the lane's tap, with 16.9 to 17.6 ps and 25.2 to 28.0 ps.
-Paths from the ``cfg_`` registers still part at the mux or the hub, and set
-lane 6's worst figure in ``shift``. The port registers land 1.5 to 5.8 ps after
-the lane's registers at FF, except lane 4's at 17.2 ps, whose chain took a
-fourth buffer (about 31 ps at SS) where the others took two or three.
+the taps the worst path of seven lanes parts at the lane's tap in ``func``
+(15.7 to 16.8 ps of credit at FF), and of four in ``shift`` (24.8 to 26.3 ps).
+The worst path of lane 0 in ``func`` and of lanes 4 to 7 in ``shift`` still
+parts at the mux or the hub, so one of its ends is on the top's own tree, as
+the ``cfg_`` registers are. The port registers land 3.5 to 7.6 ps after the
+lane's registers at FF.
 
 Outlines and cell counts
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -140,3 +140,6 @@ int-1,pktz_top,make THREADS=8 final-top from synthesis with the clk_qtr gate per
 int-2,pktz_top,int-1 with each lane mux's select inverter placed beside the mux; signoff --only slack electrical macros (so12b_top): all passed; 2162 hold buffers,114.4,0,4.2,,,,release_12.rst
 flat-6,both,make flat-timing lane-insertion clock-cells on int-2 (so12b_top) and lane-int-1: FLAT PASS in both modes at SS and FF; boundary hold at FF +34.4 ps func and +30.9 ps shift; lane insertion 240.6 / 244.6 / 242.2 ps; clock cells lane 136 and top 723,,,4.1,,,,release_12.rst
 budget-3,both,make lane-budget ratio-slack on the views of int-2: BUDGET PASS (earliest lane input 47.1 ps after the lane's registers in func and 38.7 ps in shift),,,,,,,release_12.rst
+x1,pktz_top,make THREADS=4 views-lane eco-top on the merged flow without the per-lane clock gates (memory pins moved; new lane): 2420 hold buffers from the repair after the tree and 81 after global routing,,,,,,,release_12.rst
+x2,pktz_top,make THREADS=4 eco-top on the merged flow without the select inverter placement and on release-5's lane views: 2234 hold buffers from the repair after the tree and 151 after global routing,,,,,,,release_12.rst
+record-7,both,make record RECORD_CHECKS=bench size placement routing power timing on lane-int-1 and int-2,,,,,,,release_12.rst
