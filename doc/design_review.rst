@@ -699,7 +699,7 @@ Review of release 1.1
        repair had picked before extraction, and 5.9 ps with the constraints
        read again after it (``corr-2``; 5.1 ps in the lane). The routed repair
        now reads them again and aims at 6 ps at both levels: sign-off hold at
-       FF on ``int-2`` is +4.2 ps at the top.
+       FF is +4.2 ps at the top on ``int-2`` and +5.3 ps on ``int-3`` (I7).
      - ``make hold-buffers``; ``make hold-correlation``; sign-off hold at
        FF; ``make flat-timing``
    * - I5
@@ -732,3 +732,21 @@ Review of release 1.1
        views byte for byte (``views-1``).
      - sign-off rebuilt item at both levels (``rebuilt-1``, seen failing in
        ``rebuilt-bad-1``); ``lane-views-1``
+   * - I7
+     - On the first layout with every change of the release (``int-2``) the
+       top had 2,162 hold buffers, over the 2,018 of release 1.1. 1,869 sat
+       on the stream inputs, each of which needs 45 to 52 ps at FF in
+       ``shift``, where it counts from the register at the mean clock
+       arrival, and the repair built that delay from BUFx2 cells of about
+       13 ps, since the platform bars the HB delay cells.
+     - minor
+     - The top's hold repairs take the four HB delay cells in a call of their
+       own after setup repair (``HOLD_DELAY_CELLS``). Freed for the whole
+       repair, they went into setup repair too, which put an HB1xp67 on
+       ``test_mode``, and sign-off failed slew at the lane clock muxes
+       (``hold-db1``). With hold repair alone the top has 1,097 hold
+       buffers, 746 of them at registers fed from input ports, and sign-off
+       reads setup +95.6 ps at SS and hold +5.3 ps at FF (``int-3``). The
+       lane, within its target, keeps its BUFx2 cells.
+     - ``make hold-buffers``; sign-off slack and electrical; sign-off drc
+       and lvs on ``int-3``

@@ -60,8 +60,9 @@ clock port's driver into every arc, about 25 ps.
 Kept and built-only views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sizes are those of run ``views-1``, which rebuilt both levels from the
-sources of release 1.1 and gave every view byte for byte as ``release-5`` did.
+The sizes are those of run ``int-3``, the layout of release 1.2. Run
+``views-1`` rebuilt both levels from the sources of release 1.1 and gave every
+view byte for byte as ``release-5`` did.
 The GDS files differ in their date stamps only (``scripts/gds_digest.py``
 compares them without those).
 
@@ -78,30 +79,30 @@ compares them without those).
      - 168 KB
    * - Liberty, three corners
      - ``views/LEVEL/``
-     - 546 to 567 KB each
-     - 2.57 to 2.61 MB each
+     - 550 to 571 KB each
+     - 2.60 to 2.63 MB each
    * - SDC, two modes at three corners
      - ``views/LEVEL/``
      - 3.4 KB (``func``), 1.6 KB (``shift``) each
-     - 6.3 KB (``func``), 2.6 KB (``shift``) each
+     - 6.6 KB (``func``), 2.6 KB (``shift``) each
    * - GDS
      - build only (``build/views/LEVEL/``)
      - 12.5 MB
-     - 132.2 MB, lanes included
+     - 132.9 MB, lanes included
    * - netlist without physical cells
      - build only (``build/views/LEVEL/``)
      - 1.03 MB
-     - 9.23 MB
+     - 9.26 MB
    * - final netlist of the flow
      - build only (``build/LEVEL/LEVEL_final.v``)
      - 1.03 MB
-     - 9.23 MB
+     - 9.26 MB
    * - SPEF, three corners
      - build only (``build/views/LEVEL/``)
      - 10.8 MB each
-     - 148.6 MB each
+     - 149.2 MB each
 
-The kept views take 9.7 MB in all. Each is generated: ``views/README.rst``
+The kept views take 9.8 MB in all. Each is generated: ``views/README.rst``
 names the run that they come from, and they are never edited by hand.
 
 The sign-off command's rebuilt item (the ``[[rebuilt]]`` entries of both
@@ -233,7 +234,7 @@ that captures an output shares no clock path with the block's reference
 register. A reference pin that the constraints name themselves, the port
 ``s_axis_aclk`` for the ingress, stays in the file with its credit.
 
-The present hand-off files come from run ``int-2`` and are kept in
+The present hand-off files come from run ``int-3`` and are kept in
 ``views/LEVEL/``.
 Each file's first line names the database it was measured on.
 
@@ -471,8 +472,8 @@ corner. The input setup slack fell from +478.2 ps on the layout of
 record Release 1.0, Rebuild after the fix), and from +370.3 ps in release 1.0.1
 to +345.5 ps in release 1.1, whose forwarded clock leaves after the latest
 ingress port register; the input hold slack fell from +44.8 ps to +30.4 ps with
-fewer hold buffers on the stream inputs. In release 1.2, with more of them, the
-two are +391.0 ps and +35.7 ps.
+fewer hold buffers on the stream inputs. In release 1.2, whose stream inputs
+take their hold delay from delay cells, the two are +392.6 ps and +35.4 ps.
 
 .. list-table:: Room left inside the block on the ingress inputs
    :header-rows: 1
@@ -481,11 +482,11 @@ two are +391.0 ps and +35.7 ps.
      - value
    * - input setup slack that the ingress registers leave, SS, ``func``
        (how much more input delay the block could take)
-     - +391.0 ps (``s_axis_tdata[13]``), run ``int-2``
+     - +392.6 ps (``s_axis_tdata[13]``), run ``int-3``
    * - input hold slack, FF, ``func``
-     - +35.7 ps (``s_axis_tdata[64]``), run ``int-2``
+     - +35.4 ps (``s_axis_tdata[217]``), run ``int-3``
    * - ``s_axis_tready`` output setup slack, SS, and hold slack, FF
-     - +658.7 ps and +56.0 ps, run ``int-2``
+     - +664.1 ps and +55.5 ps, run ``int-3``
 
 Resets
 ------
@@ -614,7 +615,7 @@ At the top with the lanes as views, the top-to-lane paths therefore appear as
 boundary, from the top's ``clk_qtr`` to the lanes' ``clk_qtr`` and back.
 
 The tables below were written by ``make ratio-slack`` on the routed layouts
-of run ``int-2`` and are pasted here unchanged.
+of run ``int-3`` and are pasted here unchanged.
 
 Slack between the line clocks, ``func``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -680,68 +681,68 @@ Slack between the line clocks, ``func``
      - +31.3 (503)
    * - top, lanes by their views
      - ``clk_line`` to ``clk_half``
-     - +144.3 (657)
-     - +59.4 (657)
-     - +378.7 (657)
-     - +31.5 (657)
-     - +434.9 (657)
-     - +15.9 (657)
+     - +131.1 (657)
+     - +57.8 (657)
+     - +367.7 (657)
+     - +30.5 (657)
+     - +425.1 (657)
+     - +15.2 (657)
    * - top, lanes by their views
      - ``clk_half`` to ``clk_line``
-     - +125.7 (885)
-     - +18.6 (885)
-     - +369.3 (885)
-     - +12.8 (885)
-     - +502.9 (885)
-     - +6.4 (885)
+     - +108.6 (885)
+     - +22.2 (885)
+     - +357.7 (885)
+     - +12.3 (885)
+     - +494.0 (885)
+     - +6.6 (885)
    * - top, lanes by their views
      - ``clk_line`` to ``clk_qtr``
-     - +396.2 (22)
-     - +61.7 (22)
-     - +551.0 (22)
-     - +31.7 (22)
-     - +638.1 (22)
-     - +15.1 (22)
+     - +409.9 (22)
+     - +68.9 (22)
+     - +561.3 (22)
+     - +37.7 (22)
+     - +647.1 (22)
+     - +20.0 (22)
    * - top, lanes by their views
      - ``clk_qtr`` to ``clk_line``
-     - +163.3 (1251)
-     - +98.2 (1251)
-     - +390.6 (1251)
-     - +67.4 (1251)
-     - +516.9 (1251)
-     - +47.4 (1251)
+     - +160.2 (1251)
+     - +96.6 (1251)
+     - +394.1 (1251)
+     - +65.8 (1251)
+     - +521.2 (1251)
+     - +47.1 (1251)
    * - top, lanes by their views
      - ``clk_half`` to ``clk_qtr``
-     - +97.4 (1272)
-     - +70.8 (1272)
-     - +640.9 (1272)
-     - +43.5 (1272)
-     - +939.0 (1272)
-     - +22.3 (1272)
+     - +89.5 (1272)
+     - +79.1 (1272)
+     - +635.3 (1272)
+     - +46.1 (1272)
+     - +935.3 (1272)
+     - +23.6 (1272)
    * - top, lanes by their views
      - ``clk_qtr`` to ``clk_half``
-     - +136.3 (4634)
-     - +85.6 (4634)
-     - +675.8 (4634)
-     - +49.7 (4634)
-     - +974.3 (4634)
-     - +28.0 (4634)
+     - +131.4 (4634)
+     - +82.8 (4634)
+     - +673.6 (4634)
+     - +47.3 (4634)
+     - +971.4 (4634)
+     - +25.9 (4634)
    * - flat, both levels
      - ``clk_line`` to ``clk_half``
-     - +144.3 (665)
-     - +59.4 (665)
-     - +378.7 (665)
-     - +31.5 (665)
-     - +434.9 (665)
-     - +15.9 (665)
+     - +131.1 (665)
+     - +57.8 (665)
+     - +367.7 (665)
+     - +30.5 (665)
+     - +425.1 (665)
+     - +15.2 (665)
    * - flat, both levels
      - ``clk_half`` to ``clk_line``
-     - +125.7 (1157)
-     - +18.6 (1157)
-     - +369.3 (1157)
-     - +12.8 (1157)
-     - +502.9 (1157)
-     - +6.4 (1157)
+     - +108.6 (1157)
+     - +22.2 (1157)
+     - +357.7 (1157)
+     - +12.3 (1157)
+     - +494.0 (1157)
+     - +6.6 (1157)
    * - flat, both levels
      - ``clk_line`` to ``clk_qtr``
      - +371.6 (22)
@@ -752,44 +753,44 @@ Slack between the line clocks, ``func``
      - +10.2 (22)
    * - flat, both levels
      - ``clk_qtr`` to ``clk_line``
-     - +163.3 (19)
+     - +160.2 (19)
      - +101.8 (19)
-     - +390.6 (19)
+     - +394.1 (19)
      - +67.2 (19)
-     - +516.9 (19)
+     - +521.2 (19)
      - +45.8 (19)
    * - flat, both levels
      - ``clk_half`` to ``clk_qtr``
-     - +97.4 (1344)
+     - +89.5 (1344)
      - +61.2 (1344)
-     - +640.9 (1344)
+     - +635.3 (1344)
      - +39.0 (1344)
-     - +939.0 (1344)
-     - +22.3 (1344)
+     - +935.3 (1344)
+     - +23.4 (1344)
    * - flat, both levels
      - ``clk_qtr`` to ``clk_half``
-     - +136.3 (8658)
+     - +131.4 (8658)
      - +76.2 (8658)
-     - +675.8 (8658)
-     - +47.9 (8658)
-     - +974.3 (8658)
-     - +28.0 (8658)
+     - +673.6 (8658)
+     - +47.3 (8658)
+     - +971.4 (8658)
+     - +25.9 (8658)
    * - flat, both levels
      - the top's ``clk_qtr`` to the lanes' ``clk_qtr``
-     - +2970.6 (1240)
-     - +98.2 (1240)
-     - +3161.4 (1240)
-     - +67.5 (1240)
-     - +3268.2 (1240)
-     - +47.5 (1240)
+     - +2987.4 (1240)
+     - +96.6 (1240)
+     - +3172.5 (1240)
+     - +65.8 (1240)
+     - +3275.6 (1240)
+     - +47.1 (1240)
    * - flat, both levels
      - the lanes' ``clk_qtr`` to the top's ``clk_qtr``
-     - +3205.9 (16)
-     - +102.2 (16)
-     - +3319.6 (16)
-     - +60.3 (16)
-     - +3379.3 (16)
-     - +35.5 (16)
+     - +3208.9 (16)
+     - +103.2 (16)
+     - +3317.3 (16)
+     - +61.9 (16)
+     - +3377.9 (16)
+     - +36.6 (16)
 
 Slack between the line clocks, ``shift``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -839,8 +840,8 @@ Limits of the views
 - The lane's stand-alone constraints count 25 ps of minimum input delay on
   ``dq_*`` and ``cfg_*`` in both modes, so a level that drives these pins
   must hold them at least that long after the lane's registers are clocked.
-  The top does so with 38.7 ps at the least, flat at FF (``make
-  lane-budget``, ``budget-3``), and times the pins' hold through the lane's view.
+  The top does so with 36.3 ps at the least, flat at FF (``make
+  lane-budget``, ``flat-7``), and times the pins' hold through the lane's view.
 - The lane's Liberty has one clock, ``clk_line``, and its arcs at the
   ``dq_*``, ``cfg_*`` and ``cap_*`` pins count from the ``clk_line`` pin
   through the lane's own dividers and trees. A timer that uses the view must

@@ -1152,10 +1152,10 @@ tap. The boundary is checked flat after common path pessimism removal, and the
 check reports, for each lane and mode, the last clock pin that the worst
 boundary path's two ends share, its hold and the clock arrival at both sides'
 boundary registers. Any path left short is fixed with hold cells on the top
-side. On the layout of run ``int-2`` (flat check ``flat-6``) no lane needs
+side. On the layout of run ``int-3`` (flat check ``flat-7``) no lane needs
 any:
 
-.. list-table:: Boundary hold at FF, by lane, release 1.1 (``d2-1``) and release 1.2 (``flat-6``)
+.. list-table:: Boundary hold at FF, by lane, release 1.1 (``d2-1``) and release 1.2 (``flat-7``)
    :header-rows: 1
 
    * - lane
@@ -1165,52 +1165,52 @@ any:
      - ``shift``, release 1.2
    * - 0
      - +9.5 ps
-     - +53.5 ps
+     - +52.3 ps
      - +4.3 ps
-     - +42.5 ps
+     - +42.4 ps
    * - 1
      - +14.5 ps
-     - +46.1 ps
+     - +48.3 ps
      - +4.9 ps
-     - +42.3 ps
+     - +41.6 ps
    * - 2
      - +13.2 ps
-     - +39.1 ps
+     - +38.9 ps
      - +9.5 ps
-     - +43.2 ps
+     - +36.3 ps
    * - 3
      - +8.2 ps
-     - +34.4 ps
+     - +36.2 ps
      - +6.7 ps
-     - +38.2 ps
+     - +30.0 ps
    * - 4
      - +12.3 ps
-     - +38.5 ps
+     - +38.7 ps
      - +17.3 ps
-     - +30.9 ps
+     - +25.9 ps
    * - 5
      - +24.9 ps
-     - +40.5 ps
+     - +41.0 ps
      - +26.4 ps
-     - +40.8 ps
+     - +36.4 ps
    * - 6
      - +28.1 ps
-     - +52.9 ps
+     - +51.9 ps
      - +36.9 ps
-     - +34.1 ps
+     - +31.9 ps
    * - 7
      - +66.9 ps
-     - +50.1 ps
+     - +50.5 ps
      - +41.8 ps
-     - +32.6 ps
+     - +27.4 ps
 
 In release 1.1 every lane's paths parted at the root mux output in ``func``
 (5.5 ps of credit at FF) and at the scan clock hub in ``shift`` (13.1 ps). With
 the taps the worst path of seven lanes parts at the lane's tap in ``func``
-(15.7 to 16.8 ps of credit at FF), and of four in ``shift`` (24.8 to 26.3 ps).
-The worst path of lane 0 in ``func`` and of lanes 4 to 7 in ``shift`` still
+(15.7 to 16.7 ps of credit at FF), and of two in ``shift`` (24.4 and 25.1 ps).
+The worst path of lane 0 in ``func`` and of lanes 2 to 7 in ``shift`` still
 parts at the mux or the hub, so one of its ends is on the top's own tree, as
-the ``cfg_`` registers are. The port registers land 3.5 to 7.6 ps after the
+the ``cfg_`` registers are. The port registers land 3.4 to 7.5 ps after the
 lane's registers at FF.
 
 Outlines and cell counts

@@ -39,6 +39,9 @@ set_mode func
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
 }
+if {[env_var_exists_and_non_empty HOLD_DELAY_CELLS]} {
+  unset_dont_use [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+}
 set block [ord::get_db_block]
 
 # TIMING ON EXTRACTED WIRES

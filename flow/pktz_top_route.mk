@@ -27,6 +27,10 @@ export HOLD_SLACK_MARGIN    = 3
 # routing it added 2,077 buffers where 4 endpoints were under it (hold-5). The repairs after the
 # tree and global routing buffer only the endpoints under the margin (flow/repair_args.tcl).
 export HOLD_REPAIR_ARGS     = -hold_missed_only
+# The stream bits each need 45 to 52 ps more at FF in shift, three to four BUFx2 cells; the HB
+# delay cells give 12 to 34 ps each for the area of one to one and a half BUFx2. With them the
+# top repaired 1,097 hold buffers where it had 2,162 (hold-db2 against int-2).
+export HOLD_DELAY_CELLS     = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Setup keeps 40 ps in hand for the symbol outputs: the top has no rows east of the lanes, so a
 # symbol's port buffer stands west of the lane column and its wire runs round the column and back,
 # and extraction read such paths 42 ps later than the global routes had.

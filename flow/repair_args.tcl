@@ -10,7 +10,34 @@ if {[info exists ::env(HOLD_REPAIR_ARGS)] && [string trim $::env(HOLD_REPAIR_ARG
   }
   rename ::repair_timing_helper ::repair_timing_helper_stock
   proc ::repair_timing_helper {args} {
-    ::repair_timing_helper_stock {*}$args {*}$::env(HOLD_REPAIR_ARGS)
+    set delay_cells [hold_delay_cells]
+    if {![llength $delay_cells] || "-setup" in $args} {
+      ::repair_timing_helper_stock {*}$args {*}$::env(HOLD_REPAIR_ARGS)
+      return
+    }
+    if {"-hold" ni $args} {
+      ::repair_timing_helper_stock -setup {*}$args {*}$::env(HOLD_REPAIR_ARGS)
+    }
+    unset_dont_use $delay_cells
+    ::repair_timing_helper_stock -hold {*}[lsearch -all -inline -not -exact $args -hold] {*}$::env(HOLD_REPAIR_ARGS)
+    set_dont_use $delay_cells
   }
   puts "timing repairs take $::env(HOLD_REPAIR_ARGS) besides the flow's settings"
+}
+
+# HOLD DELAY CELLS
+# The platform bars every fractional-drive cell, the HB delay cells among them, so hold repair
+# strings BUFx2 cells of about 13 ps at FF. A level that names delay cells in HOLD_DELAY_CELLS
+# frees them for hold repair alone, which then runs after setup repair as a call of its own. Freed
+# for the whole repair, the setup repair took HB1xp67 for a buffer on test_mode that then drove
+# eight lanes' clock muxes and gates at 0.81 ns of slew (hold-db1).
+proc hold_delay_cells {} {
+  if {![info exists ::env(HOLD_DELAY_CELLS)] || [string trim $::env(HOLD_DELAY_CELLS)] eq ""} {
+    return {}
+  }
+  set cells [get_lib_cells $::env(HOLD_DELAY_CELLS)]
+  if {![llength $cells]} {
+    error "HOLD_DELAY_CELLS names no library cell: $::env(HOLD_DELAY_CELLS)"
+  }
+  return $cells
 }

@@ -34,6 +34,9 @@ What changed
   endpoints under their margin, as the top's do (I4). The repair on the routed
   database reads both modes' constraints again on the extracted wires and aims
   at 6 ps at both levels, the margin that ``corr-1`` and ``corr-2`` support.
+- The top's hold repairs take the HB delay cells, in a call of their own after
+  setup repair, so that a stream bit's 45 to 52 ps of hold delay at FF takes
+  one or two cells in place of three or four BUFx2 (I7).
 - The LEF, the Liberty views and the stand-alone constraints of both levels are
   kept in ``views/``, renewed by ``make renew-views``, and judged by the
   sign-off command's rebuilt item (I6). ``make signoff`` writes the views
@@ -72,30 +75,203 @@ from 2,411 to 2,162.
 Hold buffers at the top
 -----------------------
 
-The top's 2,162 hold buffers miss the 2,018 of release 1.1 that this release
-holds to, within the limit of 4,000. 1,869 of them sit on the stream inputs
-(1,527 on ``s_axis_tdata``, 320 on ``s_axis_tkeep``), against 1,532 in
-release 1.1, while those at the memories fell from 163 to 61. In ``shift``
-every input counts from the register at the mean clock arrival, and sign-off
-derates that register's early path and the ingress register's late path. On
-``int-2`` the two part at the tree's second level (``clkbuf_2_0_0``, 181 ps of
-shared path at FF); in release 1.1 they parted a level lower (``clkbuf_3_1_0``,
-214 ps), so each stream bit now needs a few ps more. Before repair, 520 of the
-583 stream registers' inputs are under 0 ps of hold in ``shift`` at FF, against
-439 (``make hold-paths``; worst -52.3 and -50.5 ps).
+On ``int-2`` the top had 2,162 hold buffers, over the 2,018 of release 1.1
+that this release holds to. 1,869 of them sat on the stream inputs (1,527 on
+``s_axis_tdata``, 320 on ``s_axis_tkeep``), against 1,532 in release 1.1. In
+``shift`` every input counts from the register at the mean clock arrival, and
+sign-off derates that register's early path and the ingress register's late
+path. On ``int-2`` the two part at the tree's second level (``clkbuf_2_0_0``,
+181 ps of shared path at FF); in release 1.1 they parted a level lower
+(``clkbuf_3_1_0``, 214 ps). Before repair, 520 of the 583 stream registers'
+inputs are under 0 ps of hold in ``shift`` at FF, against 439 (``make
+hold-paths``; worst -52.3 and -50.5 ps). The count followed where the tree
+put that register: the same flow without the per-lane gates (``x1``) repaired
+2,420 after the tree and 81 after global routing, and with release 1.1's lane
+views and without the inverter placement (``x2``) 2,234 and 151.
 
-The count follows where the tree puts that register rather than any one change:
-the same flow without the per-lane gates (``x1``) repaired 2,420 after the tree
-and 81 after global routing, and with release 1.1's lane views and without the
-inverter placement (``x2``) 2,234 and 151. No attempt aimed at the stream
-registers was made, so the target stays open in ``signoff/pending`` with its
-figure.
+So each stream bit needs 45 to 52 ps at FF, and the repair built that from
+BUFx2 cells of about 13 ps each, because the platform bars every
+fractional-drive cell, the HB delay cells among them. The delay cells give 12
+to 34 ps at FF for 0.058 to 0.102 um2, against 0.073 um2 for a BUFx2. We freed
+them for the top's repairs (``HOLD_DELAY_CELLS``). Freed for the whole repair
+(``hold-db1``), they were taken by the setup repair too, for a buffer on
+``test_mode`` that drives the eight lane muxes and gates, and sign-off failed
+slew there:
+
+.. code-block:: text
+
+   fail slew/func/SS: 18 pins over; worst u_clkrst.g_lane[7].u_mux_lane.u_mux/B2 0.8086 ns (at most 0.32), u_clkrst.g_lane[7].u_icg_lane.u_icg/SE 0.8086 ns (at most 0.32)
+
+Hold repair now runs as a call of its own after setup repair, with the delay
+cells freed for it alone, after the tree, after global routing and on the
+routed database (``hold-db2``). The top then has 1,097 hold buffers (93 HB1,
+305 HB2, 385 HB3 and 125 HB4 delay cells, 141 BUFx2 and 48 BUFx4), 746 of
+them at registers fed from input ports, and sign-off passes slack, electrical
+and macros (setup +95.6 ps at SS, hold +5.3 ps at FF). The main checkout
+rebuilt that layout byte for byte (``int-3``), sign-off read the same figures
+on it (``so12c_top``), and its drc and lvs items passed on the first layout
+with delay cells (``drc-int3``). The lane meets its own target and keeps its
+repairs as they were.
+
+Setup at SS fell by 18.8 ps against ``int-2``. The worst path is now a symbol
+output, ``u_lane3/sym_label[22]`` to ``sym_label[118]``, whose lane pin drives
+30 fF of wire at 0.26 ns slew to its port buffer; the path that set
+``int-2``'s figure was not kept, so the difference was not traced. It stays
+above the +50 ps that the release holds to.
 
 Before and after
 ----------------
 
-Release 1.1 is ``release-5``; release 1.2 is ``int-2`` with ``lane-int-1``.
+Release 1.1 is ``release-5``; release 1.2 is ``int-3`` with ``lane-int-1``.
 Hold buffers come from ``make hold-buffers``, placed cells from its count
 (taps and fill left out), the clock figures from ``make lane-insertion``,
-``make flat-timing`` (``flat-6``) and ``make clock-cells``, and the rest from
+``make flat-timing`` (``flat-7``) and ``make clock-cells``, and the rest from
 the sign-off command's reports of each run.
+
+.. list-table:: Release 1.1 against release 1.2
+   :header-rows: 1
+
+   * - figure
+     - lane, 1.1
+     - lane, 1.2
+     - top, 1.1
+     - top, 1.2
+   * - hold buffers
+     - 220
+     - 178
+     - 2,018
+     - 1,097
+   * - of them at scan inputs
+     - 14
+     - 7
+     - 2
+     - 9
+   * - at D of registers fed from input ports
+     - 187
+     - 165
+     - 1,380
+     - 746
+   * - at buffer macro pins
+     - 0
+     - 0
+     - 122
+     - 31
+   * - at register file macro pins
+     - 0
+     - 0
+     - 41
+     - 34
+   * - at output ports
+     - 0
+     - 0
+     - 0
+     - 0
+   * - at other registers
+     - 2
+     - 0
+     - 129
+     - 146
+   * - at inputs of other cells
+     - 17
+     - 6
+     - 344
+     - 131
+   * - placed cells (taps and fill left out)
+     - 7,366
+     - 7,332
+     - 71,644
+     - 71,715
+   * - cell area
+     - 1,506.2 um2
+     - 1,499.2 um2
+     - 10,243.2 um2
+     - 10,365.0 um2
+   * - wire length
+     - 64,214 um
+     - 64,538 um
+     - 1,048,600 um
+     - 1,066,810 um
+   * - power on the workload at TT (the top's with its lanes)
+     - 1.5538 mW
+     - 1.5552 mW
+     - 108.901 mW
+     - 109.309 mW
+   * - worst setup, SS
+     - +102.6 ps
+     - +98.4 ps
+     - +111.4 ps
+     - +95.6 ps
+   * - worst hold, FF
+     - +7.6 ps
+     - +10.7 ps
+     - +0.8 ps
+     - +5.3 ps
+
+Hold buffers at the memories fell from 163 to 61, and those at the stream
+inputs rose (Hold buffers at the top, above). The top's wire grew by 1.7% and
+its cell area by 1.2% with the per-lane gates and their chains. The lane's
+setup fell by 4.2 ps on the same ``lane_rst`` path, which no longer has hold
+buffers; the difference was not traced.
+
+.. list-table:: Clock figures, release 1.1 against release 1.2
+   :header-rows: 1
+
+   * - clock figure
+     - release 1.1
+     - release 1.2
+   * - lane pin to registers, SS, ``clk_line`` / ``clk_half`` / ``clk_qtr`` (mean)
+     - 250.5 / 252.6 / 249.9 ps
+     - 240.6 / 244.6 / 242.2 ps
+   * - spread over the lane's registers, SS, same order
+     - 7.8 / 9.0 / 27.3 ps
+     - 7.7 / 9.0 / 26.0 ps
+   * - lane view latency, SS, early / late
+     - 217.5 / 270.1 ps
+     - 209.0 / 257.6 ps
+   * - flat insertion, ``func``, SS, ``clk_line`` / ``clk_half`` / ``clk_qtr`` / ``hclk``
+     - 503.7 / 509.9 / 518.7 / 319.1 ps
+     - 528.2 / 511.6 / 521.9 / 238.7 ps
+   * - flat skew, ``func``, SS, same order
+     - 25.8 / 29.8 / 31.8 / 3.6 ps
+     - 38.8 / 30.1 / 32.7 / 2.9 ps
+   * - flat insertion, ``func``, FF, same order
+     - 271.3 / 277.6 / 282.7 / 168.8 ps
+     - 282.3 / 289.2 / 283.0 / 142.2 ps
+   * - flat skew, ``func``, FF, same order
+     - 13.7 / 20.5 / 32.5 / 5.6 ps
+     - 26.6 / 33.2 / 29.5 / 4.0 ps
+   * - flat insertion and skew, ``shift``, SS, ``scan_clk``
+     - 651.8 / 57.0 ps
+     - 660.0 / 67.9 ps
+   * - flat insertion and skew, ``shift``, FF, ``scan_clk``
+     - 383.3 / 53.4 ps
+     - 387.4 / 52.9 ps
+   * - ``clk_qtr`` arrival at the lane boundary, top against lane, SS / FF
+     - 19.7 / 29.6 ps
+     - 11.4 / 17.0 ps
+   * - boundary hold, ``func``, SS / FF
+     - +68.0 / +8.2 ps
+     - +92.6 / +36.2 ps
+   * - boundary hold, ``shift``, SS / FF
+     - +54.7 / +4.3 ps
+     - +71.3 / +25.9 ps
+   * - lane clock cells, ``clk_line`` / ``scan_clk`` / ``clk_half`` / ``clk_qtr``
+     - 9 / 1 / 18 / 107
+     - 10 / 1 / 18 / 107
+   * - top clock cells, ``clk_line`` / ``hclk`` / ``scan_clk`` / ``clk_half`` / ``clk_qtr``
+     - 105 / 14 / 19 / 460 / 148
+     - 192 / 12 / 20 / 393 / 106
+
+The lane's clocks come 8 to 10 ps earlier, and its view's latency with them.
+The flat ``clk_line`` insertion rose by 24.5 ps at SS and its skew to
+38.8 ps, within the 595 ps and 100 ps limits, and the ``hclk`` insertion fell
+by 80.4 ps; neither change was traced. The ``clk_qtr`` arrivals at the
+boundary lie closer together. The top's ``clk_line`` tree now counts the eight
+lane muxes (with the root mux under other) and gates and the chains behind
+them, with the 1,104 port and capacity registers among its sinks, and its
+``clk_qtr`` tree lost them.
+
+Worst setup and hold of each mode and corner, with the path that sets it
+(written by ``scripts/slack_table.py`` from the sign-off reports of
+``release-5`` and @@SLACKRUN@@):
+

@@ -143,3 +143,9 @@ budget-3,both,make lane-budget ratio-slack on the views of int-2: BUDGET PASS (e
 x1,pktz_top,make THREADS=4 views-lane eco-top on the merged flow without the per-lane clock gates (memory pins moved; new lane): 2420 hold buffers from the repair after the tree and 81 after global routing,,,,,,,release_12.rst
 x2,pktz_top,make THREADS=4 eco-top on the merged flow without the select inverter placement and on release-5's lane views: 2234 hold buffers from the repair after the tree and 151 after global routing,,,,,,,release_12.rst
 record-7,both,make record RECORD_CHECKS=bench size placement routing power timing on lane-int-1 and int-2,,,,,,,release_12.rst
+hold-db1,pktz_top,make THREADS=8 final-lane views-lane final-top on a copy with the HB delay cells freed for the whole repair after the tree and after global routing and for the routed repair; signoff --only slack electrical macros: slew failed at the lane clock muxes' select and gates' SE (0.81 ns at SS behind an HB1xp67 that setup repair put on test_mode); 995 hold buffers,96.7,0,3.6,,,,release_12.rst
+hold-db2,pktz_top,hold-db1 with the delay cells freed for hold repair alone in a call of its own after setup repair; signoff --only slack electrical macros: all passed; 1097 hold buffers (93 HB1 305 HB2 385 HB3 125 HB4 141 BUFx2 48 BUFx4),95.6,0,5.3,,,,release_12.rst
+int-3,pktz_top,make THREADS=8 final-lane views-lane final-top on the main checkout with the delay cells: both final DEFs byte for byte those of lane-int-1 and hold-db2; signoff --only slack electrical macros (so12c_top): all passed; lane signoff --only slack (so12c_lane) +98.4 / +10.7 ps; top views renewed (make renew-views RUN=int-3); 1097 hold buffers,95.6,0,5.3,,,,release_12.rst
+drc-int3,pktz_top,signoff --only drc lvs antenna on int-3 (the first layout with HB delay cells): drc passed (3 of 3 in 1009 s) and lvs passed (7 of 7); antenna not applicable (the kit has no antenna rules),,,,,0,,release_12.rst
+flat-7,both,make checks on int-3 (so12c_top) and lane-int-1 (so12c_lane): every check passed; boundary hold at FF +36.2 ps func and +25.9 ps shift; lane insertion 240.6 / 244.6 / 242.2 ps; lane budget 46.9 ps func and 36.3 ps shift; clock cells lane 136 and top 723; make ratio-slack and make pictures on the same build,,,25.9,,,,release_12.rst
+lane-whole-3,pktz_lane,signoff run signoff/pktz_lane.toml -j 8 on lane-int-1 in the build of int-3 (the lane run that the top's power and levels items read): SIGNOFF PASS with 29 passed and rebuilt among them; 4 min 25 s,98.4,0,10.7,,0,1499.2,release_12.rst
