@@ -19,16 +19,16 @@ pktz_top,bench_buffer_read_gbps,224.67
 pktz_top,bench_ingress_gbps,287.96
 pktz_top,bench_lane_gbps,36
 pktz_top,bench_lane_mixed_gbps,30.37
-pktz_top,cell_area_um2,10365
+pktz_top,cell_area_um2,10260.9
 pktz_top,core_area_um2,75325.5
 pktz_top,die_area_um2,77814.6
 pktz_top,excepted_endpoints,180
 pktz_top,exceptions,16
-pktz_top,hold_slack_ns,0.004231
+pktz_top,hold_slack_ns,0.005251
 pktz_top,max_delays_ns,4.8889
 pktz_top,period_ns,0.8889
-pktz_top,power_mw,109.309
-pktz_top,setup_slack_ns,0.114416
+pktz_top,power_mw,109.101
+pktz_top,setup_slack_ns,0.095645
 pktz_top,synth_cells,58393
 pktz_top,timed_endpoints,69555
-pktz_top,wire_length_um,1.06681e+06
+pktz_top,wire_length_um,1.06743e+06
