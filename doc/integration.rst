@@ -234,7 +234,8 @@ that captures an output shares no clock path with the block's reference
 register. A reference pin that the constraints name themselves, the port
 ``s_axis_aclk`` for the ingress, stays in the file with its credit.
 
-The present hand-off files come from run ``int-3`` and are kept in
+The present hand-off files come from run ``int-3``, which ``release-6`` rebuilt
+byte for byte, and are kept in
 ``views/LEVEL/``.
 Each file's first line names the database it was measured on.
 
@@ -482,11 +483,11 @@ take their hold delay from delay cells, the two are +392.6 ps and +35.4 ps.
      - value
    * - input setup slack that the ingress registers leave, SS, ``func``
        (how much more input delay the block could take)
-     - +392.6 ps (``s_axis_tdata[13]``), run ``int-3``
+     - +392.6 ps (``s_axis_tdata[13]``), run ``release-6``
    * - input hold slack, FF, ``func``
-     - +35.4 ps (``s_axis_tdata[217]``), run ``int-3``
+     - +35.4 ps (``s_axis_tdata[217]``), run ``release-6``
    * - ``s_axis_tready`` output setup slack, SS, and hold slack, FF
-     - +664.1 ps and +55.5 ps, run ``int-3``
+     - +664.1 ps and +55.5 ps, run ``release-6``
 
 Resets
 ------
@@ -578,7 +579,8 @@ per 128x64 and 0.5 mW per 64x64, 27 mW in all.
 
 The top's drop was 5.85% on VDD and 3.08% on VSS in ``top-signoff-1``,
 against its 2.0%, before the grid of M7 straps and these feed points. It was
-1.383% on VDD and 1.381% on VSS in release 1.1 (``release-5``).
+1.383% on VDD and 1.381% on VSS in release 1.1 (``release-5``), and 1.347% on
+VDD and 1.416% on VSS in release 1.2 (``release-6``).
 
 Two blocks in the hub
 ---------------------
@@ -615,7 +617,7 @@ At the top with the lanes as views, the top-to-lane paths therefore appear as
 boundary, from the top's ``clk_qtr`` to the lanes' ``clk_qtr`` and back.
 
 The tables below were written by ``make ratio-slack`` on the routed layouts
-of run ``int-3`` and are pasted here unchanged.
+of run ``release-6`` and are pasted here unchanged.
 
 Slack between the line clocks, ``func``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 is the block at commit da18ac5, signed off by run ``release-6``:
+``make signoff`` from a clean clone of that commit into an empty build folder,
+left untouched until it ended, with the sign-off command's release bars
+(``--release``) on both levels. Every own check of the project passed in the
+same run.
+
+.. list-table:: Verdicts of ``release-6``
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, SS
+     - hold, FF
+   * - ``pktz_lane``
+     - SIGNOFF PASS (29 passed)
+     - +98.4 ps
+     - +10.7 ps
+   * - ``pktz_top``
+     - SIGNOFF PASS (31 passed)
+     - +95.6 ps
+     - +5.3 ps
+
+The release works through the clock trees. The die outlines, the mission
+targets and the locked testbench are those of release 1.1. What changed:
+
+- Each lane's port and capacity registers at the top take ``clk_qtr`` from a
+  scan clock mux and a clock gate of their own, fed from that lane's taps of
+  the ``clk_line`` and scan clock trunks (RTL commit 759b138). The flat hold
+  over the lane boundary at FF is +36.2 ps in ``func`` and +25.9 ps in
+  ``shift``, against +8.2 and +4.3 ps, and ``make flat-timing`` reports each
+  lane's parting point, hold and clock arrivals.
+- The lane's scan clock mux has a copy that drives the root buffer, and its
+  clocks reach the registers in 240.6, 244.6 and 242.2 ps at SS, within the
+  250 ps share. ``make lane-insertion`` checks it in every release run.
+- Each memory clock pin's leaf buffer hangs one level higher where the pin
+  would land less than 20 ps before the registers that feed it at FF.
+- The lane's repairs pad no endpoint that meets its margin, and the repair on
+  the routed database of both levels reads the constraints again on the
+  extracted wires and aims at 6 ps.
+- The top's hold repairs use the kit's HB delay cells, in a call of their own
+  after setup repair: 1,097 hold buffers at the top against 2,018.
+- The LEF, the Liberty views per corner and the stand-alone constraints per
+  mode and corner of both levels are kept in ``views/`` (Integration notes,
+  Views), and the sign-off command holds them equal to those that
+  ``make signoff`` builds.
+- The top's setup at SS is +95.6 ps against +111.4 ps, and its power on the
+  workload at TT 109.10 mW against 108.90 mW.
+
+Rebuilding is as for release 1.0 below. ``make signoff`` from a clean
+checkout of the release commit took 40 min 53 s in ``release-6``.
+
+Open in release 1.2: the ten-word FIFO build (35.11 to 35.13 Gb/s) and the
+seven surviving mutants with their arguments. No gate level came off the
+lane's FIFO branch, and the worst boundary path of some lanes still parts at
+the root mux or the scan clock hub, since a ``cfg_`` register is on the top's
+own tree.
+
 Release 1.1
 -----------
 

@@ -185,17 +185,17 @@ the sign-off command's reports of each run.
      - 1,506.2 um2
      - 1,499.2 um2
      - 10,243.2 um2
-     - 10,365.0 um2
+     - 10,260.9 um2
    * - wire length
      - 64,214 um
      - 64,538 um
      - 1,048,600 um
-     - 1,066,810 um
+     - 1,067,434 um
    * - power on the workload at TT (the top's with its lanes)
      - 1.5538 mW
      - 1.5552 mW
      - 108.901 mW
-     - 109.309 mW
+     - 109.101 mW
    * - worst setup, SS
      - +102.6 ps
      - +98.4 ps
@@ -207,9 +207,10 @@ the sign-off command's reports of each run.
      - +0.8 ps
      - +5.3 ps
 
-Hold buffers at the memories fell from 163 to 61, and those at the stream
-inputs rose (Hold buffers at the top, above). The top's wire grew by 1.7% and
-its cell area by 1.2% with the per-lane gates and their chains. The lane's
+Hold buffers at the memories fell from 163 to 65, and those at registers fed
+from input ports from 1,380 to 746, with the delay cells (Hold buffers at the
+top, above). The top's wire grew by 1.8% with the per-lane gates and their
+chains, and its cell area by 0.2%. The lane's
 setup fell by 4.2 ps on the same ``lane_rst`` path, which no longer has hold
 buffers; the difference was not traced.
 
@@ -273,5 +274,135 @@ them, with the 1,104 port and capacity registers among its sinks, and its
 
 Worst setup and hold of each mode and corner, with the path that sets it
 (written by ``scripts/slack_table.py`` from the sign-off reports of
-``release-5`` and @@SLACKRUN@@):
+``release-6``; the release 1.1 column is that of the release 1.1 record, whose
+reports were not kept):
+
+.. list-table:: Lane, worst setup and hold per mode and corner
+   :header-rows: 1
+
+   * - mode, corner, check
+     - release 1.1 (``release-5``)
+     - release 1.2 (``release-6``)
+   * - ``func``, SS, setup
+     - +102.6 ps, ``lane_rst to u_clkrst.divider_count[1]$_DFF_P_/D``
+     - +98.4 ps, ``lane_rst to u_clkrst.divider_count[1]$_DFF_P_/D``
+   * - ``func``, SS, hold
+     - +49.7 ps, ``u_infifo.format_mod[0]$_DFF_P_/QN to u_infifo.format_mod[1]$_DFF_P_/SI``
+     - +29.2 ps, ``u_packer.sym_label[9]$_DFF_P_/QN to u_clkrst.rst_qtr$_DFF_P_/SI``
+   * - ``func``, TT, setup
+     - +207.8 ps, ``lane_rst to u_clkrst.divider_count[1]$_DFF_P_/D``
+     - +201.8 ps, ``lane_rst to u_clkrst.divider_count[1]$_DFF_P_/D``
+   * - ``func``, TT, hold
+     - +30.1 ps, ``u_infifo.g_entry[9].data[25]$_DFF_P_/QN to u_infifo.g_entry[9].data[89]$_DFF_P_/SI``
+     - +21.2 ps, ``u_packer.sym_label[9]$_DFF_P_/QN to u_clkrst.rst_qtr$_DFF_P_/SI``
+   * - ``func``, FF, setup
+     - +259.5 ps, ``lane_rst to u_clkrst.divider_count[1]$_DFF_P_/D``
+     - +256.4 ps, ``lane_rst to u_clkrst.divider_count[1]$_DFF_P_/D``
+   * - ``func``, FF, hold
+     - +14.8 ps, ``u_infifo.g_entry[9].data[25]$_DFF_P_/QN to u_infifo.g_entry[9].data[89]$_DFF_P_/SI``
+     - +11.7 ps, ``u_packer.sym_label[9]$_DFF_P_/QN to u_clkrst.rst_qtr$_DFF_P_/SI``
+   * - ``shift``, SS, setup
+     - +5285.3 ps, ``scan_en to u_infifo.cap_idle$_DFF_P_/SE``
+     - +5325.4 ps, ``scan_en to u_infifo.cap_idle$_DFF_P_/SE``
+   * - ``shift``, SS, hold
+     - +25.8 ps, ``scan_in[1] to u_encap.encap_word[40]$_DFFE_PP_/SI``
+     - +10.7 ps, ``cfg_enable to u_infifo.format_enable$_SDFF_PP0_/D``
+   * - ``shift``, TT, setup
+     - +5486.7 ps, ``scan_en to u_infifo.cap_idle$_DFF_P_/SE``
+     - +5513.5 ps, ``scan_en to u_infifo.cap_credit$_DFF_P_/SE``
+   * - ``shift``, TT, hold
+     - +13.1 ps, ``scan_in[1] to u_encap.encap_word[40]$_DFFE_PP_/SI``
+     - +16.4 ps, ``cfg_enable to u_infifo.format_enable$_SDFF_PP0_/D``
+   * - ``shift``, FF, setup
+     - +5606.7 ps, ``scan_en to u_infifo.cap_idle$_DFF_P_/SE``
+     - +5627.3 ps, ``scan_en to u_infifo.cap_credit$_DFF_P_/SE``
+   * - ``shift``, FF, hold
+     - +7.6 ps, ``scan_in[1] to u_encap.encap_word[40]$_DFFE_PP_/SI``
+     - +10.7 ps, ``u_packer.sym_label[9]$_DFF_P_/QN to u_clkrst.rst_qtr$_DFF_P_/SI``
+
+.. list-table:: Top, worst setup and hold per mode and corner
+   :header-rows: 1
+
+   * - mode, corner, check
+     - release 1.1 (``release-5``)
+     - release 1.2 (``release-6``)
+   * - ``func``, SS, setup
+     - +111.4 ps, ``u_lane3/sym_label[14] to sym_label[110]``
+     - +95.6 ps, ``u_lane3/sym_label[22] to sym_label[118]``
+   * - ``func``, SS, hold
+     - +28.8 ps, ``u_ingress.in_data[136]$_DFF_P_/QN to u_cellbuf.macro_write_data[136]$_DFF_P_/D``
+     - +19.8 ps, ``u_ingress.in_data[287]$_DFF_P_/QN to u_cellbuf.macro_write_data[287]$_DFF_P_/D``
+   * - ``func``, TT, setup
+     - +244.7 ps, ``u_lane4/sym_sof to sym_sof[4]``
+     - +236.6 ps, ``u_lane3/sym_label[22] to sym_label[118]``
+   * - ``func``, TT, hold
+     - +15.2 ps, ``u_ingress.in_data[280]$_DFF_P_/QN to u_cellbuf.macro_write_data[280]$_DFF_P_/D``
+     - +10.3 ps, ``u_ingress.in_data[287]$_DFF_P_/QN to u_cellbuf.macro_write_data[287]$_DFF_P_/D``
+   * - ``func``, FF, setup
+     - +315.9 ps, ``u_lane4/sym_sof to sym_sof[4]``
+     - +310.8 ps, ``u_lane3/sym_label[22] to sym_label[118]``
+   * - ``func``, FF, hold
+     - +1.1 ps, ``u_cellbuf.macro_write_data[293]$_DFF_P_/QN to u_cellbuf.u_bank0_slice2.u_macro/wd_in[37]``
+     - +5.3 ps, ``u_ingress.in_data[314]$_DFF_P_/QN to u_cellbuf.macro_write_data[314]$_DFF_P_/D``
+   * - ``shift``, SS, setup
+     - +5070.6 ps, ``scan_en to u_dequeue.stage_word[1244]$_DFFE_PP_/SE``
+     - +4801.0 ps, ``scan_en to u_linkmem.wa_data[6]$_DFF_P_/SE``
+   * - ``shift``, SS, hold
+     - +3.0 ps, ``ahb_hwdata[11] to u_regs.host_wdata[11]$_DFFE_PP_/D``
+     - +16.4 ps, ``ahb_hwdata[13] to u_regs.host_wdata[13]$_DFFE_PP_/D``
+   * - ``shift``, TT, setup
+     - +5331.6 ps, ``scan_en to u_dequeue.stage_word[1244]$_DFFE_PP_/SE``
+     - +5169.5 ps, ``scan_en to u_linkmem.wa_data[6]$_DFF_P_/SE``
+   * - ``shift``, TT, hold
+     - +3.2 ps, ``ahb_hwdata[11] to u_regs.host_wdata[11]$_DFFE_PP_/D``
+     - +10.1 ps, ``ahb_hwdata[13] to u_regs.host_wdata[13]$_DFFE_PP_/D``
+   * - ``shift``, FF, setup
+     - +5483.7 ps, ``scan_en to u_dequeue.stage_word[1244]$_DFFE_PP_/SE``
+     - +5356.8 ps, ``scan_en to u_dequeue.stage_word[2244]$_DFFE_PP_/SE``
+   * - ``shift``, FF, hold
+     - +0.8 ps, ``s_axis_tdata[176] to u_ingress.in_data[176]$_DFF_P_/D``
+     - +5.3 ps, ``u_ingress.in_data[314]$_DFF_P_/QN to u_cellbuf.macro_write_data[314]$_DFF_P_/D``
+
+Release run
+-----------
+
+``release-6`` is ``make signoff`` from a clean clone of commit da18ac5 in a
+folder beside the lock, into an empty build folder that nothing else touched
+until it ended. It started at 08:24:03 and ended at 09:04:56 (40 min 53 s),
+with exit status 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS pktz_lane: 29 passed; not applicable: frozen, macros, antenna, levels, faults
+   SIGNOFF PASS pktz_top: 31 passed; not applicable: frozen, antenna, faults
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  rebuilt      10 of 10 items passed, 1 s
+   pktz_lane: 178 hold buffers in 7332 placed cells (taps and fill left out)
+   pktz_top: 1097 hold buffers in 71715 placed cells (taps and fill left out)
+   INSERTION PASS: limit 250 ps
+   FLAT PASS: func SS
+   FLAT PASS: func FF
+   FLAT PASS: shift SS
+   FLAT PASS: shift FF
+
+The lock and rebuilt items passed at both levels. Every own check passed in
+the same run: the scan shift of every chain (``make scan-lane``, and ``make
+scan-top`` with 12,689 top flops and eight lanes of 2,607), the lane's final
+netlist against its RTL (eqcheck: EQUIVALENT, exit 0), the four-state reset
+and traffic checks, the SLVT share, flat timing in both modes at SS and FF,
+the lane insertion, the divider phase check in RTL and gates with each of its
+selftests failing as it must, the hold buffer counts, the lane input budget
+(46.9 ps in ``func``, 36.3 ps in ``shift``), the clock cells of each tree, the
+twelve stand-alone constraint files of the views and the table of slack
+between the ratios.
+
+Both final DEFs and every view equal those of ``int-3`` byte for byte, and so
+do the records of the port slacks and the ratio table, so the figures of this
+record, the integration notes and the specification that name ``int-3`` or
+``flat-7`` are those of ``release-6``. The layout pictures were drawn from
+``int-3``'s DEFs. IR drop at SS: 0.241% on VDD and 0.249% on VSS in the lane,
+1.347% and 1.416% at the top. Mutants: the top catches 26 of 30 and 19 of 20
+in control logic, the lane 29 of 30 and 19 of 20, with the survivors of the
+mutant record. CI took 3 min 17 s on da18ac5, from a clean clone with an empty
+home folder.
 

@@ -150,3 +150,4 @@ drc-int3,pktz_top,signoff --only drc lvs antenna on int-3 (the first layout with
 flat-7,both,make checks on int-3 (so12c_top) and lane-int-1 (so12c_lane): every check passed; boundary hold at FF +36.2 ps func and +25.9 ps shift; lane insertion 240.6 / 244.6 / 242.2 ps; lane budget 46.9 ps func and 36.3 ps shift; clock cells lane 136 and top 723; make ratio-slack and make pictures on the same build,,,25.9,,,,release_12.rst
 lane-whole-3,pktz_lane,signoff run signoff/pktz_lane.toml -j 8 on lane-int-1 in the build of int-3 (the lane run that the top's power and levels items read): SIGNOFF PASS with 29 passed and rebuilt among them; 4 min 25 s,98.4,0,10.7,,0,1499.2,release_12.rst
 record-8,both,make record RECORD_CHECKS=bench size placement routing power timing on lane-int-1 and int-3 with the lane's whole run (lane-whole-3) in the build: top cell area 10260.9 um2 and power 109.101 mW with its lanes; lane figures unchanged; 20 min 33 s,95.6,0,5.3,,,10260.9,release_12.rst
+release-6,both,make signoff from a clean clone of da18ac5 beside the lock into an empty build folder untouched until it ended (--release): SIGNOFF PASS pktz_lane (29 passed) and SIGNOFF PASS pktz_top (31 passed) with lock and rebuilt among them; every own check passed; final DEFs and views byte for byte those of int-3; 40 min 53 s,95.6,0,5.3,,0,10260.9,release_12.rst

@@ -12,12 +12,78 @@ symbol labels (QPSK, 8QAM or 16QAM) every `clk_line` cycle. The block has two
 hardened levels: the lane `pktz_lane`, placed eight times, and the top
 `pktz_top`.
 
-![top layout of run release-5: lanes on the east edge, buffer macro columns to their west, queue tables north, placed cells in magenta](doc/images/pktz_top.png)
+![top layout of run release-6: lanes on the east edge, buffer macro columns to their west, queue tables north, placed cells in magenta](doc/images/pktz_top.png)
 
 The documents are in `doc/` (start at `doc/specification.rst`; ports and
 registers in `doc/interface.rst`, hand-off in `doc/integration.rst`, release
 notes in `doc/release_notes.rst`), the runs in `runs/`, open items in
 `signoff/pending`.
+
+## Release 1.2
+
+Release 1.2 is commit da18ac5, signed off by run `release-6`: `make signoff`
+from a clean clone of that commit into an empty build folder, left untouched
+until it ended, with the sign-off command's release bars (`--release`) on both
+levels. The verdicts are SIGNOFF PASS for `pktz_lane` (29 passed) and
+SIGNOFF PASS for `pktz_top` (31 passed), with the kept hand-off views
+among the passed items at both levels (`rebuilt`), and every own check passed
+in the same run: the scan shift of every chain at both levels, the lane's
+final netlist proved equal to its RTL, flat timing in both modes at SS and FF
+with the boundary reported by lane, the lane clock insertion, the hold buffer
+counts, the clock cells of each tree, the lane input budget, the divider
+phase check with its selftests, the four-state reset and traffic checks, the
+SLVT share and the stand-alone constraint files of the views. It took
+40 min 53 s (`runs/release_12.rst`). CI took 3 min 17 s on commit da18ac5, from a
+clean clone with an empty home folder.
+
+The release works through the clock trees that release 1.1 left open (design
+review I1 to I7): each lane's port and capacity registers at the top are
+clocked from that lane's trunk taps, the lane's clocks reach its registers
+within their 250 ps share, the memories' clock pins are hung before their
+write registers, the routed hold repair aims at the margin that its
+correlation with sign-off supports, the top's hold repairs use delay cells,
+and the hand-off views are kept in `views/`. What changed is listed in
+`doc/release_notes.rst`, with the runs in `runs/release_12.rst`. The one RTL
+change, a `clk_qtr` gate for each lane's port registers, is commit 759b138;
+the locked testbench is that of release 1.1.
+
+| figure | target | release 1.1 | release 1.2 |
+|---|---|---|---|
+| hold buffers, lane | no more than release 1.1, at most 623 | 220 | 178 |
+| hold buffers, top | no more than release 1.1, at most 4,000 | 2,018 | 1,097 |
+| lane pin to lane registers at SS, `clk_line` / `clk_half` / `clk_qtr` | at most 250 ps | 250.5 / 252.6 / 249.9 ps | 240.6 / 244.6 / 242.2 ps |
+| flat hold over the lane boundary at FF, `func` / `shift` | not negative | +8.2 / +4.3 ps | +36.2 / +25.9 ps |
+| placed cells, top + 8 lanes (taps and fill left out) | | 130,572 | 130,371 |
+| cell area, lane / top | | 1,506.2 / 10,243.2 um2 | 1,499.2 / 10,260.9 um2 |
+| power on the workload at TT, lane / top | | 1.554 / 108.90 mW | 1.555 / 109.10 mW |
+| lane setup, SS / hold, FF | not negative, setup no lower than +50 ps | +102.6 / +7.6 ps | +98.4 / +10.7 ps |
+| top setup, SS / hold, FF | not negative, setup no lower than +50 ps | +111.4 / +0.8 ps | +95.6 / +5.3 ps |
+
+The before and after table in full, with the clock figures of both levels and
+every mode and corner, is in `runs/release_12.rst`.
+
+Open in the release, each with its figure:
+
+- A bench build at 10 FIFO words (design review R6) carries 35.11 to 35.13
+  Gb/s on a 16QAM lane with all eight lanes backlogged over seeds 1 to 5,
+  under 35.6 Gb/s (`signoff/pending`). The design has 14 words; 12 are the
+  least that meet it.
+- Five mutants at the top (2, 5, 16, 23, 100) and two in the lane (27, 96)
+  survive within the bars, each with its argument (`runs/mutants.rst`,
+  `signoff/pending`). The pending row names `record-3`, whose counts
+  `release-6` gave again; the flow's macro clock pin check that stops 16 and
+  23 has changed since and was not run on them again.
+- No gate level came off the lane's FIFO branch: the lane meets its share by
+  a copy of the scan clock mux and the balance stage's aim (design review I2).
+- The worst boundary path of lane 0 in `func` and of lanes 2 to 7 in `shift`
+  still parts at the root mux or the scan clock hub, since one of its ends is
+  a `cfg_` register on the top's own tree.
+- The two queue tables land up to 6.5 ps after their registers at the flow's
+  macro pin check (design review I3).
+- Not traced: the lane's 4.2 ps of setup below release 1.1 on the `lane_rst`
+  path, the flat `clk_line` insertion's rise (+24.5 ps) and the `hclk`
+  insertion's fall (-80.4 ps) at SS, and the top's 18.8 ps of setup at SS
+  between `int-2` and `int-3`.
 
 ## Release 1.1
 
@@ -135,51 +201,52 @@ Open in the release, each with its figure:
 ## RTL freeze
 
 The RTL is frozen at commit f1aada7. Every later RTL change needs a reason from
-a report, a review or a failing test, named in its commit message. One has
+a report, a review or a failing test, named in its commit message. Two have
 been made since: 7859f85 (design review E1), whose reason is the failing gate
-simulation of `release-1` and a reading of the queue manager.
+simulation of `release-1` and a reading of the queue manager, and 759b138
+(design review D2 and I1), whose reason is the flat boundary hold of
+`release-5` and the specification's clocking of the boundary registers.
 
 ## Targets and results
 
-Every figure is from run `release-5`, the whole `make signoff` of release 1.1
-(commit 068299a), with its own checks, except where another run is named:
-`lane-ins-1` read the lane's clock insertion on its sign-off extraction,
-`lane-clk-F` the lane's utilization at the floorplan, whose netlist is
+Every figure is from run `release-6`, the whole `make signoff` of release 1.2
+(commit da18ac5), with its own checks, except where another run is named:
+`lane-clk-F` read the lane's utilization at the floorplan, whose netlist is
 unchanged since, and `bench-r3` the bench at more seeds. Runs are named as in
-`runs/runs.csv`, with a record for each in `runs/` (`runs/release_11.rst` for
-the last one). CI took 6 min 2 s on commit 068299a, from a clean clone with an
+`runs/runs.csv`, with a record for each in `runs/` (`runs/release_12.rst` for
+the last one). CI took 3 min 17 s on commit da18ac5, from a clean clone with an
 empty home folder.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| ingress throughput | at least 285 Gb/s | 287.96 Gb/s | bench `test=workload`, `release-5` |
-| lane throughput, 16QAM | at least 35.6 Gb/s | 36.0 Gb/s at 14 FIFO words, from a random start; 35.92 to 36.00 Gb/s over seeds 1 to 30 with every memory entry drawn on its own | bench `test=workload`, `release-5`, `bench-r3` |
+| ingress throughput | at least 285 Gb/s | 287.96 Gb/s | bench `test=workload`, `release-6` |
+| lane throughput, 16QAM | at least 35.6 Gb/s | 36.0 Gb/s at 14 FIFO words, from a random start; 35.92 to 36.00 Gb/s over seeds 1 to 30 with every memory entry drawn on its own | bench `test=workload`, `release-6`, `bench-r3` |
 | lane throughput at 10 FIFO words (design review R6) | at least 35.6 Gb/s | 35.11 to 35.13 Gb/s over seeds 1 to 5, missed | `bench-r3`, open |
 | credit loop | at most 9 `clk_qtr` cycles | 7 by construction, held by an RTL assertion | every bench run |
-| cells in all | about 176,000 placed, the first estimate; corrected from the first synthesis with `LANE_FIFO_WORDS` at 14, the top of its range, to 108,889 synthesized | 130,572 placed, taps and fill left out (top 71,644, lane 7,366 x 8); 109,762 synthesized (top 58,170, lane 6,449 x 8) | `release-5` |
-| synthesized cells per level | size check against 116,000 (top) and 12,800 (lane) | 58,170, 6,449, both pass | `release-5` |
-| lane die area | at most 2,540 um2 | 2,526.4 um2 (97.5 x 25.9 um, 3.8:1) | `release-5` |
+| cells in all | about 176,000 placed, the first estimate; corrected from the first synthesis with `LANE_FIFO_WORDS` at 14, the top of its range, to 108,889 synthesized | 130,371 placed, taps and fill left out (top 71,715, lane 7,332 x 8); 109,985 synthesized (top 58,393, lane 6,449 x 8) | `release-6` |
+| synthesized cells per level | size check against 116,000 (top) and 12,800 (lane) | 58,393, 6,449, both pass | `release-6` |
+| lane die area | at most 2,540 um2 | 2,526.4 um2 (97.5 x 25.9 um, 3.8:1) | `release-6` |
 | lane utilization: synthesized cells over the core at the floorplan | 62% | 1,409 um2 over 2,264.6 um2, 62.2% | `lane-clk-F` |
-| lane routed cell area over the core | | 66.5% (sign-off cell area 1,506.2 um2 over 2,264.6 um2; 69.9% in release 1.0.1, or 70.3% with the tap cells) | `release-5` |
+| lane routed cell area over the core | | 66.2% (sign-off cell area 1,499.2 um2 over 2,264.6 um2; 66.5% in release 1.1) | `release-6` |
 | channels between lanes | at most 10 um | 9.7 um, held by the floorplan check | CI |
-| lane setup and hold, every mode and corner | not negative | +102.6 ps setup (SS), +7.6 ps hold (FF) | `release-5` |
-| gate simulation from random starts and all ones | every run passes | lane and top: every bench run on both netlists, 24 of 24 items at each level | `release-5` |
-| top setup and hold, every mode and corner | not negative | +111.4 ps setup (SS), +1.1 ps hold (FF, func), +0.8 ps hold (FF, shift, at `s_axis_tdata[176]`) | `release-5` |
-| clock insertion from the `clk_line` port, SS | 595 ps (`clk_line`), 714 ps (divided) | 503.7, 509.9, 518.7 ps | `release-5` |
-| clock skew over both levels, SS | at most 100 ps | 25.8, 29.8, 31.8 ps | `release-5` |
-| divided clocks at the lane boundary | within 100 ps of the top's | 19.7 ps (SS), 29.6 ps (FF) | `release-5` |
-| lane pin to lane registers, SS | at most 250 ps | `clk_half` 252.6 ps (over by 2.6 ps), `clk_qtr` 249.9 ps | `lane-ins-1`, open |
-| hold across the lane boundary, FF | not negative | +8.2 ps (`func`), +4.3 ps (`shift`), worst of 1,256 bits | `release-5` |
-| `s_axis_aclk` against the ingress registers | within about 50 ps, and no earlier than the latest | +26.3 ps (SS), +11.3 ps (FF) after their mean; 19.9 ps (SS) and 6.8 ps (FF) after the latest, by the flow's estimate after the tree | `release-5` |
-| lane static IR drop | at most 0.8% | 0.240% VDD, 0.248% VSS | `release-5` |
-| top static IR drop | at most 2.0% | 1.383% VDD, 1.381% VSS | `release-5` |
-| lane power on the workload | | 1.554 mW at TT | `release-5` |
-| top power on the workload | | 108.9 mW at TT, lanes included | `release-5` |
-| SLVT share | at most 32% | 0% (RVT only) at both levels | `release-5` |
-| scan chains | at most 2,000 flops | top 1,800, lane 869 at most | `release-5` |
-| routing layers | M1 to M6 lane, M1 to M7 top | as set, no router or DRC violation | `release-5` |
-| mutants caught | 26 of 30 and 14 of 20 | top 26 of 30 and 19 of 20 in control logic; lane 29 of 30 and 19 of 20 | `release-5` |
-| hold buffers | at most 623 in the lane and 4,000 at the top | lane 220, top 2,018 (1,246 and 11,329 in release 1.0.1) | `release-5` |
+| lane setup and hold, every mode and corner | not negative | +98.4 ps setup (SS), +10.7 ps hold (FF) | `release-6` |
+| gate simulation from random starts and all ones | every run passes | lane and top: every bench run on both netlists, 24 of 24 items at each level | `release-6` |
+| top setup and hold, every mode and corner | not negative | +95.6 ps setup (SS), +5.3 ps hold (FF, `func` and `shift`, at `u_cellbuf.macro_write_data[314]`) | `release-6` |
+| clock insertion from the `clk_line` port, SS | 595 ps (`clk_line`), 714 ps (divided) | 528.2, 511.6, 521.9 ps | `release-6` |
+| clock skew over both levels, SS | at most 100 ps | 38.8, 30.1, 32.7 ps | `release-6` |
+| divided clocks at the lane boundary | within 100 ps of the top's | 11.4 ps (SS), 17.0 ps (FF) | `release-6` |
+| lane pin to lane registers, SS | at most 250 ps | `clk_line` 240.6 ps, `clk_half` 244.6 ps, `clk_qtr` 242.2 ps | `release-6` |
+| hold across the lane boundary, FF | not negative | +36.2 ps (`func`), +25.9 ps (`shift`), worst of 1,256 bits | `release-6` |
+| `s_axis_aclk` against the ingress registers | within about 50 ps, and no earlier than the latest | +47.6 ps (SS), +22.6 ps (FF) after their mean; 40.7 ps (SS) and 10.5 ps (FF) after the latest, by the flow's estimate after the tree | `release-6` |
+| lane static IR drop | at most 0.8% | 0.241% VDD, 0.249% VSS | `release-6` |
+| top static IR drop | at most 2.0% | 1.347% VDD, 1.416% VSS | `release-6` |
+| lane power on the workload | | 1.555 mW at TT | `release-6` |
+| top power on the workload | | 109.1 mW at TT, lanes included | `release-6` |
+| SLVT share | at most 32% | 0% (RVT only) at both levels | `release-6` |
+| scan chains | at most 2,000 flops | top 1,800, lane 869 at most | `release-6` |
+| routing layers | M1 to M6 lane, M1 to M7 top | as set, no router or DRC violation | `release-6` |
+| mutants caught | 26 of 30 and 14 of 20 | top 26 of 30 and 19 of 20 in control logic; lane 29 of 30 and 19 of 20 | `release-6` |
+| hold buffers | at most 623 in the lane and 4,000 at the top, and no more than release 1.1 | lane 178, top 1,097 (220 and 2,018 in release 1.1) | `release-6` |
 
 Figures on paths through the memories rest on their typical-only models with a
 10% derate and are estimates.
@@ -191,23 +258,31 @@ Closed:
 - Specification, interface, design review (three reviews and the findings
   after the first release, each with its covering run) and the full RTL at
   full size, frozen, with one change after the freeze (E1).
-- Both levels signed off with the release bars in `release-5` (release 1.1),
-  as in `release-3` (release 1.0.1) and `release-2` (release 1.0).
-- Hold buffers at both levels within their targets (220 in each lane, 2,018 at
-  the top), each class fixed at its cause (design review H1 to H6).
+- Both levels signed off with the release bars in `release-6` (release 1.2),
+  as in `release-5` (release 1.1), `release-3` (release 1.0.1) and `release-2`
+  (release 1.0).
+- Hold buffers at both levels within their targets (178 in each lane, 1,097 at
+  the top), each class fixed at its cause (design review H1 to H6 and I7).
+- The clock trees of release 1.2 (design review I1 to I6): each lane's
+  boundary registers at the top on that lane's trunk taps, the lane's clocks
+  within their 250 ps share, the memories' clock pins ahead of their write
+  registers, the routed hold repair's margin from its correlation with
+  sign-off, and the hand-off views kept in `views/` and judged by the sign-off
+  command.
 - Every bench run starts from random initial state with its own seed, every
   memory entry drawn on its own, and `make bench` runs five seeds;
   `test=deficit_reset` and `make xtraffic` cover reads of unreset storage
   across resets and unknown fill bytes (design review E2).
 - Symbol alignment after every line reset, checked in every bench run.
-- The project's own checks, each in `release-5`: flat timing over both levels,
-  the divider phase check in RTL and gates with its selftest, the four-state
-  reset and traffic checks, the scan shift simulation of every chain at both
-  levels, the lane's final netlist against its RTL, the hold buffer counts,
-  the lane input budget, the SLVT share, the supply feed points and the
+- The project's own checks, each in `release-6`: flat timing over both levels
+  with the boundary by lane, the lane clock insertion, the divider phase check
+  in RTL and gates with its selftest, the four-state reset and traffic checks,
+  the scan shift simulation of every chain at both levels, the lane's final
+  netlist against its RTL, the hold buffer counts, the clock cells of each
+  tree, the lane input budget, the SLVT share, the supply feed points and the
   floorplan check.
 
-Open: the five items listed under Release 1.1.
+Open: the items listed under Release 1.2.
 
 ## Building and testing
 
