@@ -56,13 +56,7 @@ proc extract_and_report {stage} {
   # both modes are read again once the wires are extracted. Read on the routing estimate, the top's
   # stream inputs in shift took a register 5.5 ps later than sign-off does (corr-1, corr-2).
   if {![info exists ::hold_eco_constraints_read]} {
-    foreach {mode constraints} [list func $::env(POST_CTS_SDC) shift $::env(SHIFT_SDC)] {
-      set_mode $mode
-      read_sdc -mode $mode $constraints
-      set_propagated_clock [all_clocks]
-    }
-    set_false_path -from [get_ports -quiet {clk_line hclk}]
-    set_mode func
+    read_mode_constraints_again
     set ::hold_eco_constraints_read 1
   }
 

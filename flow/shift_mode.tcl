@@ -16,3 +16,16 @@ if {[info exists ::env(SHIFT_SDC)]} {
   set_false_path -from [get_ports -quiet {clk_line hclk}]
   set_mode func
 }
+
+# Both modes' constraints again, with propagated clocks, for a session that has extracted its
+# wires: inputs counted from a register's clock pin then take their reference from the arrivals
+# at hand. The routed repair and make hold-correlation call it.
+proc read_mode_constraints_again {} {
+  foreach {mode constraints} [list func $::env(POST_CTS_SDC) shift $::env(SHIFT_SDC)] {
+    set_mode $mode
+    read_sdc -mode $mode $constraints
+    set_propagated_clock [all_clocks]
+  }
+  set_false_path -from [get_ports -quiet {clk_line hclk}]
+  set_mode func
+}

@@ -406,3 +406,21 @@ in control logic, the lane 29 of 30 and 19 of 20, with the survivors of the
 mutant record. CI took 3 min 17 s on da18ac5, from a clean clone with an empty
 home folder.
 
+A first release run of this work, on commit 8630e30 (``stopped-2``), was cut
+off by a restart of the machine after the lane had passed; it decided
+nothing, and the delay cells came before the next. A second way to the
+stream inputs' hold, an HB4xp67 delay cell in place of each stream input's
+port buffer (``hold-db3``), stopped in the tree step at ``s_axis_tdata[464]``,
+which has no port buffer, and was not taken further once ``hold-db2`` met the
+target.
+
+After the release
+-----------------
+
+The routed repair and ``make hold-correlation`` read both modes' constraints
+again by one procedure in ``flow/shift_mode.tcl``, where each had its own copy
+and the correlation check read them again only on request. Both levels
+rebuilt from that commit byte for byte as ``release-6`` (``refactor-1``), and
+``corr-3`` reads the release layouts with it (hold record, Routed repair
+against sign-off).
+

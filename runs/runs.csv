@@ -151,3 +151,7 @@ flat-7,both,make checks on int-3 (so12c_top) and lane-int-1 (so12c_lane): every 
 lane-whole-3,pktz_lane,signoff run signoff/pktz_lane.toml -j 8 on lane-int-1 in the build of int-3 (the lane run that the top's power and levels items read): SIGNOFF PASS with 29 passed and rebuilt among them; 4 min 25 s,98.4,0,10.7,,0,1499.2,release_12.rst
 record-8,both,make record RECORD_CHECKS=bench size placement routing power timing on lane-int-1 and int-3 with the lane's whole run (lane-whole-3) in the build: top cell area 10260.9 um2 and power 109.101 mW with its lanes; lane figures unchanged; 20 min 33 s,95.6,0,5.3,,,10260.9,release_12.rst
 release-6,both,make signoff from a clean clone of da18ac5 beside the lock into an empty build folder untouched until it ended (--release): SIGNOFF PASS pktz_lane (29 passed) and SIGNOFF PASS pktz_top (31 passed) with lock and rebuilt among them; every own check passed; final DEFs and views byte for byte those of int-3; 40 min 53 s,95.6,0,5.3,,0,10260.9,release_12.rst
+stopped-2,both,make signoff from a clean clone of 8630e30 (the first release commit for 1.2): cut off by a machine restart after the lane had passed (SIGNOFF PASS with 29 passed) and the top had passed power routing and macros; decided nothing and its folder was lost,,,,,,,release_12.rst
+hold-db3,pktz_top,hold-db1 with each stream input's port buffer made an HB4xp67 delay cell before the tree: stopped in the tree step at s_axis_tdata[464] which has no port buffer; not taken further since hold-db2 met the target,,,,,,,release_12.rst
+refactor-1,both,make THREADS=8 final-lane views-lane final-top after the routed repair and make hold-correlation came to share one procedure for reading the constraints again (flow/shift_mode.tcl): both final DEFs and netlists byte for byte those of release-6; make hold-buffers 178 and 1097,,,,,,,release_12.rst
+corr-3,both,make hold-correlation on refactor-1 with release-6's sign-off tables (constraints read again as the repair reads them): worst gap -5.0 ps at the top (other registers) and -3.4 ps in the lane (scan inputs); every gap within the 6 ps margin; CORR_REREAD=2 stopped each session with CORR FAIL,,,,,,,hold_recovery.rst

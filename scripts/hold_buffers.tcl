@@ -43,13 +43,12 @@ proc pin_class {iterm} {
   set master [$inst getMaster]
   set pin [[$iterm getMTerm] getName]
   if {[$master isBlock]} {
-    switch -glob -- [$master getName] {
-      fakeram_* { return buffer_macro }
-      fakeregfile_* { return register_file }
-      pktz_lane { return lane_pin }
+    set class [macro_pin_class $master]
+    if {$class eq ""} {
+      puts "HOLD FAIL: no class for a pin of macro [$master getName]"
+      exit 1
     }
-    puts "HOLD FAIL: no class for a pin of macro [$master getName]"
-    exit 1
+    return $class
   }
   if {[is_register $inst]} {
     if {$pin eq "SI"} { return scan_input }

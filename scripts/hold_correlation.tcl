@@ -74,18 +74,16 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef [file rootname $out].spef
 write_spef $spef
 read_spef $spef
-# CORR_REREAD=1 reads both modes' constraints again on the extracted wires, as a trial of what the
-# repair would see if it did so: inputs counted from a register's clock pin then take their
-# reference from the extracted arrivals.
-if {[info exists ::env(CORR_REREAD)] && $::env(CORR_REREAD) eq "1"} {
-  foreach {mode constraints} [list func $::env(POST_CTS_SDC) shift $::env(SHIFT_SDC)] {
-    set_mode $mode
-    read_sdc -mode $mode $constraints
-    set_propagated_clock [all_clocks]
+# As the repair does, both modes' constraints are read again on the extracted wires, so that
+# inputs counted from a register's clock pin take their reference from the extracted arrivals.
+# CORR_REREAD=0 keeps those of the routing estimate, as the repair did before (corr-1).
+switch -- [input CORR_REREAD] {
+  1 {
+    read_mode_constraints_again
+    puts "corr: constraints read again on the extracted wires"
   }
-  set_false_path -from [get_ports -quiet {clk_line hclk}]
-  set_mode func
-  puts "corr: constraints read again on the extracted wires"
+  0 {}
+  default { fail "CORR_REREAD is $::env(CORR_REREAD), not 0 or 1" }
 }
 if {[info exists ::env(HOLD_ECO_TCL)] && $::env(HOLD_ECO_TCL) ne ""} {
   source $::env(HOLD_ECO_TCL)
@@ -96,21 +94,6 @@ source [file join [file dirname [info script]] hold_trace.tcl]
 # CLASSES
 # Those of make hold-buffers, with the stream inputs' registers apart from the other input port
 # registers, and every pin of the AHB register block (u_regs) but its scan inputs as one class.
-proc input_port_of {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
-    }
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![is_plain_buffer $driver]} { return "" }
-    set net [[single_iterm $driver in] getNet]
-  }
-  return ""
-}
-
 proc pin_class {name} {
   set block [ord::get_db_block]
   if {[$block findBTerm $name] ne "NULL"} {
@@ -124,12 +107,11 @@ proc pin_class {name} {
   set master [$inst getMaster]
   set pin [[$iterm getMTerm] getName]
   if {[$master isBlock]} {
-    switch -glob -- [$master getName] {
-      fakeram_* { return buffer_macro }
-      fakeregfile_* { return register_file }
-      pktz_lane { return lane_pin }
+    set class [macro_pin_class $master]
+    if {$class eq ""} {
+      fail "no class for a pin of macro [$master getName]"
     }
-    fail "no class for a pin of macro [$master getName]"
+    return $class
   }
   if {[is_register $inst]} {
     if {$pin eq "SI"} { return scan_input }

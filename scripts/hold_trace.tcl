@@ -26,16 +26,31 @@ proc single_iterm {inst direction} {
 
 # Whether a net comes from an input port, through buffers.
 proc from_input_port {net} {
+  expr {[input_port_of $net] ne ""}
+}
+
+# The input port that drives a net through buffers, or "" for none.
+proc input_port_of {net} {
   for {set depth 0} {$depth < 64} {incr depth} {
     foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "INPUT"} { return 1 }
+      if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
     }
     set driver ""
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
     }
-    if {$driver eq "" || ![is_plain_buffer $driver]} { return 0 }
+    if {$driver eq "" || ![is_plain_buffer $driver]} { return "" }
     set net [[single_iterm $driver in] getNet]
   }
-  return 0
+  return ""
+}
+
+# The class of a pin of a macro or a lane, by its master, or "" for another master.
+proc macro_pin_class {master} {
+  switch -glob -- [$master getName] {
+    fakeram_* { return buffer_macro }
+    fakeregfile_* { return register_file }
+    pktz_lane { return lane_pin }
+  }
+  return ""
 }

@@ -176,10 +176,11 @@ hold-gap: $(call results_dir,pktz_lane)/6_final.odb $(call results_dir,pktz_top)
 # Each level's hold slack at FF in both modes, on the database that the routed repair reads and on
 # the one that it writes, as the repair extracts and times it, against the sign-off run's slack of
 # the same endpoints. The databases are no prerequisites, so that a fresh checkout does not
-# rebuild them; the script fails where one is missing. CORR_REREAD=1 reads the constraints again
-# after the extraction, as a trial.
+# rebuild them; the script fails where one is missing. The constraints are read again after the
+# extraction, as the repair reads them; CORR_REREAD=0 keeps those of the routing estimate.
 CORR_DIR         ?= $(BUILD)/hold/corr
 CORR_SIGNOFF_DIR ?= $(BUILD)/signoff
+CORR_REREAD      ?= 1
 
 # $(1) level, $(2) database stem
 define corr_session

@@ -34,7 +34,9 @@ counts, the clock cells of each tree, the lane input budget, the divider
 phase check with its selftests, the four-state reset and traffic checks, the
 SLVT share and the stand-alone constraint files of the views. It took
 40 min 53 s (`runs/release_12.rst`). CI took 3 min 17 s on commit da18ac5, from a
-clean clone with an empty home folder.
+clean clone with an empty home folder. A later commit shares the routed repair's reading of the
+constraints with `make hold-correlation`; both layouts rebuilt from it byte
+for byte as in `release-6` (`refactor-1`).
 
 The release works through the clock trees that release 1.1 left open (design
 review I1 to I7): each lane's port and capacity registers at the top are
