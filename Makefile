@@ -4,6 +4,7 @@ LANE_VIEWS := $(BUILD)/pktz_lane/views
 include tools/flow.mk
 include tools/views.mk
 -include tools/sim.mk
+include tools/ports.mk
 
 FLOORPLAN_SCRIPTS_pktz_lane := flow/scan_swap.tcl flow/lane_pdn.tcl
 PLACE_SCRIPTS_pktz_lane     := flow/lane_pins.tcl flow/scan_stitch.tcl
