@@ -1,4 +1,4 @@
-// Port-level cases of pktz_top: resets against AHB accesses, group changes, check-in order, overload and lane throughput.
+// Testbench of pktz_top at its ports for resets against AHB accesses, group changes, check-in order, overload and lane throughput.
 module pktz_ports_tb;
   timeunit 1ns;
   timeprecision 1ps;
@@ -190,7 +190,6 @@ module pktz_ports_tb;
   int      packet_length;
   int      packet_beat;
   longint  beats_taken;
-  longint  packets_started;
 
   always @(posedge s_axis_aclk) begin
     if (rst_line_n !== 1'b1) begin
@@ -241,7 +240,6 @@ module pktz_ports_tb;
       end
       if (packet_open) begin
         packet_beat = 0;
-        packets_started++;
       end
     end
     if (!packet_open) begin
@@ -283,7 +281,6 @@ module pktz_ports_tb;
   bit               watch_lane[LANES];
   longint           watch_hits[LANES];
   real              watch_first_ns[LANES];
-  logic [31:0]      watch_first_header[LANES];
   longint           line_cycle;
 
   always @(negedge clk_line) begin
@@ -314,7 +311,6 @@ module pktz_ports_tb;
   // settled.
   bit     master_busy;
   event   address_taken;
-  real    address_ns;
   real    answer_ns;                 // hclk edge that ended the last transfer
   longint ahb_timeouts;
 
@@ -361,7 +357,6 @@ module pktz_ports_tb;
       end
       @(posedge hclk);
     end
-    address_ns = $realtime;
     -> address_taken;
     @(negedge hclk);
     ahb_hsel = 1'b0;
@@ -650,7 +645,7 @@ module pktz_ports_tb;
     int leaf;
     int low_max;
     int low_cycles;
-    rule("hreset_alone", "no transfer is taken while hresetn is low: an LEAF_CFG write presented then reads back 0");
+    rule("hreset_alone", "no transfer is taken while hresetn is low: a LEAF_CFG write presented then reads back 0");
     rule("hreset_alone_ready", "hreadyout high and hresp low at every hclk edge while hresetn is low");
     traffic_setup_single();
     taken = 0;

@@ -90,7 +90,7 @@ for log in $(1); do \
     printf '%-40s %s  (%s)\n' "$$name" "PORTS PASS" "$$exit_line"; \
   else \
     failed=$$((failed + 1)); \
-    printf '%-40s %s  (%s)\n' "$$name" "$${verdict:-no verdict: $$last}" "$$exit_line"; \
+    printf '%-40s %s  (%s)\n' "$$name" "$${verdict:-no verdict, last line: $${last:-none}}" "$$exit_line"; \
     grep -e '^RESULT .* FAIL' $$log | sed 's/^/    /'; \
   fi; \
   $(if $(2),grep '^FIGURE lane' $$log | tr '\n' ' ' | sed 's/FIGURE //g; s/^/    /'; echo;) \
