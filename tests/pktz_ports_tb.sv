@@ -574,16 +574,25 @@ module pktz_ports_tb;
   // Both resets low for 40 clk_line cycles with every flop at random, rst_line_n released, and
   // hresetn 30 cycles later. A read of ID is on the bus as hresetn rises, so it is taken at the
   // first hclk edge after it, then a write is read back, and no other register may have been
-  // written.
+  // written. With +ahb_first hresetn is released first, the read must end with ERROR because
+  // the line logic is still in reset, and ID is read again once rst_line_n has been released.
   task automatic test_power_up();
     logic [31:0] value;
     logic [31:0] written;
     bit error;
     bit done;
+    bit ahb_first;
+    bit first_right;
+    string first_text;
     int nonzero;
     string found;
+    ahb_first = $test$plusargs("ahb_first");
     rule("power_up_reset", "hreadyout high and hresp low at every hclk edge while hresetn is low");
-    rule("power_up_first", "a read of ID taken at the first hclk edge after hresetn rises completes OKAY with 504b545a");
+    if (ahb_first) begin
+      rule("power_up_first", "a read of ID taken at the first hclk edge after hresetn rises, with rst_line_n low, ends with ERROR, and ID reads 504b545a once the line logic is out of reset");
+    end else begin
+      rule("power_up_first", "a read of ID taken at the first hclk edge after hresetn rises completes OKAY with 504b545a");
+    end
     rule("power_up_idle", "hreadyout high and hresp low on an idle bus after hresetn");
     rule("power_up_write", "a LEAF_CFG write reads back, and no register was written without a transfer");
     ahb_hwdata = $urandom & LEAF_FIELDS | 32'h0001_0011;
@@ -594,15 +603,35 @@ module pktz_ports_tb;
     watch_lane = '{default: 1'b1};
     wait_line(38);
     @(negedge clk_line);
-    rst_line_n = 1'b1;
-    wait_line(30);
-    hresetn = 1'b1;
-    idle_watch = 1'b1;
-    ahb_access(1'b0, REG_ID, 32'd0, value, error, done, 1'b1);
+    if (ahb_first) begin
+      hresetn = 1'b1;
+      idle_watch = 1'b1;
+      fork
+        ahb_access(1'b0, REG_ID, 32'd0, value, error, done, 1'b1);
+        begin
+          wait_line(30);
+          rst_line_n = 1'b1;
+        end
+      join
+      first_text = answer(done, error);
+      first_right = done && error;
+      if (first_right) begin
+        wait_line_ready();
+        reg_read(REG_ID, value);
+      end
+    end else begin
+      rst_line_n = 1'b1;
+      wait_line(30);
+      hresetn = 1'b1;
+      idle_watch = 1'b1;
+      ahb_access(1'b0, REG_ID, 32'd0, value, error, done, 1'b1);
+      first_text = answer(done, error);
+      first_right = done && !error;
+    end
     check(hreset_bad == 0 && hreset_samples > 0, "power_up_reset",
           $sformatf("%0d of %0d samples wrong%s", hreset_bad, hreset_samples, hreset_bad > 0 ? {", first ", hreset_first_bad} : ""));
-    check(done && !error && value === ID_VALUE, "power_up_first",
-          done ? $sformatf("%s, ID reads %h", answer(done, error), value) : "no answer, bus hung");
+    check(first_right && value === ID_VALUE, "power_up_first",
+          done ? $sformatf("first read %s, ID reads %h", first_text, value) : "no answer, bus hung");
     if (!done) begin
       return;
     end
@@ -1243,11 +1272,13 @@ module pktz_ports_tb;
   endfunction
 
   // TEST: SUSTAINED OVERLOAD
-  // One single-lane group with one leaf, quantum 4,095 and cell limit 1,023, gets back-to-back
-  // packets at the full stream rate. After the buffer has filled, the lane must still carry
-  // its rate.
+  // One single-lane group with one leaf, quantum 4,095 and cell limit 1,023 (or +limit), gets
+  // back-to-back packets at the full stream rate (or +duty percent of it). After the buffer has
+  // filled, the lane must still carry its rate.
   task automatic test_overload();
     int shortest;
+    int longest;
+    int limit;
     int payload;
     logic [31:0] accepted;
     logic [31:0] dropped;
@@ -1259,15 +1290,21 @@ module pktz_ports_tb;
     if (!$value$plusargs("duty=%d", source_duty)) begin
       source_duty = 100;
     end
+    if (!$value$plusargs("longest=%d", longest)) begin
+      longest = 8192;
+    end
+    if (!$value$plusargs("limit=%d", limit)) begin
+      limit = 1023;
+    end
     payload = $urandom_range(32, 128);
-    rule("overload", $sformatf("a backlogged 16QAM lane under overload carries at least %0.2f Gb/s (packets of %0d to 8192 bytes at %0d%% of the stream rate, payload %0d)",
-                               lane_target(), shortest, source_duty, payload));
+    rule("overload", $sformatf("a backlogged 16QAM lane under overload carries at least %0.2f Gb/s (packets of %0d to %0d bytes at %0d%% of the stream rate, cell limit %0d, payload %0d)",
+                               lane_target(), shortest, longest, source_duty, limit, payload));
     decoding = 1'b1;
     group_enable(0, WIDTH_1, MOD_16QAM, payload);
-    leaf_config(0, 0, 4095, 1023);
+    leaf_config(0, 0, 4095, limit);
     source_leaves = '{0};
     source_shortest = shortest;
-    source_longest = 8192;
+    source_longest = longest;
     source_last_min = 0;
     source_next = 0;
     source_kind = SOURCE_ROTATE;

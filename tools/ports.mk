@@ -22,13 +22,15 @@ PORTS_DEFINE_fifo10  := +define+PKTZ_LANE_FIFO_WORDS=10
 
 # CASES
 # Each case is a test of the bench with its plusargs (commas for spaces) and seeds. The
-# power-up fault shows in about one random start in ten, so that case runs 40 starts.
-PORTS_CASES := power_up hreset_alone hreset_first line_reset_write line_reset_read \
+# power-up fault shows in about one random start in ten, so those cases run 40 starts.
+PORTS_CASES := power_up power_up_ahb_first hreset_alone hreset_first line_reset_write line_reset_read \
                narrowed_4_4to2 narrowed_4_4to1 narrowed_0_2to1 busy_4 busy_2 fairness fairness_q3 \
-               overload overload_mixed
+               overload overload_mixed overload_short
 PORTS_THROUGHPUT_CASES := throughput_long throughput_short throughput_visits
 
 PORTS_SEEDS_power_up       := $(shell seq 1 40)
+PORTS_SEEDS_power_up_ahb_first := $(shell seq 1 40)
+PORTS_ARGS_power_up_ahb_first  := +test=power_up,+ahb_first
 PORTS_SEEDS_line_reset_write := 1 2 3
 PORTS_SEEDS_line_reset_read  := 1 2 3
 PORTS_SEEDS_throughput_long  := 1 2 3
@@ -36,6 +38,7 @@ PORTS_SEEDS_throughput_short := 1 2 3
 PORTS_ARGS_fairness_q3     := +test=fairness,+quantum=3
 PORTS_ARGS_overload        := +test=overload,+duty=80
 PORTS_ARGS_overload_mixed  := +test=overload,+shortest=4000
+PORTS_ARGS_overload_short  := +test=overload,+shortest=64,+longest=1536,+limit=484
 
 ports_seeds = $(or $(PORTS_SEEDS_$(1)),1)
 ports_args  = $(subst $(comma), ,$(or $(PORTS_ARGS_$(1)),+test=$(1)))
