@@ -1081,7 +1081,9 @@ module pktz_ports_tb;
   // TEST: REWRITES OF A BUSY GROUP
   // A 2- or 4-lane group with a backlogged leaf is written again with its own value while its
   // packets are granted (A), and written with the enable cleared and at once with it set (B).
-  // A single-lane group on the other lanes gets the same writes as a control.
+  // A single-lane group on the other lanes gets the same writes as a control. The cell limits
+  // keep both leaves together under the buffer, so that no packet is cut short and every lane
+  // stays busy.
   task automatic test_busy(int group, logic [1:0] width_code);
     string name;
     logic [31:0] value;
@@ -1093,20 +1095,25 @@ module pktz_ports_tb;
     int reenable_control;
     int disabled_after;
     int polls;
+    int stalled;
+    int attempts;
+    int stuck_at;
+    bit flowing;
+    int rewrites;
     bit error;
     name = $sformatf("busy_%0d_%0dlane", group, width_lanes(width_code));
     rule({name, "_rewrite"}, "a GROUP_CFG write of the group's own value while it is busy is answered OKAY");
-    rule({name, "_reenable"}, "the enable cleared and at once set again, format unchanged, is answered OKAY and the group stays enabled");
+    rule({name, "_reenable"}, "the enable cleared and at once set again, format unchanged, is answered OKAY, and the group stays enabled and carries its packets");
     rule({name, "_control"}, "the same writes to a single-lane group are answered OKAY");
     control = (group == 0) ? 4 : 0;
     decoding = 1'b1;
     group_enable(group, width_code, MOD_16QAM, 64);
     group_enable(control, WIDTH_1, MOD_16QAM, 64);
-    leaf_config(8, group, 4095, 1023);
-    leaf_config(9, control, 4095, 1023);
+    leaf_config(8, group, 4095, 200);
+    leaf_config(9, control, 4095, 64);
     source_leaves = '{8, 9, 8};
     source_shortest = 2048;
-    source_longest = 8192;
+    source_longest = 4096;
     source_last_min = 0;
     source_next = 0;
     source_kind = SOURCE_ROTATE;
@@ -1116,40 +1123,80 @@ module pktz_ports_tb;
     value = group_value(1'b1, width_code, MOD_16QAM, 64);
     refused = 0;
     refused_control = 0;
-    for (int n = 0; n < 20; n++) begin
+    if (!$value$plusargs("rewrites=%d", rewrites)) begin
+      rewrites = 20;
+    end
+    for (int n = 0; n < rewrites; n++) begin
       wait_line($urandom_range(40, 200));
       reg_write(REG_GROUP + 12'(4 * group), value, error);
       refused += error;
       reg_write(REG_GROUP + 12'(4 * control), group_value(1'b1, WIDTH_1, MOD_16QAM, 64), error);
       refused_control += error;
     end
-    check(refused == 0, {name, "_rewrite"}, $sformatf("%0d of 20 rewrites answered ERROR", refused));
+    check(refused == 0, {name, "_rewrite"}, $sformatf("%0d of %0d rewrites answered ERROR", refused, rewrites));
 
     // B: enable cleared, then set at once
     reenable_refused = 0;
     reenable_control = 0;
     disabled_after = 0;
+    stalled = 0;
+    attempts = 0;
+    stuck_at = -1;
     for (int n = 0; n < 8; n++) begin
       wait_line($urandom_range(200, 600));
+      wait_sending(group, flowing, stalled);
+      if (!flowing) begin
+        stuck_at = n;
+        break;
+      end
+      attempts++;
       reenable(group, value, error, readback);
       reenable_refused += error;
       if (readback !== value) begin
         disabled_after++;
-        wait_idle(group, width_lanes(width_code), polls);
-        group_enable(group, width_code, MOD_16QAM, 64);
+        recover(group, value);
       end
       reenable(control, group_value(1'b1, WIDTH_1, MOD_16QAM, 64), error, readback);
       reenable_control += error;
       if (readback !== group_value(1'b1, WIDTH_1, MOD_16QAM, 64)) begin
-        wait_idle(control, 1, polls);
-        group_enable(control, WIDTH_1, MOD_16QAM, 64);
+        recover(control, group_value(1'b1, WIDTH_1, MOD_16QAM, 64));
       end
     end
-    check(reenable_refused == 0 && disabled_after == 0, {name, "_reenable"},
-          $sformatf("%0d of 8 enables answered ERROR, group left disabled %0d times", reenable_refused, disabled_after));
+    check(reenable_refused == 0 && disabled_after == 0 && stuck_at < 0, {name, "_reenable"},
+          $sformatf("%0d of %0d enables answered ERROR, group left disabled %0d times%s", reenable_refused, attempts, disabled_after,
+                    stuck_at < 0 ? "" : $sformatf("; no packet of the group completed for 4,000 clk_line cycles before attempt %0d", stuck_at)));
     check(refused_control == 0 && reenable_control == 0, {name, "_control"},
-          $sformatf("group %0d: %0d of 20 rewrites and %0d of 8 enables answered ERROR", control, refused_control, reenable_control));
+          $sformatf("group %0d: %0d of %0d rewrites and %0d of 8 enables answered ERROR", control, refused_control, rewrites, reenable_control));
     source_stop();
+  endtask
+
+  // After a refused enable the stream stops until the group is idle and its leaf's queue has
+  // been flushed back to the free list, then the group is enabled again.
+  task automatic recover(int group, logic [31:0] value);
+    int polls;
+    source_stop();
+    wait_line(200);
+    wait_idle(group, width_lanes(value[2:1]), polls);
+    wait_free(polls);
+    decoders_enable(group, value);
+    reg_write_okay(REG_GROUP + 12'(4 * group), value);
+    source_kind = SOURCE_ROTATE;
+  endtask
+
+  // Until the group's first lane completes a share, so that its packets are being granted;
+  // flowing is left low after 4,000 clk_line cycles without one.
+  task automatic wait_sending(int group, output bit flowing, inout int waits);
+    longint first;
+    first = decoders[group].done_shares;
+    flowing = 1'b1;
+    for (int k = 0; k < 40; k++) begin
+      wait_line(100);
+      if (decoders[group].done_shares != first) begin
+        return;
+      end
+      waits++;
+    end
+    flowing = 1'b0;
   endtask
 
   task automatic reenable(int group, logic [31:0] value, output bit error, output logic [31:0] readback);
