@@ -22,23 +22,23 @@ PORTS_DEFINE_fifo10  := +define+PKTZ_LANE_FIFO_WORDS=10
 
 # CASES
 # Each case is a test of the bench with its plusargs (commas for spaces) and seeds. The
-# power-up fault shows in about one random start in ten, so those cases run 40 starts.
+# power-up cases run 40 random starts each.
 PORTS_CASES := power_up power_up_ahb_first hreset_alone hreset_first line_reset_write line_reset_read \
                narrowed_4_4to2 narrowed_4_4to1 narrowed_0_2to1 busy_4 busy_2 fairness fairness_q3 \
                overload overload_mixed overload_short
 PORTS_THROUGHPUT_CASES := throughput_long throughput_short throughput_visits
 
-PORTS_SEEDS_power_up       := $(shell seq 1 40)
+PORTS_SEEDS_power_up           := $(shell seq 1 40)
 PORTS_SEEDS_power_up_ahb_first := $(shell seq 1 40)
+PORTS_SEEDS_line_reset_write   := 1 2 3
+PORTS_SEEDS_line_reset_read    := 1 2 3
+PORTS_SEEDS_throughput_long    := 1 2 3
+PORTS_SEEDS_throughput_short   := 1 2 3
 PORTS_ARGS_power_up_ahb_first  := +test=power_up,+ahb_first
-PORTS_SEEDS_line_reset_write := 1 2 3
-PORTS_SEEDS_line_reset_read  := 1 2 3
-PORTS_SEEDS_throughput_long  := 1 2 3
-PORTS_SEEDS_throughput_short := 1 2 3
-PORTS_ARGS_fairness_q3     := +test=fairness,+quantum=3
-PORTS_ARGS_overload        := +test=overload,+duty=80
-PORTS_ARGS_overload_mixed  := +test=overload,+shortest=4000
-PORTS_ARGS_overload_short  := +test=overload,+shortest=64,+longest=1536,+limit=484
+PORTS_ARGS_fairness_q3         := +test=fairness,+quantum=3
+PORTS_ARGS_overload            := +test=overload,+duty=80
+PORTS_ARGS_overload_mixed      := +test=overload,+shortest=4000
+PORTS_ARGS_overload_short      := +test=overload,+shortest=64,+longest=1536,+limit=484
 
 ports_seeds = $(or $(PORTS_SEEDS_$(1)),1)
 ports_args  = $(subst $(comma), ,$(or $(PORTS_ARGS_$(1)),+test=$(1)))
@@ -47,7 +47,8 @@ ports_logs  = $(foreach build,$(PORTS_BUILDS),$(foreach case,$(1),$(foreach seed
 comma       := ,
 
 # BUILDS
-# Both builds compile side by side, each on half of the threads.
+# Both builds compile side by side, each on half of the threads. The C++ is compiled without
+# optimization, which halves the build against -O1 and costs the short runs little.
 ports_program = $(PORTS_DIR)/$(1)/verilator/V$(PORTS_TOP)
 
 define ports_build_rule
