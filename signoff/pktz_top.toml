@@ -44,6 +44,13 @@ lib = { slow = "build/pktz_lane/views/pktz_lane_slow.lib", typical = "build/pktz
 
 # CROSSINGS
 [[crossing]]
+scheme = "other"
+from = ["hresetn"]
+to = ["u_regs.*"]
+modes = ["func"]
+reason = "the AHB reset is released on an hclk edge, as AHB-Lite asks, so its level holds the AHB slave idle and lets a transfer at the first edge after the release through"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_line_n", "hresetn"]
 modes = ["func"]

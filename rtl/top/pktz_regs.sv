@@ -4,6 +4,7 @@ module pktz_regs
 (
   // CLOCKS AND RESETS
   input  logic                        hclk_root,
+  input  logic                        hresetn,
   input  logic                        rst_hclk,
   input  logic                        line_in_reset_hclk,
   input  logic                        clk_qtr,
@@ -117,7 +118,7 @@ module pktz_regs
   logic       mapped;
   logic       access_bad;
 
-  assign capture    = ahb_hsel & ahb_htrans[1] & ahb_hready;
+  assign capture    = ahb_hsel & ahb_htrans[1] & ahb_hready & hresetn;
   assign word       = ahb_haddr[11:2];
   assign mapped     = (word == ADDR_ID) | (word == ADDR_STATUS) |
                       (word[9:2] == 8'h01) | (word[9:3] == 7'h02) |
@@ -143,23 +144,22 @@ module pktz_regs
   assign host_linked = linked_seen_low & linked_hclk;
 
   // TRANSFER
-  // A transfer is taken during rst_hclk too, because the master may start in
-  // the first cycle after hresetn, before the synchronized reset falls. Such a
-  // transfer (host_early) waits with the request low. Any other transfer is
-  // abandoned by rst_hclk. The command registers change only as the request
-  // rises, when the line side is known to be idle. Once raised, a request is
-  // always answered by the line side, which rejects it during and after a
-  // line reset, so the response never depends on when line_in_reset_hclk
-  // is seen.
-  logic host_early;
+  // hresetn itself holds the slave idle and takes no transfer while it is
+  // low, so that no power-up state survives it and a transfer at the first
+  // edge after the release is still taken. That transfer waits with the
+  // request low until rst_hclk falls. rst_hclk alone abandons a request in
+  // flight, because the line side drops its end of the handshake. The
+  // command registers change only as the request rises, when the line side
+  // is known to be idle. Once raised, a request is always answered by the
+  // line side, which rejects it during and after a line reset, so the
+  // response never depends on when line_in_reset_hclk is seen.
   logic host_restart;
 
-  assign host_restart = rst_hclk & ~(host_state == HOST_WAIT & host_early);
+  assign host_restart = ~hresetn | (rst_hclk & (host_state == HOST_REQUEST));
 
   always_ff @(posedge hclk_root) begin
     if (host_restart || host_state == HOST_IDLE) begin
       host_request <= 1'b0;
-      host_early   <= rst_hclk & capture;
       ahb_hresp    <= 1'b0;
       if (capture) begin
         access_address <= word;

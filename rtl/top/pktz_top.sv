@@ -430,6 +430,7 @@ module pktz_top
   // REGISTERS
   pktz_regs u_regs (
     .hclk_root          (hclk_root),
+    .hresetn            (hresetn),
     .rst_hclk           (rst_hclk),
     .line_in_reset_hclk (line_in_reset_hclk),
     .clk_qtr            (clk_qtr),
