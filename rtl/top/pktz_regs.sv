@@ -143,6 +143,24 @@ module pktz_regs
 
   assign host_linked = linked_seen_low & linked_hclk;
 
+  // LINE RESET DURING A REQUEST
+  // A line reset may undo an access that the line side has already made and
+  // answered, so a reset seen while the request is up turns the answer into
+  // ERROR. The first value seen after the request rises was sampled before it
+  // and is left out: a reset that only it shows began before the request, and
+  // the line side then rejects the request or executes it after that reset.
+  logic request_last;
+  logic line_reset_seen;
+
+  always_ff @(posedge hclk_root) begin
+    request_last <= host_request;
+    if (!request_last) begin
+      line_reset_seen <= 1'b0;
+    end else if (line_in_reset_hclk) begin
+      line_reset_seen <= 1'b1;
+    end
+  end
+
   // TRANSFER
   // hresetn itself holds the slave idle and takes no transfer while it is
   // low, so that no power-up state survives it and a transfer at the first
@@ -151,11 +169,12 @@ module pktz_regs
   // flight, because the line side drops its end of the handshake. The
   // command registers change only as the request rises, when the line side
   // is known to be idle. Once raised, a request is always answered by the
-  // line side, which rejects it during and after a line reset, so the
-  // response never depends on when line_in_reset_hclk is seen.
+  // line side, which rejects it during and after a line reset.
   logic host_restart;
+  logic host_failed;
 
   assign host_restart = ~hresetn | (rst_hclk & (host_state == HOST_REQUEST));
+  assign host_failed  = line_error | line_reset_seen | line_in_reset_hclk;
 
   always_ff @(posedge hclk_root) begin
     if (host_restart || host_state == HOST_IDLE) begin
@@ -194,7 +213,7 @@ module pktz_regs
         HOST_REQUEST: begin
           if (ack_hclk) begin
             host_request <= 1'b0;
-            if (line_error) begin
+            if (host_failed) begin
               host_state <= HOST_ERROR;
               ahb_hresp  <= 1'b1;
             end else begin
@@ -223,7 +242,8 @@ module pktz_regs
 
   // The handshake runs through a line reset. A request that the line side
   // sees before it has seen the request low after its own reset (line_fresh)
-  // is rejected with ERROR and has no effect. After hresetn, line_linked stays
+  // is rejected with ERROR and has no effect, and so is one that executes as
+  // rst_qtr clears the configuration. After hresetn, line_linked stays
   // low until the request has been seen low, and requests are ignored.
   logic        request_qtr;
   logic        host_reset_qtr;
@@ -429,10 +449,14 @@ module pktz_regs
     end
   end
 
+  logic command_lost;
+
+  assign command_lost = command_reject | rst_qtr;
+
   always_ff @(posedge clk_qtr) begin
     if (line_execute) begin
-      line_rdata <= command_reject ? 32'd0 : read_value;
-      line_error <= command_reject | (command_write & is_group & group_error);
+      line_rdata <= command_lost ? 32'd0 : read_value;
+      line_error <= command_lost | (command_write & is_group & group_error);
     end
   end
 
