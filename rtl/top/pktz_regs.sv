@@ -488,11 +488,15 @@ module pktz_regs
   // LANE FORMAT
   // Each lane takes the format of the enabled group that covers it. With no
   // such group the lane keeps its last format, which it needs to drain to the
-  // end of its frame, and stays enabled while its last group is busy: a
-  // disabled group stays busy until its packet in flight is granted, so its
-  // lanes see the enable fall only after the last transfer.
+  // end of its frame, and stays enabled while its last group is busy and its
+  // width still covers the lane: a disabled group stays busy until its packet
+  // in flight is granted, so its lanes see the enable fall only after the
+  // last transfer, and a group narrowed since then no longer holds the lanes
+  // that it gave up.
   logic [LANES-1:0]      lane_covered;
   logic [LANES-1:0][2:0] lane_cover;
+  logic [LANES-1:0]      owner_lanes;
+  logic [LANES-1:0]      lane_held;
 
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
@@ -510,6 +514,13 @@ module pktz_regs
     end
   end
 
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      owner_lanes  = group_lanes(int'(lane_owner[i]), group_width[lane_owner[i]]);
+      lane_held[i] = lane_owned[i] & group_busy[lane_owner[i]] & owner_lanes[i];
+    end
+  end
+
   always_ff @(posedge clk_qtr) begin
     if (rst_qtr) begin
       cfg_enable        <= '0;
@@ -521,7 +532,7 @@ module pktz_regs
       lane_owner        <= '0;
     end else begin
       for (int i = 0; i < LANES; i++) begin
-        cfg_enable[i] <= lane_covered[i] | (lane_owned[i] & group_busy[lane_owner[i]]);
+        cfg_enable[i] <= lane_covered[i] | lane_held[i];
       end
       for (int i = 0; i < LANES; i++) begin
         if (lane_covered[i]) begin
