@@ -516,6 +516,8 @@ module pktz_dequeue
   logic [LANES-1:0][3:0]        stage_last;
   logic [LANES-1:0][2:0]        stage_count;
   logic [LANES-1:0][1:0]        stage_next;
+  logic [LANES-1:0][2:0]        stage_group;    // group of the staged cell
+  logic [LANES-1:0][2:0]        port_group;     // group of the port register's word
 
   logic [LANES-1:0]             lane_load;
   logic [LANES-1:0]             lane_bypass;
@@ -599,6 +601,7 @@ module pktz_dequeue
         stage_bytes[i] <= load_bytes[i];
         stage_first[i] <= load_first[i];
         stage_last[i]  <= load_last[i];
+        stage_group[i] <= stage_data.group;
       end
     end
   end
@@ -611,35 +614,35 @@ module pktz_dequeue
         dq_valid[i] <= stage_count[i] != 3'd0 || lane_bypass[i];
       end
       if (stage_count[i] != 3'd0) begin
-        dq_data[i]  <= stage_word[i][stage_next[i]];
-        dq_bytes[i] <= stage_bytes[i][stage_next[i]];
-        dq_first[i] <= stage_first[i][stage_next[i]];
-        dq_last[i]  <= stage_last[i][stage_next[i]];
+        dq_data[i]    <= stage_word[i][stage_next[i]];
+        dq_bytes[i]   <= stage_bytes[i][stage_next[i]];
+        dq_first[i]   <= stage_first[i][stage_next[i]];
+        dq_last[i]    <= stage_last[i][stage_next[i]];
+        port_group[i] <= stage_group[i];
       end else begin
-        dq_data[i]  <= load_word[i][0];
-        dq_bytes[i] <= load_bytes[i][0];
-        dq_first[i] <= load_first[i][0];
-        dq_last[i]  <= load_last[i][0];
+        dq_data[i]    <= load_word[i][0];
+        dq_bytes[i]   <= load_bytes[i][0];
+        dq_first[i]   <= load_first[i][0];
+        dq_last[i]    <= load_last[i][0];
+        port_group[i] <= stage_data.group;
       end
     end
   end
 
   // GROUP IN FLIGHT
+  // A lane's staged and port words count for the group of their cell alone.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       group_flight[g] = walk_active[g]
                         || (dispatch_second.valid && dispatch_second.group == 3'(g))
                         || (stage_read.valid && stage_read.group == 3'(g))
                         || (stage_data.valid && stage_data.group == 3'(g));
-    end
-    for (int i = 0; i < LANES; i++) begin
-      for (int g = 0; g <= i; g++) begin
-        if ((stage_count[i] != 3'd0 || dq_valid[i]) && (g == i || (g % 2 == 0 && i - g < 2) || (g % 4 == 0 && i - g < 4))) begin
-          if ((group_width[g] == WIDTH_1 && g == i)
-              || (group_width[g] == WIDTH_2 && g % 2 == 0 && i - g < 2)
-              || (group_width[g] == WIDTH_4 && g % 4 == 0 && i - g < 4)) begin
-            group_flight[g] = 1'b1;
-          end
+      for (int i = 0; i < LANES; i++) begin
+        if (stage_count[i] != 3'd0 && stage_group[i] == 3'(g)) begin
+          group_flight[g] = 1'b1;
+        end
+        if (dq_valid[i] && port_group[i] == 3'(g)) begin
+          group_flight[g] = 1'b1;
         end
       end
     end
