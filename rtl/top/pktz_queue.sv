@@ -159,6 +159,7 @@ module pktz_queue
   logic [SETS-1:0]    set_walking;
   logic [GROUPS-1:0]  set_config_ok;
   logic [LEAVES-1:0]  leaf_deficit_written; // checked in since reset
+  logic [FLUSH:0]     checkin_ahead;        // sets after the last one checked in
 
   // CHECKOUT ACCEPT
   // A request is taken when its set is idle and its leaf is neither owned nor
@@ -364,6 +365,8 @@ module pktz_queue
   logic [15:0]        link_entry;
   logic               checkin_valid;
   logic [3:0]         checkin_set;
+  logic [FLUSH:0]     returning;
+  logic [FLUSH:0]     returning_ahead;
   queue_entry_t       checkin_entry;
   logic signed [13:0] checkin_deficit;
   logic [3:0]         depart_set;
@@ -391,13 +394,20 @@ module pktz_queue
       next_walking[s]    = set_walking[s];
     end
 
-    // check-in of one returning set, with this cycle's commit applied below
+    // check-in of one returning set, round robin, with this cycle's commit applied below
     checkin_valid = 1'b0;
     checkin_set   = 4'd0;
     for (int s = FLUSH; s >= 0; s--) begin
-      if (set_state[s] == SET_RETURN) begin
+      returning[s] = set_state[s] == SET_RETURN;
+      if (returning[s]) begin
         checkin_valid = 1'b1;
         checkin_set   = 4'(s);
+      end
+    end
+    returning_ahead = returning & checkin_ahead;
+    for (int s = FLUSH; s >= 0; s--) begin
+      if (returning_ahead[s]) begin
+        checkin_set = 4'(s);
       end
     end
 
@@ -589,6 +599,15 @@ module pktz_queue
     end
     lwb_cell <= link_cell;
     lwb_data <= link_entry;
+  end
+
+  // CHECK-IN ORDER
+  always_ff @(posedge clk_half) begin
+    if (rst_half) begin
+      checkin_ahead <= '0;
+    end else if (checkin_valid) begin
+      checkin_ahead <= {(FLUSH + 1){1'b1}} << (checkin_set + 4'd1);
+    end
   end
 
   // LEAF VECTORS
