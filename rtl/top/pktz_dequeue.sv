@@ -360,17 +360,19 @@ module pktz_dequeue
   assign depart_cells_m1 = stage_read.cells_m1;
 
   // DRAIN WALKER
-  // Walks the discard queue, then any leaf being flushed, one cell at a time,
-  // and releases each cell without reading the buffer.
+  // Walks the discard queue, then any leaf being flushed, and releases each
+  // cell without reading the buffer. The link read of a cell leaves in the
+  // cycle in which the cell's number returns, so the walk takes two clk_half
+  // cycles a cell. A read made for a cell that turns out to be the packet's
+  // last, or while the release register is full, is not used.
   typedef enum logic [2:0] {
     DRAIN_IDLE,
     DRAIN_CELL,
     DRAIN_READ,
     DRAIN_WAIT,
     DRAIN_DATA,
-    DRAIN_RELEASE,
-    DRAIN_DEPART,
-    DRAIN_FINAL
+    DRAIN_HOLD,
+    DRAIN_DEPART
   } drain_state_t;
 
   drain_state_t      drain_state;
@@ -387,17 +389,34 @@ module pktz_dequeue
   logic [3:0]        drain_set;
   logic              drain_last;
   logic              release_free;
+  logic [6:0]        data_cells_m1;
+  logic              data_more;       // the cell read is not the packet's last
+  logic              hold_room;
+  logic              hold_push;
 
-  assign drain_set    = drain_flush ? 4'(FLUSH) : 4'(DISCARD);
-  assign drain_last   = drain_one_cell || (drain_cells_known && drain_index == drain_cells_m1);
-  assign release_free = !stage_data.valid;
-  assign drain_wait   = drain_state == DRAIN_RELEASE || drain_state == DRAIN_FINAL;
+  // release register
+  logic              hold_valid;
+  logic [CELL_W-1:0] hold_cell;
+  logic              hold_flush;
+  logic [LEAF_W-1:0] hold_leaf;
+
+  assign drain_set     = drain_flush ? 4'(FLUSH) : 4'(DISCARD);
+  assign drain_last    = drain_one_cell || (drain_cells_known && drain_index == drain_cells_m1);
+  assign release_free  = !stage_data.valid;
+  assign drain_wait    = hold_valid;
+  assign data_cells_m1 = drain_index == 7'd0 ? drain_read_data[15:9] : drain_cells_m1;
+  assign data_more     = drain_index + 7'd1 != data_cells_m1;
+  assign hold_room     = !hold_valid || release_free;
+
+  assign hold_push = (drain_state == DRAIN_DATA && !drain_successor && hold_room)
+                     || (drain_state == DRAIN_HOLD && hold_room)
+                     || drain_state == DRAIN_DEPART;
 
   assign packet_take[DISCARD] = drain_state == DRAIN_IDLE && packet_ready[DISCARD];
   assign packet_take[FLUSH]   = drain_state == DRAIN_IDLE && packet_ready[FLUSH] && !packet_ready[DISCARD];
 
-  assign drain_read_valid      = drain_state == DRAIN_READ;
-  assign drain_read_cell       = drain_cell;
+  assign drain_read_valid      = drain_state == DRAIN_READ || (drain_state == DRAIN_DATA && !drain_successor);
+  assign drain_read_cell       = drain_state == DRAIN_DATA ? drain_read_data[CELL_W-1:0] : drain_cell;
   assign drain_successor_valid = drain_state == DRAIN_DATA && drain_successor;
   assign drain_successor_flush = drain_flush;
   assign drain_successor_entry = drain_read_data;
@@ -419,7 +438,7 @@ module pktz_dequeue
             drain_state <= DRAIN_READ;
           end else if (successor_read[drain_set] && !drain_successor_done) begin
             drain_state <= DRAIN_READ;
-          end else if (depart_ready[drain_set] && !successor_read[drain_set]) begin
+          end else if (depart_ready[drain_set] && !successor_read[drain_set] && hold_room) begin
             drain_state <= DRAIN_DEPART;
           end
         end
@@ -430,20 +449,23 @@ module pktz_dequeue
           drain_state <= DRAIN_DATA;
         end
         DRAIN_DATA: begin
-          drain_state <= drain_successor ? DRAIN_CELL : DRAIN_RELEASE;
+          if (drain_successor) begin
+            drain_state <= DRAIN_CELL;
+          end else if (!hold_room) begin
+            drain_state <= DRAIN_HOLD;
+          end else if (data_more) begin
+            drain_state <= DRAIN_WAIT;
+          end else begin
+            drain_state <= DRAIN_CELL;
+          end
         end
-        DRAIN_RELEASE: begin
-          if (release_free) begin
+        DRAIN_HOLD: begin
+          if (hold_room) begin
             drain_state <= DRAIN_CELL;
           end
         end
         DRAIN_DEPART: begin
-          drain_state <= DRAIN_FINAL;
-        end
-        DRAIN_FINAL: begin
-          if (release_free) begin
-            drain_state <= DRAIN_IDLE;
-          end
+          drain_state <= DRAIN_IDLE;
         end
         default: begin
           drain_state <= DRAIN_IDLE;
@@ -468,15 +490,20 @@ module pktz_dequeue
         if (drain_successor) begin
           drain_successor_done <= 1'b1;
         end else begin
-          drain_next <= drain_read_data[CELL_W-1:0];
           if (drain_index == 7'd0) begin
             drain_cells_m1    <= drain_read_data[15:9];
             drain_cells_known <= 1'b1;
           end
+          if (hold_room) begin
+            drain_cell  <= drain_read_data[CELL_W-1:0];
+            drain_index <= drain_index + 7'd1;
+          end else begin
+            drain_next <= drain_read_data[CELL_W-1:0];
+          end
         end
       end
-      DRAIN_RELEASE: begin
-        if (release_free) begin
+      DRAIN_HOLD: begin
+        if (hold_room) begin
           drain_cell  <= drain_next;
           drain_index <= drain_index + 7'd1;
         end
@@ -484,6 +511,23 @@ module pktz_dequeue
       default: begin
       end
     endcase
+  end
+
+  // RELEASE REGISTER
+  // Holds one walked cell until a cycle with no send release.
+  always_ff @(posedge clk_half) begin
+    if (rst_half) begin
+      hold_valid <= 1'b0;
+    end else if (hold_push) begin
+      hold_valid <= 1'b1;
+    end else if (release_free) begin
+      hold_valid <= 1'b0;
+    end
+    if (hold_push) begin
+      hold_cell  <= drain_cell;
+      hold_flush <= drain_flush;
+      hold_leaf  <= drain_leaf;
+    end
   end
 
   // CELL RELEASE
@@ -498,11 +542,11 @@ module pktz_dequeue
     if (stage_data.valid) begin
       rel_valid          = 1'b1;
       release_leaf_valid = 1'b1;
-    end else if (drain_state == DRAIN_RELEASE || drain_state == DRAIN_FINAL) begin
+    end else if (hold_valid) begin
       rel_valid          = 1'b1;
-      rel_cell           = drain_cell;
-      release_leaf_valid = drain_flush;
-      release_leaf       = drain_leaf;
+      rel_cell           = hold_cell;
+      release_leaf_valid = hold_flush;
+      release_leaf       = hold_leaf;
     end
   end
 
@@ -656,6 +700,10 @@ module pktz_dequeue
     assert property (@(posedge clk_half) disable iff ($realtime < CHECK_START_NS || rst_half !== 1'b0)
       !(lane_bypass[i]) || (stage_count[i] == 3'd0));
   end
+
+  // a walked cell never replaces one still waiting for its release
+  assert property (@(posedge clk_half) disable iff ($realtime < CHECK_START_NS || rst_half !== 1'b0)
+    !(hold_push) || (hold_room));
 
   // grants only to a group with a cell ready
   for (genvar c = 0; c < 2; c++) begin : g_grant
