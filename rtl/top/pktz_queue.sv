@@ -158,6 +158,7 @@ module pktz_queue
   logic [SETS-1:0]    set_succ_valid;
   logic [SETS-1:0]    set_walking;
   logic [GROUPS-1:0]  set_config_ok;
+  logic               flush_leaf_live;      // the flushed leaf is live again
   logic [LEAVES-1:0]  leaf_deficit_written; // checked in since reset
   logic [FLUSH:0]     checkin_ahead;        // sets after the last one checked in
 
@@ -344,6 +345,7 @@ module pktz_queue
     for (int g = 0; g < GROUPS; g++) begin
       set_config_ok[g] <= leaf_live[set_leaf[g]] && leaf_group[set_leaf[g]] == 3'(g);
     end
+    flush_leaf_live <= leaf_live[set_leaf[FLUSH]];
   end
 
   // APPLY
@@ -527,7 +529,8 @@ module pktz_queue
         next_state[s] = SET_RETURN;
       end
     end
-    if (next_state[FLUSH] == SET_ACTIVE && !next_walking[FLUSH] && next_count[FLUSH] == 10'd0) begin
+    if (next_state[FLUSH] == SET_ACTIVE && !next_walking[FLUSH]
+        && (next_count[FLUSH] == 10'd0 || flush_leaf_live)) begin
       next_state[FLUSH] = SET_RETURN;
     end
 
