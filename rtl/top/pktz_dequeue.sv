@@ -131,11 +131,14 @@ module pktz_dequeue
 
   logic [GROUPS-1:0]                   walk_last;
 
+  // A front cell is ready once its link read has left: that read is the cell's
+  // own link, or the successor for a last cell, and its data arrives before the
+  // earliest release or departure of a grant on the next clk_qtr edge.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
       walk_last[g]      = walk_one_cell[g] || (walk_cells_known[g] && walk_index[g] == walk_cells_m1[g]);
       cell_ready[g]     = walk_active[g] && walk_known[g] != 2'd0
-                          && (walk_last[g] ? depart_ready[g] : walk_known[g] >= 2'd2);
+                          && (walk_pending[g] || (walk_last[g] ? depart_ready[g] : walk_known[g] >= 2'd2));
     end
   end
 
