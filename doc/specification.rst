@@ -1046,7 +1046,9 @@ to sustain 36 Gb/s. In a group of N lanes the term is 4/N - 1, so 2-lane and
 of every ``clk_qtr`` cycle are all used, so a grant held back by one cycle is
 never made up, and 10 words do not hold the rate: the bench build at 10 words
 carries 35.13 Gb/s on a 16QAM lane, under the 35.6 Gb/s target, and 12 words
-are the least that meet it (run ``fifo10-1``).
+are the least that meet it (run ``fifo10-1``). A lane's throughput is counted
+as the fraction of line words that are not idle words, frame headers, part
+headers and CRC words included, times the lane's label rate.
 
 The depth was first estimated at 12 words, within a range of 10 to 14. After
 the first synthesis it is 14, the depth that brings the block nearest its

@@ -222,8 +222,8 @@ empty home folder.
 | target | specification | measured | run |
 |---|---|---|---|
 | ingress throughput | at least 285 Gb/s | 287.96 Gb/s | bench `test=workload`, `release-6` |
-| lane throughput, 16QAM | at least 35.6 Gb/s | 36.0 Gb/s at 14 FIFO words, from a random start; 35.92 to 36.00 Gb/s over seeds 1 to 30 with every memory entry drawn on its own | bench `test=workload`, `release-6`, `bench-r3` |
-| lane throughput at 10 FIFO words (design review R6) | at least 35.6 Gb/s | 35.11 to 35.13 Gb/s over seeds 1 to 5, missed | `bench-r3`, open |
+| lane throughput, 16QAM | at least 35.6 Gb/s, counted as the fraction of line words that are not idle words, frame headers, part headers and CRC words included, times the lane's label rate | 36.0 Gb/s at 14 FIFO words, from a random start; 35.92 to 36.00 Gb/s over seeds 1 to 30 with every memory entry drawn on its own | bench `test=workload`, `release-6`, `bench-r3` |
+| lane throughput at 10 FIFO words (design review R6) | at least 35.6 Gb/s, counted as above | 35.11 to 35.13 Gb/s over seeds 1 to 5, missed | `bench-r3`, open |
 | credit loop | at most 9 `clk_qtr` cycles | 7 by construction, held by an RTL assertion | every bench run |
 | cells in all | about 176,000 placed, the first estimate; corrected from the first synthesis with `LANE_FIFO_WORDS` at 14, the top of its range, to 108,889 synthesized | 130,371 placed, taps and fill left out (top 71,715, lane 7,332 x 8); 109,985 synthesized (top 58,393, lane 6,449 x 8) | `release-6` |
 | synthesized cells per level | size check against 116,000 (top) and 12,800 (lane) | 58,393, 6,449, both pass | `release-6` |
