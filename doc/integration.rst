@@ -517,7 +517,8 @@ reset input by one period of its clock, with no hold check.
        progress are cut off
      - unchanged
    * - AHB response
-     - any access completes with ERROR while the line logic is in reset
+     - any access completes with ERROR while the reset is low; the Registers
+       section of :doc:`interface` gives the accesses after its release
      - no transfer is taken; a write in flight may or may not take effect,
        and never twice
    * - configuration

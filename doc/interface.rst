@@ -2,7 +2,7 @@ Interface
 =========
 
 This note specifies what is seen at the ports and registers of ``pktz_top`` and
-``pktz_lane``. It is written to verify from. Sizes and codes are those of
+``pktz_lane``. It is written to verify from. Sizes are those of
 ``pktz_pkg``.
 
 Clocks and resets
@@ -220,7 +220,9 @@ adds one to ``PKT_DROPPED``.
 
 A line reset drops the packet in progress and frees every cell. The first beat
 accepted after the reset starts a packet, so the host restarts at a packet
-boundary.
+boundary. ``rst_line_n`` is also the stream's reset on the host's side: while
+it is low the host holds ``s_axis_tvalid`` low, from the first
+``s_axis_aclk`` edge after it asserts, and drops the packet in progress.
 
 Two packets of one leaf leave in the order in which their last beats were
 accepted. Packets of different leaves have no defined order.
@@ -370,8 +372,12 @@ Group enable
 
 While ``cfg_enable`` is low and the lane is drained, ``sym_valid`` is low,
 ``sym_label`` and ``sym_sof`` are 0 and ``cap_idle`` is high. When
-``cfg_enable`` rises, the lane starts a frame (frame count 0) in its next
-frame slot. When it falls, the lane sends all that its FIFO holds, then fills
+``cfg_enable`` is high and the lane has stopped, the lane starts a frame
+(frame count 0). A lane of a group that a ``GROUP_CFG`` write enables starts
+its first frame no later than 32 ``clk_line`` cycles after the write
+completes, and can start before it completes.
+
+When ``cfg_enable`` falls, the lane sends all that its FIFO holds, then fills
 the current frame with idle words to its end, then stops and raises
 ``cap_idle``. It stops only after 12 ``clk_qtr`` cycles in which
 ``cfg_enable`` is low, no transfer arrives and ``cap_credit`` stays low.
@@ -382,7 +388,10 @@ the FIFO is empty, the lane keeps sending frames of idle words for as long as
 the rest of the share takes to arrive. It then sends the remaining parts and
 the CRC word, fills the frame and stops. The top lowers a lane's
 ``cfg_enable`` only after the last transfer of its group's packet in flight,
-so at the block's ports a disabled lane never waits with a share open.
+so at the block's ports a disabled lane never waits with a share open. After
+a write that clears the enable, ``cfg_enable`` of the group's lanes falls no
+later than 3 ``clk_qtr`` cycles after the later of the write's completion and
+the last transfer of the group's packet in flight.
 
 Line format
 -----------
@@ -411,7 +420,7 @@ its CRC word can be split by a frame header.
    * - [29:28]
      - lane position within its group
    * - [31:30]
-     - group width code
+     - group width code: 0, 1, 2 for 1, 2, 4 lanes
    * - [47:32]
      - frame count, 0 in the first frame after enable, then +1 modulo 2^16
    * - [63:48]
@@ -453,13 +462,14 @@ as one or more parts, then a CRC word:
    * - [63:32]
      - 0
 
-A share of zero bytes is one part header with both flags set and a byte count
-of 0, then its CRC word.
+A part can hold 0 bytes. A share of zero bytes is one or more parts of 0 bytes,
+the first with the first flag and the last with the last flag, then its CRC
+word, which is 0.
 
 The CRC word holds in bits [31:0] the CRC-32 of IEEE 802.3 (reflected
 polynomial ``32'hEDB88320``, initial value all ones, result inverted) over the
 share's data words as sent, eight bytes each, byte 0 of a word first and the
-fill bytes included. Bits [63:32] are 0. The CRC of a share of zero bytes is 0.
+fill bytes included. Bits [63:32] are 0.
 
 A receiver rebuilds a packet of a group of N lanes by taking 16 bytes in turn
 from the shares of lanes b, b+1, ... b+N-1, starting again at b, and stopping
@@ -490,7 +500,8 @@ top's do, so ``sym_sof`` is high only in a cycle that begins at an edge A+2j+1,
 one edge after a rising edge of ``s_axis_aclk``. After a line reset a lane's
 first frame starts in a cycle that begins at an edge A+4j+1, with
 ``sym_valid`` and ``sym_sof`` rising together, and in the same cycle for every
-lane of a group.
+lane of a group. After a re-enable the lanes of a group start independently,
+each when it has stopped, so their frames need not line up.
 
 A lane sends 18, 27 or 36 Gb/s of labels.
 
@@ -516,7 +527,9 @@ and acknowledge.
    * - ``0x004``
      - ``STATUS``
      - RO
-     - [7:0] group g idle; [15:8] lane i idle (``cap_idle``)
+     - [7:0] group g idle; [15:8] lane i idle (``cap_idle``). For a disabled
+       group, width code 3 counts as one lane, and lanes past lane 7 are left
+       out.
    * - ``0x010``
      - ``PKT_ACCEPTED``
      - RO
@@ -537,7 +550,8 @@ and acknowledge.
      - ``GROUP_CFG[g]``, g = 0 to 7
      - RW
      - [0] enable; [2:1] width code; [4:3] modulation code;
-       [27:16] payload words
+       [27:16] payload words. Width code 0, 1, 2: 1, 2, 4 lanes; modulation
+       code 0, 1, 2: QPSK, 8QAM, 16QAM; code 3 is invalid in both.
    * - ``0x100 + 4l``
      - ``LEAF_CFG[l]``, l = 0 to 63
      - RW
@@ -566,8 +580,12 @@ disabled are flushed after the packet in flight: their cells return to the free
 list and each adds one to ``PKT_DROPPED``.
 
 Writes to read-only registers are ignored with OKAY. Unmapped addresses, other
-sizes and unaligned addresses complete with ERROR. Any access while the line
-logic is in reset completes with ERROR.
+sizes and unaligned addresses complete with ERROR. An access whose address
+phase comes while ``rst_line_n`` is low completes with ERROR. An access whose
+address phase comes after the release of ``rst_line_n`` and before the
+``clk_qtr`` logic has left reset, 8 ``clk_line`` cycles after the alignment
+edge, may complete with ERROR and no effect; every later access completes
+normally.
 
 Requests that meet
 ------------------

@@ -303,7 +303,8 @@ synchronous reset acts.
      - set to ``LANE_FIFO_WORDS``
      - unchanged
    * - AHB access
-     - completes with ERROR while the line logic is in reset
+     - completes with ERROR while ``rst_line_n`` is low; :doc:`interface`,
+       Registers, gives the accesses after its release
      - no transfer is taken. A write in flight may or may not take effect,
        and never takes effect twice.
    * - after release

@@ -427,9 +427,18 @@ and then high again. The line side drops ``line_linked`` while it sees
 acknowledge still on its way from a request cut off by ``hresetn`` is never
 taken as the answer to the next transfer.
 
-At ``hclk`` = 250 MHz and ``clk_qtr`` = 281.25 MHz a read that completes with
-OKAY has 6 to 8 wait states, and 7 to 9 with ``hclk`` at the ``clk_qtr``
-period (unit simulation, about 500 accesses each).
+Apart from the first transfer after ``hresetn``, which also waits for the
+link, an access that completes with OKAY has 6 or 7 wait states at ``hclk`` =
+250 MHz, and 7 with ``hclk`` at the ``clk_qtr`` period, when its address phase
+ends 3 or more ``hclk`` cycles after the previous access completed. An access
+closer to a previous one that raised a request waits for that acknowledge to
+fall, and has one more wait state for each cycle less. With its address phase
+in the previous access's last data cycle it has 9 or 10 at 250 MHz, and 10 at
+the ``clk_qtr`` period. The count follows from the handshake. The request
+rises one ``hclk`` cycle after the address phase and passes two ``clk_qtr``
+synchronizer edges. The command is loaded at the third edge and executed and
+acknowledged at the fourth. The acknowledge passes two ``hclk`` synchronizer
+edges, and ``ahb_hreadyout`` rises at the next.
 
 Line side
 ~~~~~~~~~
@@ -449,9 +458,12 @@ never executed. Every access thus ends one of two ways: ERROR with no effect,
 or OKAY with the access made after any line reset that it overlapped.
 ``line_in_reset_hclk`` gives ERROR without a request while the synchronized line
 reset is high. A request that reaches the line side after the ``clk_qtr`` logic
-has left reset, and after the request has been seen low, is executed. In a unit
-simulation every access whose address phase came after the rise of
-``rst_line_n`` completed with OKAY.
+has left reset, and after the request has been seen low, is executed.
+``line_in_reset_hclk`` falls by A+7 at ``hclk`` = 250 MHz, two ``hclk`` edges
+after ``line_in_reset``, and a request that rises after A+4 is first seen high
+by the line side at A+16, after ``line_fresh`` was set at A+12. An access whose
+address phase ends after A+3 at 250 MHz therefore completes normally, which
+gives the interface's rule for accesses after A+8 its margin.
 
 Register behaviour
 ~~~~~~~~~~~~~~~~~~
