@@ -30,11 +30,21 @@ set block [ord::get_db_block]
 
 # PARASITICS
 # The routed wires are extracted with the flow's rules and written out, and the timer reads the
-# written file, so the view and the SPEF handed off agree.
-source $platform/setRC.tcl
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $stem.spef
-read_spef $stem.spef
+# written file, so the view and the SPEF handed off agree. A second mode's session at the same
+# corner reads that file (VIEW_SPEF).
+if {[info exists ::env(VIEW_SPEF)]} {
+  set parasitics $::env(VIEW_SPEF)
+  if {![file readable $parasitics]} {
+    puts "VIEWS FAIL: no file $parasitics"
+    exit 1
+  }
+} else {
+  set parasitics $stem.spef
+  source $platform/setRC.tcl
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $parasitics
+}
+read_spef $parasitics
 
 # CONSTRAINTS
 # Written without the driving cells, which would count the clock port's driver into every arc.
