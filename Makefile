@@ -49,7 +49,10 @@ gds-top: $(call results_dir,pktz_top)/6_final.gds
 final-top: $(BUILD)/pktz_top/pktz_top_final.def $(BUILD)/pktz_top/pktz_top.gds
 
 # LANE VIEWS FOR THE TOP
-views-lane: $(LANE_VIEWS)/pktz_lane.lef $(LANE_VIEWS)/pktz_lane_slow.lib $(LANE_VIEWS)/pktz_lane_typical.lib $(LANE_VIEWS)/pktz_lane_fast.lib
+# The layout reads the functional views. The top's sign-off reads these too, and in shift the lane's
+# hand-off shift views.
+views-lane: $(LANE_VIEWS)/pktz_lane.lef $(LANE_VIEWS)/pktz_lane_slow.lib $(LANE_VIEWS)/pktz_lane_typical.lib $(LANE_VIEWS)/pktz_lane_fast.lib \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/pktz_lane/pktz_lane_shift_$(corner).lib)
 
 # EARLY SIGN-OFF
 # The lane on its placed layout, the top on its netlist with the lane as a black box.
@@ -246,7 +249,7 @@ record: $(if $(RECORD_CHECKS),,views)
 # the build once make views has written and checked them, and names the run in views/README.rst.
 # Netlists, parasitics and GDS stay in the build.
 COMMITTED_VIEWS := $(foreach level,$(VIEW_LEVELS),$(level)/$(level).lef \
-  $(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(corner).lib) \
+  $(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(corner).lib $(level)/$(level)_shift_$(corner).lib) \
   $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(level)/$(level)_$(mode)_$(corner).sdc)))
 
 .PHONY: renew-views
