@@ -7,14 +7,44 @@ synth = "build/pktz_top/synth/pktz_top.v"
 def = "build/pktz_top/pktz_top_final.def"
 gds = "build/pktz_top/pktz_top.gds"
 
+# CORNERS
+# WC, TC and BC are the kit's SS, TT and FF libraries under their other names, with the same RC.
+# The command takes a macro's Liberty by corner and not by mode, so shift is timed at these names
+# and the lane's macro takes its shift view there.
+[[corner]]
+name = "SS"
+role = "slow"
+
+[[corner]]
+name = "TT"
+role = "typical"
+
+[[corner]]
+name = "FF"
+role = "fast"
+
+[[corner]]
+name = "WC"
+role = "slow"
+
+[[corner]]
+name = "TC"
+role = "typical"
+
+[[corner]]
+name = "BC"
+role = "fast"
+
 # MODES
 [[mode]]
 name = "func"
 sdc = ["constraints/pktz_top_func.sdc"]
+corners = ["SS", "TT", "FF"]
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/pktz_top_shift.sdc"]
+corners = ["WC", "TC", "BC"]
 
 # PORT BUDGETS
 # The scan outputs carry a chain's last flop, and are not read in functional mode.
@@ -40,7 +70,15 @@ model = ["tb/models/fakeregfile_64x64.sv"]
 name = "pktz_lane"
 lef = "build/pktz_lane/views/pktz_lane.lef"
 gds = "build/pktz_lane/pktz_lane.gds"
-lib = { slow = "build/pktz_lane/views/pktz_lane_slow.lib", typical = "build/pktz_lane/views/pktz_lane_typical.lib", fast = "build/pktz_lane/views/pktz_lane_fast.lib" }
+# The views that the layout read in func, and the hand-off shift views, whose scan arcs the
+# functional case analysis removes, in shift.
+[macro.lib]
+SS = "build/pktz_lane/views/pktz_lane_slow.lib"
+TT = "build/pktz_lane/views/pktz_lane_typical.lib"
+FF = "build/pktz_lane/views/pktz_lane_fast.lib"
+WC = "build/views/pktz_lane/pktz_lane_shift_slow.lib"
+TC = "build/views/pktz_lane/pktz_lane_shift_typical.lib"
+BC = "build/views/pktz_lane/pktz_lane_shift_fast.lib"
 
 # CROSSINGS
 [[crossing]]
