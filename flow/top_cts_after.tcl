@@ -138,20 +138,14 @@ proc input_iterm {inst} {
   lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0
 }
 
-# One level only. A leaf hung higher adds its pin and its wire to the memory to a net of the
-# register tree, which moves every register below that net: every memory hung up to four levels
-# took 297 more hold endpoints than the tree as built (mem-try3), and a second level for the two
-# queue tables alone put two buffer macros back behind their registers (mem-try5).
-dict for {net_name pins} [memory_clock_nets] {
+# A memory's leaf buffer is moved onto the input net of the buffer above it, which goes if it
+# drove only memory leaves.
+proc hang_leaf_higher {net_name pins} {
+  set block [ord::get_db_block]
   set net [$block findNet $net_name]
   set leaf [[driver_iterm $net] getInst]
   if {[llength [load_iterms $net]] != [llength $pins] || ![string match BUF* [[$leaf getMaster] getName]]} {
     error "[join $pins {, }] not alone on a leaf buffer"
-  }
-  set earliness [memory_earliness [lindex $pins 0] [net_registers $pins] fast]
-  puts [format "%s: %.1f ps before its registers at FF" [join $pins {, }] $earliness]
-  if {$earliness >= $memory_aim_ps} {
-    continue
   }
   set leaf_input [input_iterm $leaf]
   set parent [[driver_iterm [$leaf_input getNet]] getInst]
@@ -161,13 +155,36 @@ dict for {net_name pins} [memory_clock_nets] {
   $leaf_input disconnect
   $leaf_input connect [[input_iterm $parent] getNet]
   puts "[join $pins {, }]: leaf [$leaf getName] hung above [$parent getName]"
-
-  # A buffer that drove only memory leaves has nothing left to drive.
   if {![llength [load_iterms [output_net $parent]]]} {
     set parent_net [output_net $parent]
     puts "[$parent getName] drove only memory leaves and goes"
     odb::dbInst_destroy $parent
     odb::dbNet_destroy $parent_net
+  }
+}
+
+# One level for every memory short of the aim. A leaf hung higher adds its pin and its wire to
+# the memory to a net of the register tree, which moves every register below that net: every
+# memory hung up to four levels took 297 more hold endpoints than the tree as built (mem-try3),
+# and a second level for the two queue tables alone put two buffer macros back behind their
+# registers (mem-try5).
+dict for {net_name pins} [memory_clock_nets] {
+  set earliness [memory_earliness [lindex $pins 0] [net_registers $pins] fast]
+  puts [format "%s: %.1f ps before its registers at FF" [join $pins {, }] $earliness]
+  if {$earliness < $memory_aim_ps} {
+    hang_leaf_higher $net_name $pins
+  }
+}
+estimate_parasitics -placement
+
+# A second level only for a memory that one level leaves behind the floor of its window at FF.
+dict for {net_name pins} [memory_clock_nets] {
+  set master [get_property [get_cells [file dirname [lindex $pins 0]]] ref_name]
+  set earliest_ps [lindex [dict get $memory_windows [lindex [split $master _] 0] fast] 0]
+  set earliness [memory_earliness [lindex $pins 0] [net_registers $pins] fast]
+  if {$earliness < $earliest_ps} {
+    puts [format "%s: %.1f ps before its registers at FF after one level" [join $pins {, }] $earliness]
+    hang_leaf_higher $net_name $pins
   }
 }
 detailed_placement
