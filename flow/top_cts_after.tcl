@@ -177,14 +177,101 @@ dict for {net_name pins} [memory_clock_nets] {
 }
 estimate_parasitics -placement
 
-# A second level only for a memory that one level leaves behind the floor of its window at FF.
-dict for {net_name pins} [memory_clock_nets] {
+# NET BY ARRIVAL
+# A memory that one level leaves behind the floor of its window at FF takes instead the net of its
+# registers' own tree, within 80 um of its leaf buffer, that brings it nearest the aim. A second
+# level on its own branch ends far from the memory, and on one layout its wire cost more than the
+# level saved (6 memories 3 to 9 ps later). The four nets whose arrival predicts the aim best are
+# tried with the wires estimated, and the leaf stays where it is if none reaches the floor.
+proc tree_nets {register_pins} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach pin $register_pins {
+    set net [[$block findITerm $pin] getNet]
+    while {![dict exists $nets [$net getName]]} {
+      set driver [driver_iterm $net]
+      set inst [$driver getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} break
+      dict set nets [$net getName] "[$inst getName]/[[$driver getMTerm] getName]"
+      set net [[input_iterm $inst] getNet]
+    }
+  }
+  return $nets
+}
+
+proc window_floor {pins corner} {
+  lindex [memory_window $pins $corner] 0
+}
+
+proc memory_window {pins corner} {
   set master [get_property [get_cells [file dirname [lindex $pins 0]]] ref_name]
-  set earliest_ps [lindex [dict get $memory_windows [lindex [split $master _] 0] fast] 0]
-  set earliness [memory_earliness [lindex $pins 0] [net_registers $pins] fast]
-  if {$earliness < $earliest_ps} {
-    puts [format "%s: %.1f ps before its registers at FF after one level" [join $pins {, }] $earliness]
-    hang_leaf_higher $net_name $pins
+  dict get $::memory_windows [lindex [split $master _] 0] $corner
+}
+
+proc in_window {value pins corner} {
+  lassign [memory_window $pins $corner] earliest_ps latest_ps
+  expr {$value >= $earliest_ps && $value <= $latest_ps}
+}
+
+proc move_leaf {leaf net} {
+  set leaf_input [input_iterm $leaf]
+  $leaf_input disconnect
+  $leaf_input connect $net
+  estimate_parasitics -placement
+}
+
+set ::memory_windows $memory_windows
+dict for {net_name pins} [memory_clock_nets] {
+  set registers [net_registers $pins]
+  set earliness [memory_earliness [lindex $pins 0] $registers fast]
+  if {$earliness >= [window_floor $pins fast]} continue
+  puts [format "%s: %.1f ps before its registers at FF after one level" [join $pins {, }] $earliness]
+  set leaf [[driver_iterm [$block findNet $net_name]] getInst]
+  set home [[input_iterm $leaf] getNet]
+  set home_pin "[[[driver_iterm $home] getInst] getName]/[[[driver_iterm $home] getMTerm] getName]"
+  set home_arrival [clock_arrival $home_pin fast]
+  lassign [[$leaf getBBox] xMin] leaf_x
+  set leaf_y [[$leaf getBBox] yMin]
+  set guesses {}
+  dict for {candidate driver_pin} [tree_nets $registers] {
+    if {$candidate eq [$home getName]} continue
+    set driver [[driver_iterm [$block findNet $candidate]] getInst]
+    set distance [expr {(abs([[$driver getBBox] xMin] - $leaf_x) + abs([[$driver getBBox] yMin] - $leaf_y)) / double($::microns)}]
+    if {$distance > 80.0} continue
+    if {[catch {clock_arrival $driver_pin fast} arrival]} {
+      puts "$candidate: no arrival at $driver_pin ($arrival)"
+      continue
+    }
+    set guess [expr {$earliness + $home_arrival - $arrival}]
+    puts [format "%s: %s at %.1f um would give %.1f ps at FF" [join $pins {, }] $candidate $distance $guess]
+    if {![in_window $guess $pins fast]} continue
+    lappend guesses [list $candidate [expr {abs($guess - $memory_aim_ps)}]]
+  }
+  set best {}
+  set best_gap inf
+  foreach guess [lrange [lsort -real -index 1 $guesses] 0 3] {
+    set candidate [lindex $guess 0]
+    move_leaf $leaf [$block findNet $candidate]
+    set fast [memory_earliness [lindex $pins 0] $registers fast]
+    set slow [memory_earliness [lindex $pins 0] $registers slow]
+    puts [format "%s: on %s %.1f ps at FF, %.1f ps at SS" [join $pins {, }] $candidate $fast $slow]
+    if {[in_window $fast $pins fast] && [in_window $slow $pins slow] && abs($fast - $memory_aim_ps) < $best_gap} {
+      set best $candidate
+      set best_gap [expr {abs($fast - $memory_aim_ps)}]
+    }
+  }
+  if {$best eq ""} {
+    move_leaf $leaf $home
+    puts "[join $pins {, }]: no net of its registers' tree reaches the floor"
+    continue
+  }
+  move_leaf $leaf [$block findNet $best]
+  puts "[join $pins {, }]: leaf [$leaf getName] on $best"
+  set old_driver [[driver_iterm $home] getInst]
+  if {![llength [load_iterms $home]]} {
+    puts "[$old_driver getName] drove only memory leaves and goes"
+    odb::dbInst_destroy $old_driver
+    odb::dbNet_destroy $home
   }
 }
 detailed_placement
