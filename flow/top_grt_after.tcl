@@ -5,6 +5,13 @@
 global_route -start_incremental
 estimate_parasitics -global_routing
 repair_design_helper
+
+# Both modes hold test_mode by case analysis, so no repair sees the slew on its nets, which
+# sign-off reads: setup repair once left a BUFx2 driving the eight lanes' clock muxes and gates at
+# 0.46 ns (int-5). The case analysis is lifted for one more slew repair.
+unset_case_analysis [get_ports test_mode]
+repair_design_helper
+set_case_analysis 0 [get_ports test_mode]
 detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
