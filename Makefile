@@ -89,21 +89,24 @@ layout_picture = rm -f $@ && mkdir -p doc/images && QT_QPA_PLATFORM=offscreen FL
   test $$(stat -c %s $@) -lt 300000 || (echo "$@ is over 300 KB"; exit 1)
 
 # CONTINUOUS INTEGRATION
-# Three independent parts side by side: the top's and the lane's function checks, and the lane
-# through placement with equivalence, early sign-off at both levels, the floorplan check and the
-# RTL phase and four-state traffic checks. The top's mutants set the time.
-.PHONY: ci-parts ci-top-function ci-lane-function ci-layout
+# Four independent parts, three at a time: the top's and the lane's function checks, the port
+# tests, and the lane through placement with equivalence, early sign-off at both levels, the
+# floorplan check and the RTL phase and four-state traffic checks. The top's mutants set the time.
+.PHONY: ci-parts ci-top-function ci-lane-function ci-ports ci-layout
 
 ci:
 	$(MAKE) -j 3 --output-sync=target ci-parts
 
-ci-parts: ci-top-function ci-lane-function ci-layout
+ci-parts: ci-top-function ci-lane-function ci-ports ci-layout
 
 ci-top-function:
 	$(SIGNOFF) run signoff/pktz_top.toml --only lock,design,bench,coverage,mutants -j 6 --out $(BUILD)/signoff/ci_pktz_top
 
 ci-lane-function:
 	$(SIGNOFF) run signoff/pktz_lane.toml --only lock,design,bench,coverage,mutants -j 4 --out $(BUILD)/signoff/ci_pktz_lane
+
+ci-ports:
+	$(MAKE) port-tests
 
 ci-layout:
 	$(MAKE) place-lane
@@ -231,6 +234,7 @@ signoff:
 	$(MAKE) scan-lane || status=1; \
 	$(MAKE) scan-top || status=1; \
 	$(MAKE) equiv-lane || status=1; \
+	$(MAKE) port-tests || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) ratio-slack || status=1; \
 	exit $$status

@@ -4,8 +4,9 @@ Usage: python3 scripts/slack_table.py TITLE LABEL_A REPORT_A LABEL_B REPORT_B
 
 Each REPORT is the report.json of a sign-off run with its slack check. For each mode and corner the
 table gives the lower of the register and port figures (setup and output_setup, hold and
-output_hold) with the path that sets it. A run without its slack check, or without one of these
-items, stops the script with an error: no figure is left blank.
+output_hold) with the path that sets it. A run that times shift at WC, TC and BC, the kit's SS, TT
+and FF libraries under their other names, gives its shift rows from those. A run without its slack
+check, or without one of these items, stops the script with an error: no figure is left blank.
 """
 import json
 import re
@@ -13,6 +14,7 @@ import sys
 
 MODES = ("func", "shift")
 CORNERS = ("SS", "TT", "FF")
+SAME_LIBRARIES = {"SS": "WC", "TT": "TC", "FF": "BC"}
 
 
 def items(path):
@@ -32,6 +34,9 @@ def items(path):
 
 def worst(found, path, kind, mode, corner):
     names = [f"{kind}/{mode}/{corner}", f"output_{kind}/{mode}/{corner}"]
+    if not any(name in found for name in names):
+        other = SAME_LIBRARIES[corner]
+        names = [f"{kind}/{mode}/{other}", f"output_{kind}/{mode}/{other}"]
     missing = [name for name in names if name not in found]
     if missing:
         raise SystemExit(f"{path}: no item {', '.join(missing)}")
