@@ -37,6 +37,12 @@ GDS, netlists and SPEF are built only.
      - ``LEVEL_slow.lib``, ``LEVEL_typical.lib``, ``LEVEL_fast.lib``
      - timing model at SS (0.63 V, 100 C), TT and FF, from the ``func``
        constraints without their driving cells, with propagated clocks
+   * - Liberty, ``shift``
+     - ``LEVEL_shift_slow.lib``, ``LEVEL_shift_typical.lib``,
+       ``LEVEL_shift_fast.lib``
+     - timing model in ``shift`` at SS, TT and FF, from the ``shift``
+       constraints on the parasitics of the functional session, with the arcs
+       of ``scan_in``, ``scan_en`` and ``scan_out`` against ``scan_clk``
    * - netlist
      - ``LEVEL.v``
      - routed netlist without taps, fillers and decaps
@@ -51,9 +57,12 @@ GDS, netlists and SPEF are built only.
      - ``LEVEL_pins.tsv``
      - pins grouped by edge and layer, read from the routed database
 
-The top's Liberty and SDC are written with the lanes' own views. ASAP7 has
-one set of extraction rules, so the three SPEF files of a level are the same
-extraction, each written in its corner's session. The driving cells of the
+The top's Liberty and SDC are written with the lanes' own views, the lane's
+``shift`` view in the top's ``shift`` sessions. The functional views carry no
+scan arcs, because the ``func`` constraints' case analysis removes them, so a
+chip-level timer must read the ``shift`` views to time scan through either
+level. ASAP7 has one set of extraction rules, so the three SPEF files of a
+level are the same extraction, each written in its corner's session. The driving cells of the
 constraints are left out of the Liberty sessions because they would count the
 clock port's driver into every arc, about 25 ps.
 
@@ -81,6 +90,10 @@ compares them without those).
      - ``views/LEVEL/``
      - 550 to 571 KB each
      - 2.60 to 2.63 MB each
+   * - Liberty in ``shift``, three corners
+     - ``views/LEVEL/``
+     - 558 to 580 KB each
+     - built only until the next renewal
    * - SDC, two modes at three corners
      - ``views/LEVEL/``
      - 3.4 KB (``func``), 1.6 KB (``shift``) each
@@ -102,7 +115,7 @@ compares them without those).
      - 10.8 MB each
      - 149.2 MB each
 
-The kept views take 9.8 MB in all. Each is generated: ``views/README.rst``
+The kept views take 11.5 MB in all. Each is generated: ``views/README.rst``
 names the run that they come from, and they are never edited by hand.
 
 The sign-off command's rebuilt item (the ``[[rebuilt]]`` entries of both
@@ -493,8 +506,10 @@ Resets
 ------
 
 ``rst_line_n`` resets the logic of the three line clocks in the top and every
-lane, and ``hresetn`` resets the AHB side. Both assert asynchronously and are
-released through synchronizers inside the block. The constraints bound each
+lane, and ``hresetn`` resets the AHB side. Both assert asynchronously.
+``rst_line_n`` is released through a synchronizer inside the block.
+``hresetn`` must be released synchronously with ``hclk``, as AHB-Lite asks,
+because it also holds the AHB slave idle directly. The constraints bound each
 reset input by one period of its clock, with no hold check.
 
 .. list-table:: A reset of one domain alone, as seen at the ports
@@ -519,8 +534,9 @@ reset input by one period of its clock, with no hold check.
    * - AHB response
      - any access completes with ERROR while the reset is low; the Registers
        section of :doc:`interface` gives the accesses after its release
-     - no transfer is taken; a write in flight may or may not take effect,
-       and never twice
+     - ``ahb_hreadyout`` high and ``ahb_hresp`` low from the first ``hclk``
+       edge; no transfer is taken; a write in flight may or may not take
+       effect, and never twice
    * - configuration
      - every register but ``ID`` is 0, so all groups and leaves are disabled
      - unchanged
@@ -532,7 +548,7 @@ Start-up:
 2. Release ``rst_line_n``. The dividers of the top and all lanes are loaded on
    one ``clk_line`` edge, and ``s_axis_tready`` rises once the ``clk_half``
    reset ends.
-3. Release ``hresetn``, in any order with step 2.
+3. Release ``hresetn`` on an ``hclk`` edge, in any order with step 2.
 4. Write ``LEAF_CFG`` and ``GROUP_CFG`` and enable the groups. Until then every
    packet is dropped and counted.
 5. Start the stream at a packet boundary, clocked from ``s_axis_aclk``.
@@ -559,6 +575,14 @@ the first register access.
 In ``shift`` there is no line clock, so the slack between the line clocks
 reads "no paths" at every level and corner; the ``shift`` constraints time
 every register on ``scan_clk`` against the 4.0 ns budgets.
+
+The top's sign-off times ``shift`` at the corners WC, TC and BC, which are the
+kit's SS, TT and FF libraries under other names, with the same RC. There the
+lane macro takes its ``shift`` view, because the sign-off command takes a
+macro's Liberty by corner and not by mode. ``func`` is timed at SS, TT and FF
+on the functional views. The chain heads ``scan_in[8:31]`` and ``scan_en``,
+which the top wires straight to the lanes' pins, are thus timed for setup and
+hold at the lane pins in ``shift`` at the slow and fast corners.
 
 Supply and IR drop
 ------------------

@@ -67,8 +67,10 @@ a ``clk_half`` cycle, the low phase around it is one ``clk_line`` period longer
 ``rst_line_n`` asserts, without waiting for a clock edge, and stay low until a
 lane is enabled again. ``s_axis_tready`` is given under Ingress.
 
-``hresetn`` resets the AHB side only. It does not touch ``s_axis_aclk`` or any
-line clock.
+``hresetn`` resets the AHB side only. It is asserted asynchronously and
+released synchronously with ``hclk``, as AHB-Lite asks. It does not touch
+``s_axis_aclk`` or any line clock. Registers gives the AHB response during and
+after it.
 
 Top ports
 ---------
@@ -99,8 +101,9 @@ Top ports
    * - ``hresetn``
      - in
      - 1
-     - async
-     - AHB reset, active low
+     - async assert, hclk release
+     - AHB reset, active low; asserted asynchronously, released synchronously
+       with ``hclk``
    * - ``s_axis_aclk``
      - out
      - 1
@@ -373,9 +376,14 @@ Group enable
 While ``cfg_enable`` is low and the lane is drained, ``sym_valid`` is low,
 ``sym_label`` and ``sym_sof`` are 0 and ``cap_idle`` is high. When
 ``cfg_enable`` is high and the lane has stopped, the lane starts a frame
-(frame count 0). A lane of a group that a ``GROUP_CFG`` write enables starts
-its first frame no later than 32 ``clk_line`` cycles after the write
-completes, and can start before it completes.
+(frame count 0). A lane that reports ``cap_idle`` when a ``GROUP_CFG`` write
+enables its group starts its first frame no later than 4 ``clk_line`` cycles
+after the write completes at ``hclk`` = 250 MHz, and 5 with ``hclk`` at the
+``clk_qtr`` period, and can start before it completes.
+
+A lane that no enabled group covers stays idle, apart from the lanes of a
+disabled group while they finish its packet in flight. The lanes that a
+narrowed group no longer covers are among them.
 
 When ``cfg_enable`` falls, the lane sends all that its FIFO holds, then fills
 the current frame with idle words to its end, then stops and raises
@@ -390,8 +398,9 @@ the CRC word, fills the frame and stops. The top lowers a lane's
 ``cfg_enable`` only after the last transfer of its group's packet in flight,
 so at the block's ports a disabled lane never waits with a share open. After
 a write that clears the enable, ``cfg_enable`` of the group's lanes falls no
-later than 3 ``clk_qtr`` cycles after the later of the write's completion and
-the last transfer of the group's packet in flight.
+later than 4 ``clk_qtr`` cycles after the later of the write's completion and
+the ``clk_qtr`` cycle in which the last transfer of the group's packet in
+flight is at the lane ports.
 
 Line format
 -----------
@@ -566,18 +575,24 @@ multiple of N. A ``GROUP_CFG`` write completes with ERROR and has no effect if:
 
 - it changes the width, modulation or payload while the group is not idle;
 - it enables the group with an invalid base, a payload under 16 words, an 8QAM
-  payload that is not a multiple of 3, or lanes that another enabled group
-  covers.
+  payload that is not a multiple of 3, or lanes that another group covers
+  while that group is enabled or busy, or lanes that have not stopped since
+  they carried another group's format.
 
-A group is idle when it is disabled, no packet of it is in flight at the top,
-and all its lanes report ``cap_idle``. A write that only clears the enable bit
+A group is busy while the top serves one of its leaves or holds a cell granted
+to it. A cell counts for the group that it was granted to alone, whichever
+lanes carry it. A group is idle when it is disabled, not busy, and all its
+lanes report ``cap_idle``. A write that only clears the enable bit
 is always taken: the group finishes the packet in flight, grants nothing more,
 its lanes drain to a frame end, and it becomes idle.
 
 A ``LEAF_CFG`` write is always taken. A new group takes effect at the leaf's
 next packet. Packets queued on a leaf whose quantum is 0 or whose group is
 disabled are flushed after the packet in flight: their cells return to the free
-list and each adds one to ``PKT_DROPPED``.
+list and each adds one to ``PKT_DROPPED``. A flush stops after the packet in
+flight once the leaf's quantum is not 0 and its group is enabled again. The
+packets still queued are then sent, so a disable followed at once by an enable
+drops at most the packets flushed in between.
 
 Writes to read-only registers are ignored with OKAY. Unmapped addresses, other
 sizes and unaligned addresses complete with ERROR. An access whose address
@@ -586,6 +601,15 @@ address phase comes after the release of ``rst_line_n`` and before the
 ``clk_qtr`` logic has left reset, 8 ``clk_line`` cycles after the alignment
 edge, may complete with ERROR and no effect; every later access completes
 normally.
+
+An access that overlaps a line reset ends with ERROR and no effect, or with
+OKAY and the access made after the reset. The exception is a line reset that
+asserts within the last three ``hclk`` cycles of the transfer (12 ns at
+250 MHz), which can leave an access made before it answered OKAY.
+
+While ``hresetn`` is low, ``ahb_hreadyout`` is high and ``ahb_hresp`` low from
+the first ``hclk`` edge, and no transfer is taken. A transfer sampled at the first ``hclk`` edge at which ``hresetn`` is high, or
+later, is answered by the rules above, whichever reset is released first.
 
 Requests that meet
 ------------------
@@ -609,9 +633,15 @@ Requests that meet
      - transferred, and lost with the packet that the reset discards
    * - first beat after line reset
      - accepted when ``s_axis_tready`` is high; a free cell is available at once
+   * - AHB transfer while ``hresetn`` is low
+     - not taken; ``ahb_hreadyout`` high, ``ahb_hresp`` low
    * - first AHB access after ``hresetn``
-     - waits until the line side's acknowledge is low, then proceeds normally
+     - taken from the first ``hclk`` edge at which ``hresetn`` is high; waits
+       until the line side's acknowledge is low, then proceeds normally
    * - AHB write in flight at ``hresetn``
      - may or may not take effect, and never takes effect twice
    * - AHB access during a line reset
      - ERROR
+   * - AHB access that overlaps a line reset
+     - ERROR with no effect, or OKAY with the access made after the reset,
+       but for the last three ``hclk`` cycles of the transfer (Registers)

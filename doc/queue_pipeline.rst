@@ -174,7 +174,10 @@ Check-in
 A set leaves its leaf at a packet boundary (no packet in the dequeue) when the
 queue is empty, the deficit is 0 or below, its group is disabled, or the leaf
 has been remapped to another group or given quantum 0. The set then waits in
-the returning state until the check-in write is granted, one set per cycle.
+the returning state until its check-in write is granted. One returning set
+checks in per ``clk_half`` cycle, taken round robin over sets 0 to 8 from the
+set after the one that checked in last, so a set checks in no later than the
+ninth cycle in the returning state.
 The write carries the queue entry and the deficit, which is cleared when the
 queue is empty and otherwise kept only if negative. Until that cycle the leaf
 stays owned and commits go to the set, so a commit in the cycle of the
@@ -256,7 +259,9 @@ packets, is not owned, and has quantum 0 or a disabled group. The search is a
 64-bit find-first in one ``clk_qtr`` cycle (3.56 ns), so we have not
 pipelined it. Up to two checkout requests leave per ``clk_qtr`` cycle, taken
 round robin over the idle sets; the queue manager accepts one per
-``clk_half`` cycle. A set requested in one cycle is skipped in the next,
+``clk_half`` cycle. A set is idle again once it has checked in, and check-ins
+also go round robin (see Check-in), so equal groups get equal shares of the
+visits. A set requested in one cycle is skipped in the next,
 because its idle flag may not yet show the accepted request.
 
 Deficit round robin
@@ -393,14 +398,21 @@ Discard and flush
 A commit with ``commit_discard`` joins the discard set (set 9) like a commit
 to an owned leaf, and does not count in ``leaf_cells`` or
 ``cnt_accepted``. The flush set (set 8) checks out a leaf found by the flush
-search and keeps it until it is empty. The drain walker serves the discard set
-first and the flush set otherwise. It walks one packet at a time, reads each
-link through the drain port, and releases each cell without a buffer read, in
-a ``clk_half`` cycle with no send release. It raises ``drain_wait`` while it
-holds a cell, which holds grant slot B back, so the free cycle comes within
-two ``clk_qtr`` cycles. Each packet that leaves the flush set pulses
-``cnt_dropped_flush``. The walker releases at most one cell per four
-``clk_half`` cycles.
+search and keeps it until it is empty, or until the leaf is live again
+(quantum not 0 and its group enabled). It then hands the leaf back at the next
+packet boundary, after the packet in the drain walker, and the leaf's
+remaining packets are sent.
+
+The drain walker serves the discard set first and the flush set otherwise. It
+walks one packet at a time and releases each cell without a buffer read. It
+reads the link of a cell through the drain port in the cycle in which the
+cell's number returns, so it walks one cell per two ``clk_half`` cycles. Each
+walked cell waits in a release register for a ``clk_half`` cycle with no send
+release. The walker raises ``drain_wait`` while that register holds a cell,
+which holds grant slot B back, so the free cycle comes within two ``clk_qtr``
+cycles. While the release port is free the walker therefore returns one cell
+per two ``clk_half`` cycles, half the rate at which the ingress takes cells.
+Each packet that leaves the flush set pulses ``cnt_dropped_flush``.
 
 Configuration changes
 ---------------------
@@ -409,9 +421,13 @@ Configuration changes
   leaf after the packet in the dequeue, or at the leaf's next selection.
 - A disabled group finishes the packet in the dequeue, checks its leaf in and
   grants nothing more.
-- A leaf with packets and quantum 0 or a disabled group is flushed.
+- A leaf with packets and quantum 0 or a disabled group is flushed, until it
+  is live again.
 - ``group_busy[g]`` is high while set g holds a leaf or any cell of g is in
-  the walker, the dispatch pipeline, staging or the port registers.
+  the walker, the dispatch pipeline, staging or the port registers. Each
+  lane's staging and port register record the group of the cell that they
+  hold, and count for that group alone, whichever group's width covers the
+  lane.
 
 Requests that meet
 ------------------
@@ -439,6 +455,9 @@ Requests that meet
    * - read of a tail cell's link before its write
      - never sent: ``successor_read`` needs a count of 2, which only a
        commit that has already requested the write can give
+   * - several sets returning in one cycle
+     - one checks in, round robin (see Check-in); the others keep their
+       leaves owned until their turn
    * - two checkout requests for one set or one leaf
      - the first is accepted, the later one finds the set pending or the leaf
        owned and is dropped

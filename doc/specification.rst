@@ -130,7 +130,9 @@ the discard queue, which the dequeue drains without sending, so its cells
 return to the free list by the normal release path. Packets already queued on
 a leaf whose quantum is 0 or whose group is disabled are flushed through the
 same path and counted as dropped, so a disabled leaf never holds cells (S6 in
-:doc:`design_review`).
+:doc:`design_review`). The flush stops once the leaf is live again. The
+discard path returns one cell per two ``clk_half`` cycles while the release
+port is free of sent cells, half the rate at which the ingress takes cells.
 
 The queue manager keeps each leaf's queued-cell count (64 x 10 bits) in flops
 rather than in the scheduler table, because the ingress reads the count of the
@@ -267,7 +269,8 @@ Resets
 
 ``rst_line_n`` resets the logic of the three line clocks at both levels, and
 ``hresetn`` resets the AHB side. Each is asserted asynchronously and released
-synchronously. Every flop other than the reset synchronizers and the
+synchronously, ``rst_line_n`` with ``clk_line`` and ``hresetn`` with ``hclk``.
+Every flop other than the reset synchronizers and the
 asynchronously set reset stages named below has a synchronous reset or none,
 because the ASAP7 scan flops have no asynchronous reset. The divider counters
 run on through a line reset, so the divided clocks keep ticking and every
@@ -305,11 +308,14 @@ synchronous reset acts.
    * - AHB access
      - completes with ERROR while ``rst_line_n`` is low; :doc:`interface`,
        Registers, gives the accesses after its release
-     - no transfer is taken. A write in flight may or may not take effect,
-       and never takes effect twice.
+     - ``ahb_hreadyout`` high and ``ahb_hresp`` low from the first ``hclk``
+       edge, and no transfer is taken. A write in flight may or may not take
+       effect, and never takes effect twice.
    * - after release
      - the next accepted beat starts a packet
-     - no request starts until the synchronized acknowledge is low
+     - a transfer from the first ``hclk`` edge at which ``hresetn`` is high is
+       taken and answered normally, whichever reset is released first; no
+       request starts until the synchronized acknowledge is low
 
 ``s_axis_tready`` is a ``clk_half`` register, cleared by the synchronized line
 reset, so it changes only at rising edges of ``s_axis_aclk`` and never inside
@@ -357,9 +363,12 @@ The two tables list every such read at both levels, what guards it and the
 RTL lines that show the guard. They come from a line-by-line reading of all 26
 RTL files at commit 7859f85, which we read in full: the eleven files of the
 top, the seven of the lane, and the eight that both share (package, wrappers
-and synchronizers). Line numbers are those of that commit. No simulation was run for
-the tables. Data registers of a pipeline stage that act only under the stage's
-reset valid bit are grouped in one row per unit.
+and synchronizers). Line numbers are those of that commit, except in the four
+rows marked 3dcc436 (AHB command and response, drain walker, staging and lane
+port registers, ``set_config_ok``), which we read again at commit 3dcc436 for
+the changes to ``pktz_regs``, ``pktz_dequeue`` and ``pktz_queue`` since. No
+simulation was run for the tables. Data registers of a pipeline stage that act
+only under the stage's reset valid bit are grouped in one row per unit.
 
 .. list-table:: Reads of unreset storage in ``pktz_top``
    :header-rows: 1
@@ -442,12 +451,12 @@ reset valid bit are grouped in one row per unit.
        with ``release_leaf_valid`` low.
      - ``pktz_queue`` 404-461, 463-497, 531-550, 651-660; ``pktz_dequeue``
        490-504
-   * - ``pktz_queue`` ``set_config_ok`` (8 flops)
+   * - ``pktz_queue`` ``set_config_ok`` (8 flops), ``flush_leaf_live``
      - decision to leave the leaf
      - Loaded in every cycle from ``set_leaf``, which is written at accept,
        and read only for an active set, whose load comes three cycles after
        the accept.
-     - ``pktz_queue`` 201-210, 342-346, 513-519, 524-528
+     - 3dcc436: ``pktz_queue`` 336-349, 523-535
    * - packet state, ``pktz_enqueue`` ``head_cell``, ``second_cell``,
        ``prev_cell``, ``cells_m1``, ``leaf``
      - slot A link writes and the commit: cell numbers, cell count, leaf
@@ -493,22 +502,30 @@ reset valid bit are grouped in one row per unit.
    * - drain walker, ``pktz_dequeue`` ``drain_flush``, ``drain_leaf``,
        ``drain_cell``, ``drain_next``, ``drain_one_cell``,
        ``drain_cells_m1``, ``drain_cells_known``, ``drain_index``,
-       ``drain_successor``, ``drain_successor_done``
+       ``drain_successor``, ``drain_successor_done``; release register
+       ``hold_cell``, ``hold_flush``, ``hold_leaf``
      - drain reads, releases, departures, successors
      - Loaded in every ``DRAIN_IDLE`` cycle, and ``drain_state`` (reset)
        leaves ``DRAIN_IDLE`` only at ``packet_take``. ``drain_cells_m1`` is
-       read only with ``drain_cells_known``, and ``drain_next`` only in the
-       ``DRAIN_RELEASE`` that follows the ``DRAIN_DATA`` cycle that wrote it.
-     - ``pktz_dequeue`` 388-402, 404-484, 490-504
+       read only once the packet's first link read has written it
+       (``drain_cells_known``, or ``drain_index`` above 0), and
+       ``drain_next`` only in the ``DRAIN_HOLD`` cycles that follow the
+       ``DRAIN_DATA`` cycle that wrote it. The release register is used only
+       under ``hold_valid``, reset by ``rst_half``, and is loaded with it.
+     - 3dcc436: ``pktz_dequeue`` 362-425, 426-514, 516-531, 533-551
    * - staging and lane port registers, ``pktz_dequeue`` ``stage_word``,
        ``stage_bytes``, ``stage_first``, ``stage_last`` (4 per lane),
-       ``dq_data``, ``dq_bytes``, ``dq_first``, ``dq_last``
-     - words to the lane ports
+       ``stage_group``, ``dq_data``, ``dq_bytes``, ``dq_first``, ``dq_last``,
+       ``port_group``
+     - words to the lane ports, ``group_flight``
      - ``stage_count`` (reset) is above 0 only after a load, which writes all
-       four words, and a port register takes a staging word only while it is.
-       The lane takes the port registers only with ``dq_valid``, reset by
-       ``rst_qtr``.
-     - ``pktz_dequeue`` 582-622; ``lane_infifo`` 135-143, 165-169
+       four words and ``stage_group``, and a port register takes a staging
+       word only while it is. The lane takes the port registers only with
+       ``dq_valid``, reset by ``rst_qtr``. ``group_flight`` reads
+       ``stage_group`` only with ``stage_count`` above 0 and ``port_group``
+       only with ``dq_valid``.
+     - 3dcc436: ``pktz_dequeue`` 553-693; ``lane_infifo`` 135-143, 165-169
+       (at 7859f85)
    * - AHB command and response, ``pktz_regs`` ``command_reject``,
        ``command_address``, ``command_write``, ``command_wdata``,
        ``line_rdata``, ``line_error``, ``host_address``, ``host_write``,
@@ -516,12 +533,16 @@ reset valid bit are grouped in one row per unit.
      - configuration writes, ``ahb_hrdata``, ``ahb_hresp``
      - The command is loaded as a request starts (``line_start``) and used in
        the next cycle (``line_execute``), and the response is taken on the
-       acknowledge that follows. ``line_linked``, ``line_execute`` and
-       ``line_ack`` are reset only by ``host_reset_qtr``, and ``host_state``
-       only by ``rst_hclk``, so the guard holds once ``hresetn`` has been
-       applied (E3). A request seen before it has been seen low after a line
-       reset is rejected (``line_fresh``).
-     - ``pktz_regs`` 159-212, 253-293, 400-403, 432-437
+       acknowledge that follows. ``host_state``, ``host_request``,
+       ``ahb_hreadyout`` and ``ahb_hresp`` are held idle by ``hresetn``
+       itself, and a request rises only from the wait state of a transfer
+       taken since, which loaded ``access_address`` and ``access_write``.
+       ``line_linked``, ``line_execute`` and ``line_ack`` are reset only by
+       ``host_reset_qtr``, so the line side's guard holds once ``hresetn`` has
+       been applied (E3). ``line_reset_seen`` is cleared while the request is
+       low. A request seen before it has been seen low after a line reset is
+       rejected (``line_fresh``).
+     - 3dcc436: ``pktz_regs`` 115-239, 241-313, 414-461
 
 .. list-table:: Reads of unreset storage in ``pktz_lane``
    :header-rows: 1

@@ -172,7 +172,9 @@ when the counter's bit 0 is 0 at A, the low phase around A is one
 would without the load, and no edge moves.
 
 ``hresetn`` goes through ``u_rstsync_hclk`` to ``rst_hclk``, which rises at once
-and falls on the second ``hclk_root`` edge after the release.
+and falls on the second ``hclk_root`` edge after the release. ``hresetn`` also
+enters ``pktz_regs`` directly, where it is sampled at ``hclk_root`` edges, so it
+must be released synchronously with ``hclk``.
 ``line_in_reset_hclk`` is ``line_in_reset`` through a two-flop synchronizer on
 ``hclk_root``, without reset.
 
@@ -223,10 +225,11 @@ Line reset alone
 hclk reset alone
 ~~~~~~~~~~~~~~~~
 
-``hresetn`` resets the AHB side of ``pktz_regs`` only. The transfer in flight
-is abandoned with ``ahb_hreadyout`` high. If its request had reached the line
-side, the access may or may not take effect, and it never takes effect twice.
-The configuration, counters and all line clock logic carry on.
+``hresetn`` resets the AHB side of ``pktz_regs`` only, which it holds idle
+(see AHB side). The transfer in flight is abandoned. If its request had
+reached the line side, the access may or may not take effect, and it never
+takes effect twice. The configuration, counters and all line clock logic
+carry on.
 
 Ingress (``pktz_ingress``)
 --------------------------
@@ -409,23 +412,32 @@ registers.
        its address is not aligned or not mapped
    * - wait
      - 0, 0
-     - ``line_in_reset_hclk`` high: to error. Otherwise the link is up and
-       the synchronized acknowledge is low: raise the request, to request
+     - ``rst_hclk`` high: stay. ``line_in_reset_hclk`` high: to error.
+       Otherwise the link is up and the synchronized acknowledge is low:
+       raise the request, to request
    * - request
      - 0, 0
-     - acknowledge high: drop the request, take the read data; to error if the
-       line side answered with an error, else to idle with OKAY
+     - ``rst_hclk`` high: drop the request, to idle. Acknowledge high: drop
+       the request, take the read data; to error if the line side answered
+       with an error or a line reset was seen while the request was up, else
+       to idle with OKAY
    * - error
      - 0, 1
      - next cycle, to idle with 1, 1 (the second ERROR cycle)
 
-A transfer is also taken while ``rst_hclk`` is still high after ``hresetn`` has
-risen, and it waits with the request low until ``rst_hclk`` falls. After
-``hresetn`` the request is raised only when ``line_linked`` has been seen low
-and then high again. The line side drops ``line_linked`` while it sees
-``rst_hclk``, and raises it once it has seen the request low afterwards, so an
-acknowledge still on its way from a request cut off by ``hresetn`` is never
-taken as the answer to the next transfer.
+At every ``hclk_root`` edge at which ``hresetn`` is low the slave goes to idle
+with ``ahb_hreadyout`` high, ``ahb_hresp`` low and the request low, and
+captures nothing, so no power-up state survives ``hresetn``. A transfer
+sampled at the first edge at which ``hresetn`` is high, or later, is taken
+while ``rst_hclk`` is still high and waits with the request low until
+``rst_hclk`` falls. It is then answered normally whichever reset is released
+first, with ERROR while the line logic is still in reset. ``rst_hclk`` alone
+only abandons a request already in flight. After ``hresetn`` the request is
+raised only when ``line_linked`` has been seen low and then high again. The
+line side drops ``line_linked`` while it sees ``rst_hclk``, and raises it once
+it has seen the request low afterwards, so an acknowledge still on its way
+from a request cut off by ``hresetn`` is never taken as the answer to the next
+transfer.
 
 Apart from the first transfer after ``hresetn``, which also waits for the
 link, an access that completes with OKAY has 6 or 7 wait states at ``hclk`` =
@@ -452,10 +464,23 @@ request low.
 The handshake keeps running through a line reset, so an access never waits for
 the reset to end. ``line_fresh`` is cleared by ``rst_qtr`` and set when the
 request is seen low. A request that the line side starts while ``line_fresh``
-is low or ``rst_qtr`` is high is rejected: it has no effect and is answered with
-ERROR and read data 0. A request left high across a line reset is therefore
-never executed. Every access thus ends one of two ways: ERROR with no effect,
-or OKAY with the access made after any line reset that it overlapped.
+is low or ``rst_qtr`` is high, or executes while ``rst_qtr`` is high, is
+rejected: it has no effect and is answered with ERROR and read data 0. A
+request left high across a line reset is therefore never executed.
+
+A line reset that asserts after the line side has executed a request undoes
+the access, while the acknowledge, which runs through the reset, can still
+reach ``hclk_root`` first. So the ``hclk`` side records ``line_in_reset_hclk``
+while the request is up (``line_reset_seen``) and answers ERROR when that
+record or ``line_in_reset_hclk`` is high as the acknowledge arrives. The first
+sample after the request rises is left out, because it was taken before the
+rise, and a reset that only it shows has its effect before the request is
+executed or makes the line side reject it. An access that overlaps a line reset
+thus ends with ERROR and no effect, or with OKAY and the access made after the
+reset, except that a line reset asserting within the last three ``hclk``
+cycles of the transfer can leave an access made before it answered OKAY. No
+logic closes that window: it is the two synchronizer cycles of
+``line_in_reset_hclk`` and the final data-phase cycle, 12 ns at 250 MHz.
 ``line_in_reset_hclk`` gives ERROR without a request while the synchronized line
 reset is high. A request that reaches the line side after the ``clk_qtr`` logic
 has left reset, and after the request has been seen low, is executed.
@@ -510,8 +535,11 @@ enabled group that covers it, looked up among groups i (width 1), i rounded
 down to even (width 2) and i rounded down to a multiple of 4 (width 4):
 ``cfg_enable`` 1, the group's modulation, width code and payload, and
 ``cfg_position`` = i less the group's base. With no enabled group covering it,
-``cfg_enable`` is 0 and the other fields keep their values, which the lane
-needs to finish its frame. The lane check above keeps a lane's format from
+the other fields keep their values, which the lane needs to finish its frame,
+and ``cfg_enable`` stays 1 only while the lane's last group is busy and that
+group's present width still covers the lane. So a disabled group's lanes see
+the enable fall only after its packet in flight, and the lanes that a
+narrowed group gave up stay at 0. The lane check above keeps a lane's format from
 changing until the lane is idle, and an assertion checks that no format field
 changes while ``lane_idle`` is low.
 

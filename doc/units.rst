@@ -40,7 +40,8 @@ two-bit ``clk_line`` counter, and the reset synchronizers. Its outputs:
    * - ``rst_line``, ``rst_half``, ``rst_qtr``
      - resets of the ``clk_line``, ``clk_half`` and ``clk_qtr`` logic
    * - ``rst_hclk``
-     - ``hresetn`` synchronized to ``hclk_root``
+     - ``hresetn`` synchronized to ``hclk_root``; ``pktz_regs`` also takes
+       ``hresetn`` itself, which holds the AHB slave idle while it is low
    * - ``line_in_reset_hclk``
      - ``line_in_reset`` synchronized to ``hclk_root``
 
@@ -187,7 +188,8 @@ specification.
 ``pktz_queue`` also gives ``leaf_cells[l]`` (10 bits, cells held by leaf l,
 committed or in flight) to ingress, and pulses ``cnt_accepted``,
 ``cnt_dropped_flush`` and ``cnt_sent`` for the counters. ``pktz_sched`` gives
-``group_busy[g]`` (a packet of group g is in flight).
+``group_busy[g]`` (set g holds a leaf, or a cell granted to group g is in
+flight).
 
 Configuration (``pktz_regs``)
 -----------------------------
