@@ -415,8 +415,8 @@ reset was then checked against the rule in the Resets section of
        and ``access_write``, which the line side then executes.
      - minor
      - No change. The specification requires an AHB reset before the first
-       register access, and ``hresetn`` clears ``host_state`` through
-       ``rst_hclk`` and the three flops through ``host_reset_qtr``. They stay
+       register access, and ``hresetn`` holds the slave idle (P1) and clears
+       the three flops through ``host_reset_qtr``. They stay
        out of the line reset so that the handshake runs through it and an
        access during a line reset is still answered, with ERROR. The start-up
        sequence of :doc:`integration` holds ``hresetn`` low from power-up
@@ -750,3 +750,125 @@ Review of release 1.1
        lane, within its target, keeps its BUFx2 cells.
      - ``make hold-buffers``; sign-off slack and electrical; sign-off drc
        and lvs on ``int-3``
+
+Findings at the ports after release 1.2
+---------------------------------------
+
+Simulations of ``pktz_top`` from its ports, from a random start of every flop
+and memory entry in the default and the ten-word build, gave P1 to P6, and P7
+came with the tests of P4. P8 came from the views and the top's sign-off
+configuration. A port case is a run of the port testbench (``make
+port-tests``), named as in its case list and run with ``+test=NAME``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix, or reason for none
+     - covered by
+   * - P1
+     - With ``rst_line_n`` released 30 ``clk_line`` cycles before
+       ``hresetn``, about one power-up in ten left the AHB slave in its
+       power-up state through ``hresetn``: ``ahb_hreadyout`` stayed low after
+       the first address phase, or every transfer ended at once with OKAY and
+       read data 0, or ``ahb_hresp`` was high on an idle bus. A transfer
+       state machine that powered up waiting, with its transfer marked as
+       taken during ``rst_hclk``, was never restarted by ``hresetn``, and the
+       request and both outputs had no reset. With ``hresetn`` alone, a write
+       made two ``hclk`` edges into the reset was taken and made.
+     - serious
+     - ``hresetn`` itself holds the slave idle at every ``hclk`` edge at which
+       it is low: ``ahb_hreadyout`` 1, ``ahb_hresp`` 0, request low, nothing
+       captured. ``rst_hclk`` alone only abandons a request in flight. A
+       transfer at the first edge at which ``hresetn`` is high, or later, is
+       answered normally whichever reset is released first. This needs
+       ``hresetn`` released synchronously with ``hclk``, which the interface
+       states.
+     - port cases ``power_up`` and ``power_up_ahb_first`` (40 random starts
+       each), ``hreset_alone``, ``hreset_first``
+   * - P2
+     - A ``LEAF_CFG`` write with ``rst_line_n`` asserted about 11 or 20
+       ``clk_line`` cycles after its address phase was answered OKAY after
+       the reset, which had cleared it, and a ``PKT_DROPPED`` read that
+       overlapped a reset returned the count from before it with OKAY. The
+       line side decided the rejection as it started a request and executed
+       it a cycle later, when ``rst_qtr`` could have risen, and an
+       acknowledge that runs through the reset could reach ``hclk`` ahead of
+       ``line_in_reset_hclk``.
+     - minor
+     - A request that executes while ``rst_qtr`` is high is rejected, and the
+       ``hclk`` side answers ERROR when it saw ``line_in_reset_hclk`` while
+       the request was up. A line reset asserting in the last three ``hclk``
+       cycles of a transfer (12 ns at 250 MHz) can still leave an access
+       made before it answered OKAY. No logic closes that window, and the
+       interface states it.
+     - port cases ``line_reset_write``, ``line_reset_read``
+   * - P3
+     - Group 4 narrowed from 4 lanes to 2 or 1, or group 0 from 2 to 1,
+       raised ``cfg_enable`` on the lanes it gave up whenever it was busy:
+       they sent frames of idle words in the old format, ``STATUS`` showed
+       them busy, and an enable of a group on them was answered ERROR. A
+       lane kept the group of its last format, and that group's busy state
+       enabled it.
+     - serious
+     - A lane that no enabled group covers stays enabled only while its last
+       group is busy and that group's present width still covers it.
+     - port cases ``narrowed_4_4to2``, ``narrowed_4_4to1``,
+       ``narrowed_0_2to1``
+   * - P4
+     - Rewrites of a busy 4-lane or 2-lane group's own ``GROUP_CFG`` value
+       were answered ERROR (14 to 25 of 17 to 25), and a disable followed at
+       once by an enable was refused and left the group disabled. A lane's
+       staged and port words counted for every group whose stored width
+       covered the lane, so groups 5 to 7, never written, read busy while
+       lanes 5 to 7 carried group 4's cells.
+     - serious
+     - Each lane records the group of its staged cell and of its port word,
+       and counts for that group alone.
+     - port cases ``busy_4``, ``busy_2``
+   * - P5
+     - Eight equal single-lane groups with a quantum of 1 byte: lanes 0 to 6
+       carried 1.51 Gb/s and lane 7 0.59 Gb/s. Check-ins went to the lowest
+       returning set, one per ``clk_half`` cycle, so set 7 and the flush set
+       waited with their leaves owned, and the scheduler did not select them.
+     - serious
+     - Check-ins go round robin over the returning sets, so a set checks in
+       no later than the ninth ``clk_half`` cycle in the returning state.
+     - port cases ``fairness``, ``fairness_q3``
+   * - P6
+     - One backlogged single-lane 16QAM leaf with packets of 4,000 to 8,192
+       bytes at the full stream rate: after about 10 us the lane carried 0.35
+       to 0.95 Gb/s, ``FREE_CELLS`` read 5 to 14 and ``PKT_DROPPED`` climbed.
+       The drain walker returned one cell per five ``clk_half`` cycles, a
+       fifth of the ingress rate, so every returned cell went at once to a
+       packet that could not complete, whose cells joined the discard queue.
+     - serious
+     - The drain walker reads a cell's link in the cycle in which the cell's
+       number returns and releases one cell per two ``clk_half`` cycles
+       through a release register. The ingress admission rule is unchanged.
+     - port cases ``overload``, ``overload_mixed``, ``overload_short``
+   * - P7
+     - A disable followed at once by an enable could leave a backlogged leaf
+       owned by the flush set for good, every packet of it flushed, because
+       the flush set kept a leaf until its queue was empty.
+     - serious
+     - The flush set hands the leaf back at a packet boundary once the leaf
+       is live again (quantum not 0, group enabled), and its remaining
+       packets are sent.
+     - port cases ``busy_4``, ``busy_2`` (the enable after a disable)
+   * - P8
+     - Every Liberty view, the lane's included, was written from the
+       ``func`` constraints, whose case analysis removes the scan arcs, and
+       the top's sign-off read that lane view in both modes. The 24 chain
+       heads ``scan_in[8:31]`` and the eight lane scan enables, wired
+       straight to the lanes' pins, ended on macro pins with no check in
+       ``shift``, and no endpoint was reported unconstrained.
+     - minor
+     - ``make views`` writes a ``shift`` timing view of each level at each
+       corner from the level's ``shift`` constraints. The top's sign-off
+       times ``shift`` at the corners WC, TC and BC, where the lane macro
+       takes its ``shift`` view (:doc:`integration`, Scan).
+     - top sign-off slack in ``shift`` at WC and BC
