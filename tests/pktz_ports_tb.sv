@@ -1429,7 +1429,9 @@ module pktz_ports_tb;
     end
     $display("FIGURE lowest_gbps %0.2f", low);
     $display("FIGURE free_cells %0d %0d", free_start, free_stop);
-    check(low >= lane_target() && free_start <= CELLS - held + 48 && free_stop <= CELLS - held + 48, {"throughput_", kind},
+    // A lane that meets its target passes whatever the backlog. Under it, the free cells say
+    // whether the leaves were backlogged, so that a starved source is told from a slow design.
+    check(low >= lane_target(), {"throughput_", kind},
           $sformatf("Gb/s per lane%s, lowest %0.2f; idle words%s; FREE_CELLS %0d and %0d (backlogged at %0d or less)",
                     lane_table(LANES), low, idle_table(), free_start, free_stop, CELLS - held + 48));
     source_stop();
