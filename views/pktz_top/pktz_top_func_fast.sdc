@@ -59,25 +59,25 @@ set_output_delay {*}$ingress_clock -min 0 [get_ports s_axis_tready]
 # SYMBOLS (clk_line)
 set_propagated_clock [all_clocks]
 set line_clock {-clock clk_line -source_latency_included}
-set_output_delay {*}$line_clock -max [expr {356 - 228.65}] [get_ports {sym_label* sym_valid* sym_sof*}]
-set_output_delay {*}$line_clock -min [expr {0 - 265.57}] [get_ports {sym_label* sym_valid* sym_sof*}]
+set_output_delay {*}$line_clock -max [expr {356 - 225.55}] [get_ports {sym_label* sym_valid* sym_sof*}]
+set_output_delay {*}$line_clock -min [expr {0 - 258.22}] [get_ports {sym_label* sym_valid* sym_sof*}]
 
 # REGISTERS (hclk)
 set hclk_clock {-clock hclk -source_latency_included}
-set_input_delay {*}$hclk_clock -max [expr {2000 + 132.40}] [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
-set_input_delay {*}$hclk_clock -min [expr {0 + 114.38}] [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
-set_output_delay {*}$hclk_clock -max [expr {2000 - 114.38}] [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
-set_output_delay {*}$hclk_clock -min [expr {0 - 132.40}] [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_input_delay {*}$hclk_clock -max [expr {2000 + 123.47}] [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_input_delay {*}$hclk_clock -min [expr {0 + 107.61}] [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_output_delay {*}$hclk_clock -max [expr {2000 - 107.61}] [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_output_delay {*}$hclk_clock -min [expr {0 - 123.47}] [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 
 # SCAN OUTPUTS
 # Unused in functional mode, and timed only so that no endpoint is left open, with all but 50 ps
 # of the period, since the lanes' chains end up to 250 um from the north edge. Chain 0 holds the
 # hclk flops; the other chains, the lanes' too, hold flops of the line clocks.
 set line_chains [lsearch -all -inline -not -exact [lmap port [get_ports scan_out*] { get_name $port }] {scan_out[0]}]
-set_output_delay {*}$hclk_clock -max [expr {50 - 114.38}] [get_ports {scan_out[0]}]
-set_output_delay {*}$hclk_clock -min [expr {0 - 132.40}] [get_ports {scan_out[0]}]
-set_output_delay {*}$line_clock -max [expr {50 - 228.65}] [get_ports $line_chains]
-set_output_delay {*}$line_clock -min [expr {0 - 265.57}] [get_ports $line_chains]
+set_output_delay {*}$hclk_clock -max [expr {50 - 107.61}] [get_ports {scan_out[0]}]
+set_output_delay {*}$hclk_clock -min [expr {0 - 123.47}] [get_ports {scan_out[0]}]
+set_output_delay {*}$line_clock -max [expr {50 - 225.55}] [get_ports $line_chains]
+set_output_delay {*}$line_clock -min [expr {0 - 258.22}] [get_ports $line_chains]
 
 # RESETS
 # Both resets assert asynchronously and are released through their synchronizers. Each is

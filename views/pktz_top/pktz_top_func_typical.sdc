@@ -59,25 +59,25 @@ set_output_delay {*}$ingress_clock -min 0 [get_ports s_axis_tready]
 # SYMBOLS (clk_line)
 set_propagated_clock [all_clocks]
 set line_clock {-clock clk_line -source_latency_included}
-set_output_delay {*}$line_clock -max [expr {356 - 301.42}] [get_ports {sym_label* sym_valid* sym_sof*}]
-set_output_delay {*}$line_clock -min [expr {0 - 347.32}] [get_ports {sym_label* sym_valid* sym_sof*}]
+set_output_delay {*}$line_clock -max [expr {356 - 297.26}] [get_ports {sym_label* sym_valid* sym_sof*}]
+set_output_delay {*}$line_clock -min [expr {0 - 341.60}] [get_ports {sym_label* sym_valid* sym_sof*}]
 
 # REGISTERS (hclk)
 set hclk_clock {-clock hclk -source_latency_included}
-set_input_delay {*}$hclk_clock -max [expr {2000 + 167.24}] [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
-set_input_delay {*}$hclk_clock -min [expr {0 + 144.30}] [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
-set_output_delay {*}$hclk_clock -max [expr {2000 - 144.30}] [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
-set_output_delay {*}$hclk_clock -min [expr {0 - 167.24}] [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_input_delay {*}$hclk_clock -max [expr {2000 + 158.78}] [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_input_delay {*}$hclk_clock -min [expr {0 + 138.23}] [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set_output_delay {*}$hclk_clock -max [expr {2000 - 138.23}] [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
+set_output_delay {*}$hclk_clock -min [expr {0 - 158.78}] [get_ports {ahb_hreadyout ahb_hrdata* ahb_hresp}]
 
 # SCAN OUTPUTS
 # Unused in functional mode, and timed only so that no endpoint is left open, with all but 50 ps
 # of the period, since the lanes' chains end up to 250 um from the north edge. Chain 0 holds the
 # hclk flops; the other chains, the lanes' too, hold flops of the line clocks.
 set line_chains [lsearch -all -inline -not -exact [lmap port [get_ports scan_out*] { get_name $port }] {scan_out[0]}]
-set_output_delay {*}$hclk_clock -max [expr {50 - 144.30}] [get_ports {scan_out[0]}]
-set_output_delay {*}$hclk_clock -min [expr {0 - 167.24}] [get_ports {scan_out[0]}]
-set_output_delay {*}$line_clock -max [expr {50 - 301.42}] [get_ports $line_chains]
-set_output_delay {*}$line_clock -min [expr {0 - 347.32}] [get_ports $line_chains]
+set_output_delay {*}$hclk_clock -max [expr {50 - 138.23}] [get_ports {scan_out[0]}]
+set_output_delay {*}$hclk_clock -min [expr {0 - 158.78}] [get_ports {scan_out[0]}]
+set_output_delay {*}$line_clock -max [expr {50 - 297.26}] [get_ports $line_chains]
+set_output_delay {*}$line_clock -min [expr {0 - 341.60}] [get_ports $line_chains]
 
 # RESETS
 # Both resets assert asynchronously and are released through their synchronizers. Each is

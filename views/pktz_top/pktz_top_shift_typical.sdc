@@ -37,7 +37,7 @@ set_propagated_clock [all_clocks]
 set scan_clock {-clock scan_clk -source_latency_included}
 set scan_inputs [get_ports {clk_line rst_line_n hclk hresetn s_axis_tvalid s_axis_tdata* s_axis_tkeep* s_axis_tlast s_axis_tuser* ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready scan_en scan_in*}]
 set scan_outputs [get_ports {s_axis_tready sym_label* sym_valid* sym_sof* ahb_hreadyout ahb_hrdata* ahb_hresp scan_out*}]
-set_input_delay {*}$scan_clock -max [expr {4000 + 446.39}] $scan_inputs
-set_input_delay {*}$scan_clock -min [expr {0 + 382.43}] $scan_inputs
-set_output_delay {*}$scan_clock -max [expr {4000 - 382.43}] $scan_outputs
-set_output_delay {*}$scan_clock -min [expr {0 - 446.39}] $scan_outputs
+set_input_delay {*}$scan_clock -max [expr {4000 + 446.86}] $scan_inputs
+set_input_delay {*}$scan_clock -min [expr {0 + 385.43}] $scan_inputs
+set_output_delay {*}$scan_clock -max [expr {4000 - 385.43}] $scan_outputs
+set_output_delay {*}$scan_clock -min [expr {0 - 446.86}] $scan_outputs
