@@ -70,14 +70,13 @@ Findings on the first specification
        words give only 28.8 or 32 Gb/s.
      - serious
      - The loop is 7 ``clk_qtr`` cycles, and parts keep a late grant from
-       putting idle words in a packet (S1). A bench build at 10 words
-       (``make bench-fifo10``) carries 35.13 Gb/s on a 16QAM lane with all
-       eight lanes backlogged, under the 35.6 Gb/s target, because the eight
-       lanes then take every grant slot and a grant held back one cycle is
-       never made up. 12 words are the least that meet the target; the
-       design has 14.
-     - ``make bench-fifo10`` (fails, listed as a miss); ``test=workload``;
-       the grant-to-port latency assertion in ``pktz_dequeue``
+       putting idle words in a packet (S1). With all eight lanes backlogged
+       they take every grant slot, so a grant held back one cycle is never
+       made up, and a walker's front cell is ready once its link read has
+       left. A bench build at 10 words carries 35.70 Gb/s on a 16QAM lane
+       (``fifo10-2``); the design has 14.
+     - ``make bench-fifo10``; ``test=workload``; the grant-to-port latency
+       assertion in ``pktz_dequeue``
    * - R7
      - A line reset stopped the dividers. No synchronous reset acted in the
        divided domains, ``s_axis_tready`` stayed high and the lanes kept
@@ -241,10 +240,16 @@ A second review of the specification, made in the same way, found the six cases 
    * - S5
      - The queue tables have no slot left for leaf selection or deficit
        updates.
-     - fixed
+     - partly fixed
      - Each group holds its leaf in registers, checked out at selection and
-       checked in when its service ends.
-     - ``test=workload`` (64-byte packets on eight lanes), ``test=races``
+       checked in when its service ends, so a visit that serves several
+       packets keeps a 16QAM lane at 36.0 Gb/s. A visit takes about 12.4
+       ``clk_half`` cycles from one checkout of a set to its next, so when
+       every 64-byte packet is a visit of its own a lane carries 35.0 Gb/s,
+       under the 35.6 Gb/s target (listed as a miss).
+     - ``test=workload`` (64-byte packets on eight lanes, quantum 512),
+       ``test=races``; ``make port-throughput`` ``test=throughput_visits``
+       (fails, ``tput-2``)
    * - S6
      - Packets of a disabled leaf or group hold their cells for as long as
        the leaf stays disabled.

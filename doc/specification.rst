@@ -1066,11 +1066,27 @@ grant takes 4 at once. A lane served alone therefore needs 7 + 3 = 10 words
 to sustain 36 Gb/s. In a group of N lanes the term is 4/N - 1, so 2-lane and
 4-lane groups need 8 and 7 words. With all eight lanes at 16QAM the two grants
 of every ``clk_qtr`` cycle are all used, so a grant held back by one cycle is
-never made up, and 10 words do not hold the rate: the bench build at 10 words
-carries 35.13 Gb/s on a 16QAM lane, under the 35.6 Gb/s target, and 12 words
-are the least that meet it (run ``fifo10-1``). A lane's throughput is counted
-as the fraction of line words that are not idle words, frame headers, part
-headers and CRC words included, times the lane's label rate.
+never made up. A walker's front cell is therefore ready as soon as its link
+read has left, and the bench build at 10 words carries 35.70 Gb/s on a 16QAM
+lane (run ``fifo10-2``). A lane's throughput is counted as the fraction of line words that are
+not idle words, frame headers, part headers and CRC words included, times the
+lane's label rate.
+
+The 35.6 Gb/s target holds with all eight lanes backlogged at 16QAM when a
+group's packets are 16 cells or longer, or when one visit of a leaf serves
+several packets (64-byte packets at a quantum of 512 on eight single-lane
+groups). Two cases stay under it, in both FIFO builds (``make
+port-throughput``, run ``tput-2``):
+
+- Two 4-lane groups with packets of 1 to 4 cells carry 33.8 to 34.0 Gb/s a
+  lane. The send walkers share one link read per ``clk_half`` cycle and a
+  group has one read in flight, so a packet's start costs a grant cycle that
+  is never made up.
+- Single-lane groups whose every 64-byte packet is a visit of its own (eight
+  leaves each, quantum 64) carry 35.0 Gb/s. A visit takes about 12.4
+  ``clk_half`` cycles from one checkout of a set to its next, where a lane
+  sends such a packet with its part header and CRC word in about 12 (a probe
+of set 0 in a scratch bench, not kept).
 
 The depth was first estimated at 12 words, within a range of 10 to 14. After
 the first synthesis it is 14, the depth that brings the block nearest its

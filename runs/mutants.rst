@@ -192,3 +192,51 @@ command's. The flow stops for these mutants through the pin check's "no
 rising arrival" error, not through its 30 ps offset rule; the offset of an
 inverted pin was not measured. Mutant runs leave assertions out, so the bad
 inputs were run with ``+verilator+noassert``.
+
+Survivors after the port-fault mends
+------------------------------------
+
+The mends of design review P1 to P7 and the walker's early ready (R6) drew
+three new survivors at the top, which took the catch over all modules from 26
+to 23 of 30, under its bar of 26 (``mut-ci-2``, the CI part of the top on the
+mended RTL, and ``record-9``). The control draw still catches 19 of 20, and
+the lane's draws are unchanged. Each new survivor was applied to a copy of the
+RTL and run through the port tests (``make port-tests PORTS_RTL=...``) and
+the locked bench at seeds 1 to 3 (``make bench BENCH_RTL=...``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - locked bench, seeds 1 to 3
+     - port tests
+   * - 4
+     - bit 1 of lane 5's port-word group inverted (``pktz_dequeue``)
+     - every run passes
+     - ``busy_4`` and ``narrowed_4_4to2`` fail in both builds: group 6 reads
+       busy while lane 5 carries group 4, so enables of groups 4 and 6 are
+       answered ERROR
+   * - 24
+     - the port word's term of ``group_flight`` stuck at 0
+       (``pktz_dequeue``)
+     - every run passes
+     - every run passes
+   * - 29
+     - every leaf a flush candidate (``pktz_sched``)
+     - every run passes
+     - ``fairness`` and ``fairness_q3`` fail in both builds (lane 0 at 0.56
+       Gb/s against 1.33 and 2.79), and every throughput case drops
+       (``throughput_long`` 34.8 to 34.9 Gb/s)
+
+The sign-off command counts only the locked bench at a release, and mutant
+runs leave assertions out, so the port tests that kill 4 and 29 do not raise
+the count. Mutant 29 survives the locked bench because the flush set hands a
+live leaf back at its first packet boundary (P7), so a live leaf that it
+checks out is not flushed. Without the term of 24, ``group_busy`` can fall
+one ``clk_qtr`` cycle early, while the group's last word sits in a lane's port
+register. The lane takes that word at the next edge, before ``cfg_enable``
+falls, and no test found tells the one cycle apart at the ports. This is a
+reading of the RTL, not a proof, and the command did not prove the mutant
+equivalent within its time. The top's catch over all modules is a listed miss
+(``signoff/pending``).

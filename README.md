@@ -294,6 +294,8 @@ names; `tools/README.rst` says which tool runs each step.
 
     make ci          # the test command: what CI runs
     make bench       # the testbench, every run from random initial state at five seeds
+    make port-tests  # the port tests of the top (AHB resets, line reset against an access, group changes, check-in order, overload), both FIFO builds
+    make port-throughput  # the lane throughput cases at the ports, both FIFO builds; two cases are listed misses
     make signoff     # both levels from the sources to GDS, the hand-off views, the sign-off command on each with the release bars, own checks
     make record      # renews runs/signoff.csv from the built levels after a change that moves the figures
     make views       # the hand-off views of the routed levels
