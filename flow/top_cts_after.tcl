@@ -180,8 +180,8 @@ estimate_parasitics -placement
 # NET BY ARRIVAL
 # A memory that one level leaves behind the floor of its window at FF takes instead the net of its
 # registers' own tree, within 80 um of its leaf buffer, that brings it nearest the aim. A second
-# level on its own branch ends far from the memory, and on one layout its wire cost more than the
-# level saved (6 memories 3 to 9 ps later). The four nets whose arrival predicts the aim best are
+# level on its own branch ends far from the memory, and its wire cost more than the level saved
+# (six memories 3 to 9 ps later, pf-cts-3). The four nets whose arrival predicts the aim best are
 # tried with the wires estimated, and the leaf stays where it is if none reaches the floor.
 proc tree_nets {register_pins} {
   set block [ord::get_db_block]

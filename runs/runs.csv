@@ -155,3 +155,18 @@ stopped-2,both,make signoff from a clean clone of 8630e30 (the first release com
 hold-db3,pktz_top,hold-db1 with each stream input's port buffer made an HB4xp67 delay cell before the tree: stopped in the tree step at s_axis_tdata[464] which has no port buffer; not taken further since hold-db2 met the target,,,,,,,release_12.rst
 refactor-1,both,make THREADS=8 final-lane views-lane final-top after the routed repair and make hold-correlation came to share one procedure for reading the constraints again (flow/shift_mode.tcl): both final DEFs and netlists byte for byte those of release-6; make hold-buffers 178 and 1097,,,,,,,release_12.rst
 corr-3,both,make hold-correlation on refactor-1 with release-6's sign-off tables (constraints read again as the repair reads them): worst gap -5.0 ps at the top (other registers) and -3.4 ps in the lane (scan inputs); every gap within the 6 ps margin; CORR_REREAD=2 stopped each session with CORR FAIL,,,,,,,hold_recovery.rst
+ports-1,pktz_top,make port-tests and make port-throughput on the release 1.2 RTL (2f91581): every case of P1 to P6 fails in both FIFO builds (power-up at 3 of 40 starts; overload 0.40 to 0.75 Gb/s); the 64- to 1536-byte overload variant passes at 35.96 to 35.99 Gb/s,,,,,,,release_13.rst
+tput-1,pktz_top,make port-throughput on the release 1.2 RTL: two 4-lane groups with 16- to 24-cell packets 35.07 to 35.45 Gb/s; 1- to 4-cell packets 28.63 to 29.98 Gb/s; a visit a 64-byte packet 30.66 to 30.68 Gb/s,,,,,,,release_13.rst
+mut-ci-1,pktz_top,signoff --only lock design bench coverage mutants on the P1 to P6 mends without P7 and R6: mutants 24 of 30 over all modules (survivors 2 4 5 16 23 24) and 19 of 20 in control,,,,,,,mutants.rst
+pf-cts-1,pktz_top,make final-top on the P1 to P6 mends: stopped in the tree step at the macro pin check (bank 0 slice 2 at -2.3 ps at FF with its leaf one level up),,,,,,,release_13.rst
+pf-cts-2,pktz_top,pf-cts-1 with a second level for a memory behind its floor: routed; signoff --only slack electrical macros crossings passed; setup +103.9 ps at SS and hold +3.7 ps at FF,103.9,0,3.7,,,,release_13.rst
+pf-cts-3,pktz_top,pf-cts-2 with the P7 mend: stopped at the macro pin check; the second level made six memories 3 to 9 ps later (queue tables down to -26.4 ps at FF),,,,,,,release_13.rst
+int-4,pktz_top,pf-cts-3 with the memory net chosen by arrival: routed; bank 0 slice 0 from -2.8 to 22.1 ps at FF; signoff --only slack electrical macros crossings corners passed; setup +118.0 ps and hold +4.1 ps,118.0,0,4.1,,,,release_13.rst
+ports-2,pktz_top,make port-tests on the mended RTL: 196 of 196 runs pass; busy-group cases at seeds 1 to 30 in both builds 312 of 312; make bench 60 of 60; make xcheck and make xtraffic pass,,,,,,,release_13.rst
+mut-probe-1,pktz_top,survivors 4 24 29 on RTL copies: port tests fail on 4 (busy_4 and narrowed_4_4to2) and 29 (fairness and every throughput case) and pass on 24; make bench at seeds 1 to 3 passes on 4 and 24,,,,,,,mutants.rst
+mut-ci-2,pktz_top,signoff --only lock design bench coverage mutants on the release 1.3 RTL: mutants 23 of 30 over all modules (survivors 2 4 5 16 23 24 29) and 19 of 20 in control,,,,,,,mutants.rst
+fifo10-2,pktz_top,make bench-fifo10 on the release 1.3 RTL: 35.70 Gb/s at seeds 1 to 5; make bench 60 of 60 at 36.00 Gb/s,,,,,,,release_13.rst
+int-5,pktz_top,int-4 with R6 (walker ready on its link read): signoff --only slack electrical macros crossings corners: electrical failed on test_mode (a BUFx2 driving the lane clock muxes and gates at 0.46 ns in shift at WC; 29 pins); setup +117.3 ps and hold +4.0 ps,117.3,0,4.0,,,,release_13.rst
+int-6,pktz_top,int-5 with a slew repair on test_mode after global routing: signoff --only slack electrical macros crossings corners passed; setup +121.4 ps and hold +4.9 ps; scan entry at the lanes hold +31.9 ps at BC,121.4,0,4.9,,,,release_13.rst
+tput-2,pktz_top,make port-throughput on the release 1.3 RTL with the check that passes a lane at its target: 16- to 24-cell packets 35.99 to 36.00 Gb/s (35.70 to 35.79 at 10 words); 1- to 4-cell packets 33.82 to 34.02 Gb/s; a visit a 64-byte packet 34.99 Gb/s,,,,,,,release_13.rst
+views-4,both,make views and make renew-views RUN=int-6: lane views byte for byte unchanged; top views and the shift views of both levels renewed,,,,,,,release_13.rst

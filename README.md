@@ -208,6 +208,10 @@ been made since: 7859f85 (design review E1), whose reason is the failing gate
 simulation of `release-1` and a reading of the queue manager, and 759b138
 (design review D2 and I1), whose reason is the flat boundary hold of
 `release-5` and the specification's clocking of the boundary registers.
+Eight more were made for release 1.3, each with its failing port test as its
+reason (design review P1 to P7 and R6): 8d67075 (P1), 5625949 (P2), b534871
+(P3), c134a43 (P4), e4866ea (P5), f6c3905 (P6), 4fc6340 (P7) and 2788869
+(R6, the lane throughput cases).
 
 ## Targets and results
 
