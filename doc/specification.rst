@@ -1086,7 +1086,7 @@ port-throughput``, run ``tput-2``):
   leaves each, quantum 64) carry 35.0 Gb/s. A visit takes about 12.4
   ``clk_half`` cycles from one checkout of a set to its next, where a lane
   sends such a packet with its part header and CRC word in about 12 (a probe
-of set 0 in a scratch bench, not kept).
+  of set 0 in a scratch bench, not kept).
 
 The depth was first estimated at 12 words, within a range of 10 to 14. After
 the first synthesis it is 14, the depth that brings the block nearest its
