@@ -170,3 +170,6 @@ int-5,pktz_top,int-4 with R6 (walker ready on its link read): signoff --only sla
 int-6,pktz_top,int-5 with a slew repair on test_mode after global routing: signoff --only slack electrical macros crossings corners passed; setup +121.4 ps and hold +4.9 ps; scan entry at the lanes hold +31.9 ps at BC,121.4,0,4.9,,,,release_13.rst
 tput-2,pktz_top,make port-throughput on the release 1.3 RTL with the check that passes a lane at its target: 16- to 24-cell packets 35.99 to 36.00 Gb/s (35.70 to 35.79 at 10 words); 1- to 4-cell packets 33.82 to 34.02 Gb/s; a visit a 64-byte packet 34.99 Gb/s,,,,,,,release_13.rst
 views-4,both,make views and make renew-views RUN=int-6: lane views byte for byte unchanged; top views and the shift views of both levels renewed,,,,,,,release_13.rst
+lane-whole-4,pktz_lane,signoff run signoff/pktz_lane.toml -j 8 on the lane of int-6 (netlist and layout unchanged): every item passed but record (bench_lane_mixed_gbps 33.81 against the 30.37 recorded),98.4,0,10.7,,0,1499.2,release_13.rst
+pf-checks,both,make scan-lane scan-top equiv-lane and make checks on int-6 (signoff folders int6 and lane-whole-4): every check passed; scan-top 12765 top flops; boundary hold at FF +36.7 ps func and +31.6 ps shift; top hold buffers 1075 in 71873 placed cells; lane budget 43.9 and 35.6 ps,,,31.6,,,,release_13.rst
+record-9,both,make record RECORD_CHECKS=bench size placement routing power timing on int-6 with lane-whole-4 in the build: top setup +121.4 ps and hold +4.9 ps; cell area 10357 um2; power 108.98 mW at TT with its lanes; 58917 synthesized cells; lane power 1.5588 mW; the top's timing audits took about 30 min,121.4,0,4.9,,,10357,release_13.rst
