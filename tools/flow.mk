@@ -110,6 +110,11 @@ $(call results_dir,$(1))/6_final.gds: $(call results_dir,$(1))/5_4_hold_eco.odb
 	$(call orfs,$(1),do-6_1_fill.sdc do-6_final.sdc do-6_report elapsed)
 	$(call orfs,$(1),do-gds)
 
+# The final database comes with the GDS. Its date follows the GDS, so that the views that read it
+# come after the GDS and are not made again.
+$(call results_dir,$(1))/6_final.odb: $(call results_dir,$(1))/6_final.gds
+	test -s $$@ && touch $$@
+
 $(BUILD)/$(1)/$(1)_final.def $(BUILD)/$(1)/$(1)_final.v $(BUILD)/$(1)/$(1).gds &: $(call results_dir,$(1))/6_final.gds
 	cp $(call results_dir,$(1))/6_final.def $(BUILD)/$(1)/$(1)_final.def
 	cp $(call results_dir,$(1))/6_final.v $(BUILD)/$(1)/$(1)_final.v
