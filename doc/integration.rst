@@ -69,7 +69,7 @@ clock port's driver into every arc, about 25 ps.
 Kept and built-only views
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The sizes are those of run ``int-3``, the layout of release 1.2. Run
+The sizes are those of run ``int-6``, the layout of release 1.3. Run
 ``views-1`` rebuilt both levels from the sources of release 1.1 and gave every
 view byte for byte as ``release-5`` did.
 The GDS files differ in their date stamps only (``scripts/gds_digest.py``
@@ -89,11 +89,11 @@ compares them without those).
    * - Liberty, three corners
      - ``views/LEVEL/``
      - 550 to 571 KB each
-     - 2.60 to 2.63 MB each
+     - 2.61 to 2.64 MB each
    * - Liberty in ``shift``, three corners
      - ``views/LEVEL/``
      - 558 to 580 KB each
-     - built only until the next renewal
+     - 2.73 to 2.75 MB each
    * - SDC, two modes at three corners
      - ``views/LEVEL/``
      - 3.4 KB (``func``), 1.6 KB (``shift``) each
@@ -101,21 +101,21 @@ compares them without those).
    * - GDS
      - build only (``build/views/LEVEL/``)
      - 12.5 MB
-     - 132.9 MB, lanes included
+     - 135.3 MB, lanes included
    * - netlist without physical cells
      - build only (``build/views/LEVEL/``)
      - 1.03 MB
-     - 9.26 MB
+     - 9.28 MB
    * - final netlist of the flow
      - build only (``build/LEVEL/LEVEL_final.v``)
      - 1.03 MB
-     - 9.26 MB
+     - 9.28 MB
    * - SPEF, three corners
      - build only (``build/views/LEVEL/``)
      - 10.8 MB each
-     - 149.2 MB each
+     - 148.5 MB each
 
-The kept views take 11.5 MB in all. Each is generated: ``views/README.rst``
+The kept views take 19.7 MB in all. Each is generated: ``views/README.rst``
 names the run that they come from, and they are never edited by hand.
 
 The sign-off command's rebuilt item (the ``[[rebuilt]]`` entries of both
@@ -247,8 +247,8 @@ that captures an output shares no clock path with the block's reference
 register. A reference pin that the constraints name themselves, the port
 ``s_axis_aclk`` for the ingress, stays in the file with its credit.
 
-The present hand-off files come from run ``int-3``, which ``release-6`` rebuilt
-byte for byte, and are kept in
+The present hand-off files come from run ``int-6`` (the lane's from its
+unchanged layout), and are kept in
 ``views/LEVEL/``.
 Each file's first line names the database it was measured on.
 

@@ -1,6 +1,66 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 is the block at commit 25f4f93, run by ``release-8``: ``make
+signoff`` from a clean clone of that commit into an empty build folder, left
+untouched until it ended, with the sign-off command's release bars
+(``--release``) on both levels. The top is not signed off: its mutants over
+all modules catch 23 of 30, under the bar of 26.
+
+.. list-table:: Verdicts of ``release-8``
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup, SS
+     - hold, FF
+   * - ``pktz_lane``
+     - SIGNOFF PASS (29 passed)
+     - +98.4 ps
+     - +10.7 ps
+   * - ``pktz_top``
+     - SIGNOFF FAIL (30 passed; mutants failed, listed)
+     - +121.4 ps
+     - +4.9 ps
+
+The release mends faults that tests of ``pktz_top`` from its ports found in
+release 1.2. The die outlines, the mission targets and the locked testbench
+are unchanged. What changed:
+
+- While ``hresetn`` is low the AHB slave is idle, with ``ahb_hreadyout`` high
+  and ``ahb_hresp`` low, and takes no transfer; no power-up state outlives
+  ``hresetn`` (RTL 8d67075). ``hresetn`` must be released on an ``hclk`` edge.
+- An access that overlaps a line reset ends with ERROR and no effect, or with
+  OKAY and the access made after the reset, apart from a reset that asserts in
+  the transfer's last three ``hclk`` cycles (5625949).
+- Lanes that a narrowed group gave up stay idle (b534871), and a lane's words
+  count as busy for the group of their cell alone, so enables of a busy 2- or
+  4-lane group are taken (c134a43).
+- Check-in is round robin over the returning sets (e4866ea), and a flush hands
+  its leaf back once the leaf is live again (4fc6340).
+- The drain walker frees one discarded or flushed cell per two ``clk_half``
+  cycles, so a backlogged lane keeps its rate under sustained overload
+  (f6c3905).
+- A walker's front cell is ready once its link read has left (2788869): the
+  ten-word FIFO build carries 35.70 Gb/s, and two 4-lane groups with long
+  packets 35.99 to 36.00 Gb/s.
+- ``make views`` writes ``shift`` Liberty views of both levels, kept in
+  ``views/``, and the top's sign-off times ``shift`` with the lane's ``shift``
+  view, so the lanes' scan entry pins are timed (hold +31.9 ps at BC).
+- ``make port-tests`` runs in CI and in ``make signoff``, and ``make
+  port-throughput`` measures the lane throughput cases.
+- The top's tree gives a memory that one level up leaves behind its window the
+  net of its registers' tree that lands it nearest the aim, and the repair
+  after global routing repairs the slew on ``test_mode``.
+
+Open in release 1.3: the top's mutants over all modules (23 of 30), the two
+lane throughput cases under 35.6 Gb/s (4-lane groups with packets of 1 to 4
+cells, 33.82 to 34.02 Gb/s; a visit a 64-byte packet, 34.99 Gb/s), and the
+items carried from release 1.2.
+
 Release 1.2
 -----------
 

@@ -164,3 +164,67 @@ The port tests kill 4 and 29, but the command counts only the locked bench at
 a release, and no test found kills 24 (``runs/mutants.rst``, section
 Survivors after the port-fault mends). The miss is listed in
 ``signoff/pending``.
+
+Release run
+-----------
+
+``release-8`` ran ``make signoff`` from a clean clone of 25f4f93 beside the
+lock into an empty build folder that nothing else touched, with
+``--release``. Its sign-off of the top took 67 min, most of it in drc and the timing audits. An earlier run of the same commit
+(``release-7``) passed the lane but gave no verdict for the top: a sign-off
+process of a run stopped by hand (``stopped-3``) had written into the top's
+out folder after it was made anew.
+
+.. list-table:: Verdicts of ``release-8``
+   :header-rows: 1
+
+   * - level
+     - verdict
+   * - ``pktz_lane``
+     - SIGNOFF PASS (29 passed)
+   * - ``pktz_top``
+     - SIGNOFF FAIL (30 passed, mutants failed, listed in ``signoff/pending``)
+
+Lines of the top's report::
+
+    PASS  drc          3 of 3 items passed, 4016 s
+    FAIL  mutants      1 of 2 items passed, 4038 s
+            fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+    SIGNOFF FAIL pktz_top (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, faults
+
+.. list-table:: Before and after
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (``release-6``)
+     - release 1.3 (``release-8``)
+   * - top setup, SS / hold, FF
+     - +95.6 / +5.3 ps
+     - +121.4 / +4.9 ps
+   * - top cell area
+     - 10,260.9 um2
+     - 10,357 um2
+   * - top power on the workload at TT, lanes included
+     - 109.10 mW
+     - 108.98 mW
+   * - top hold buffers
+     - 1,097
+     - 1,075
+   * - synthesized cells, top
+     - 58,393
+     - 58,917
+   * - top static IR drop, VDD / VSS
+     - 1.347% / 1.416%
+     - 1.383% / 1.371%
+   * - clock insertion from ``clk_line``, SS
+     - 528.2, 511.6, 521.9 ps
+     - 512.1, 506.4, 516.8 ps
+   * - hold over the lane boundary, FF, ``func`` / ``shift``
+     - +36.2 / +25.9 ps
+     - +36.7 / +31.6 ps
+   * - scan entry at the lanes' pins, hold, BC
+     - not timed
+     - +31.9 ps
+   * - mutants over all modules, top
+     - 26 of 30
+     - 23 of 30, missed

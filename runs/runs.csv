@@ -173,3 +173,8 @@ views-4,both,make views and make renew-views RUN=int-6: lane views byte for byte
 lane-whole-4,pktz_lane,signoff run signoff/pktz_lane.toml -j 8 on the lane of int-6 (netlist and layout unchanged): every item passed but record (bench_lane_mixed_gbps 33.81 against the 30.37 recorded),98.4,0,10.7,,0,1499.2,release_13.rst
 pf-checks,both,make scan-lane scan-top equiv-lane and make checks on int-6 (signoff folders int6 and lane-whole-4): every check passed; scan-top 12765 top flops; boundary hold at FF +36.7 ps func and +31.6 ps shift; top hold buffers 1075 in 71873 placed cells; lane budget 43.9 and 35.6 ps,,,31.6,,,,release_13.rst
 record-9,both,make record RECORD_CHECKS=bench size placement routing power timing on int-6 with lane-whole-4 in the build: top setup +121.4 ps and hold +4.9 ps; cell area 10357 um2; power 108.98 mW at TT with its lanes; 58917 synthesized cells; lane power 1.5588 mW; the top's timing audits took about 30 min,121.4,0,4.9,,,10357,release_13.rst
+ci-13a,both,.ci/run from a clean clone of 1331719 with an empty home: failed in make early (no rule to make the lane's 6_final.odb for its shift views); fixed in 25f4f93,,,,,,,release_13.rst
+stopped-3,both,make signoff from a clean clone of 1331719: stopped by hand after the CI failure; a sign-off process of it outlived the stop,,,,,,,release_13.rst
+release-7,both,make signoff from a clean clone of 25f4f93 (--release): SIGNOFF PASS pktz_lane (29 passed); pktz_top SIGNOFF ERROR because the out folder held a report that a process of stopped-3 wrote after the folder was made anew; scan at both levels port tests equiv and four-state checks passed; decided nothing for the top,,,,,,,release_13.rst
+ci-13b,both,.ci/run from a clean clone of 25f4f93 with an empty home: passed in 7 min 20 s (top mutants open as listed),,,,,,,release_13.rst
+release-8,both,make signoff from a clean clone of 25f4f93 beside the lock into an empty build folder untouched until it ended (--release): SIGNOFF PASS pktz_lane (29 passed); SIGNOFF FAIL pktz_top with 30 passed and mutants failed (23 of 30, listed); final DEFs byte for byte those of int-6; the top sign-off took 67 min,121.4,0,4.9,,0,10357,release_13.rst
