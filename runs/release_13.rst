@@ -170,7 +170,11 @@ Release run
 
 ``release-8`` ran ``make signoff`` from a clean clone of 25f4f93 beside the
 lock into an empty build folder that nothing else touched, with
-``--release``. Its sign-off of the top took 67 min, most of it in drc and the timing audits. An earlier run of the same commit
+``--release``. It took 84 min, 67 of them in the top's sign-off, most in drc and the timing
+audits. Every own check passed in the same run: the port tests, scan at both
+levels, the lane's equivalence, the four-state checks, the SLVT share, flat
+timing in both modes at SS and FF, the lane insertion, the hold buffer counts,
+the lane budget, the clock cells and the phase check with its selftests. An earlier run of the same commit
 (``release-7``) passed the lane but gave no verdict for the top: a sign-off
 process of a run stopped by hand (``stopped-3``) had written into the top's
 out folder after it was made anew.

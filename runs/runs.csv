@@ -177,4 +177,4 @@ ci-13a,both,.ci/run from a clean clone of 1331719 with an empty home: failed in 
 stopped-3,both,make signoff from a clean clone of 1331719: stopped by hand after the CI failure; a sign-off process of it outlived the stop,,,,,,,release_13.rst
 release-7,both,make signoff from a clean clone of 25f4f93 (--release): SIGNOFF PASS pktz_lane (29 passed); pktz_top SIGNOFF ERROR because the out folder held a report that a process of stopped-3 wrote after the folder was made anew; scan at both levels port tests equiv and four-state checks passed; decided nothing for the top,,,,,,,release_13.rst
 ci-13b,both,.ci/run from a clean clone of 25f4f93 with an empty home: passed in 7 min 20 s (top mutants open as listed),,,,,,,release_13.rst
-release-8,both,make signoff from a clean clone of 25f4f93 beside the lock into an empty build folder untouched until it ended (--release): SIGNOFF PASS pktz_lane (29 passed); SIGNOFF FAIL pktz_top with 30 passed and mutants failed (23 of 30, listed); final DEFs byte for byte those of int-6; the top sign-off took 67 min,121.4,0,4.9,,0,10357,release_13.rst
+release-8,both,make signoff from a clean clone of 25f4f93 beside the lock into an empty build folder untouched until it ended (--release): SIGNOFF PASS pktz_lane (29 passed); SIGNOFF FAIL pktz_top with 30 passed and mutants failed (23 of 30, listed); final DEFs byte for byte those of int-6; every own check passed; 84 min,121.4,0,4.9,,0,10357,release_13.rst
