@@ -79,7 +79,7 @@ estimate_parasitics -placement
 # register to the memory (Buffer read in the specification). The scan chains are ordered after
 # this, on the final tree.
 set memory_aim_ps 20.0
-set memory_windows {
+set ::memory_windows {
   fakeram {fast {0.0 60.0} slow {0.0 120.0}}
   fakeregfile {fast {-10.0 60.0} slow {-10.0 120.0}}
 }
@@ -138,8 +138,27 @@ proc input_iterm {inst} {
   lindex [lmap iterm [$inst getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0
 }
 
-# A memory's leaf buffer is moved onto the input net of the buffer above it, which goes if it
-# drove only memory leaves.
+proc memory_window {pins corner} {
+  set master [get_property [get_cells [file dirname [lindex $pins 0]]] ref_name]
+  dict get $::memory_windows [lindex [split $master _] 0] $corner
+}
+
+proc in_window {value pins corner} {
+  lassign [memory_window $pins $corner] earliest_ps latest_ps
+  expr {$value >= $earliest_ps && $value <= $latest_ps}
+}
+
+# A tree buffer left with no load by a memory's move goes, with its net.
+proc drop_if_unloaded {net} {
+  if {![llength [load_iterms $net]]} {
+    set driver [[driver_iterm $net] getInst]
+    puts "[$driver getName] drove only memory leaves and goes"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
+# A memory's leaf buffer is moved onto the input net of the buffer above it.
 proc hang_leaf_higher {net_name pins} {
   set block [ord::get_db_block]
   set net [$block findNet $net_name]
@@ -155,12 +174,7 @@ proc hang_leaf_higher {net_name pins} {
   $leaf_input disconnect
   $leaf_input connect [[input_iterm $parent] getNet]
   puts "[join $pins {, }]: leaf [$leaf getName] hung above [$parent getName]"
-  if {![llength [load_iterms [output_net $parent]]]} {
-    set parent_net [output_net $parent]
-    puts "[$parent getName] drove only memory leaves and goes"
-    odb::dbInst_destroy $parent
-    odb::dbNet_destroy $parent_net
-  }
+  drop_if_unloaded [output_net $parent]
 }
 
 # One level for every memory short of the aim. A leaf hung higher adds its pin and its wire to
@@ -199,20 +213,6 @@ proc tree_nets {register_pins} {
   return $nets
 }
 
-proc window_floor {pins corner} {
-  lindex [memory_window $pins $corner] 0
-}
-
-proc memory_window {pins corner} {
-  set master [get_property [get_cells [file dirname [lindex $pins 0]]] ref_name]
-  dict get $::memory_windows [lindex [split $master _] 0] $corner
-}
-
-proc in_window {value pins corner} {
-  lassign [memory_window $pins $corner] earliest_ps latest_ps
-  expr {$value >= $earliest_ps && $value <= $latest_ps}
-}
-
 proc move_leaf {leaf net} {
   set leaf_input [input_iterm $leaf]
   $leaf_input disconnect
@@ -220,11 +220,10 @@ proc move_leaf {leaf net} {
   estimate_parasitics -placement
 }
 
-set ::memory_windows $memory_windows
 dict for {net_name pins} [memory_clock_nets] {
   set registers [net_registers $pins]
   set earliness [memory_earliness [lindex $pins 0] $registers fast]
-  if {$earliness >= [window_floor $pins fast]} continue
+  if {$earliness >= [lindex [memory_window $pins fast] 0]} continue
   puts [format "%s: %.1f ps before its registers at FF after one level" [join $pins {, }] $earliness]
   set leaf [[driver_iterm [$block findNet $net_name]] getInst]
   set home [[input_iterm $leaf] getNet]
@@ -267,12 +266,7 @@ dict for {net_name pins} [memory_clock_nets] {
   }
   move_leaf $leaf [$block findNet $best]
   puts "[join $pins {, }]: leaf [$leaf getName] on $best"
-  set old_driver [[driver_iterm $home] getInst]
-  if {![llength [load_iterms $home]]} {
-    puts "[$old_driver getName] drove only memory leaves and goes"
-    odb::dbInst_destroy $old_driver
-    odb::dbNet_destroy $home
-  }
+  drop_if_unloaded $home
 }
 detailed_placement
 estimate_parasitics -placement
@@ -308,8 +302,7 @@ foreach corner $::env(CORNERS) {
   set lane_latency [view_latency $corner]
   set line_mean [mean [lmap pin $line_registers { clock_arrival $pin $corner }]]
   dict for {net_name pins} [memory_clock_nets] {
-    set master [get_property [get_cells [file dirname [lindex $pins 0]]] ref_name]
-    lassign [dict get $memory_windows [lindex [split $master _] 0] $corner] earliest_ps latest_ps
+    lassign [memory_window $pins $corner] earliest_ps latest_ps
     set earliness [memory_earliness [lindex $pins 0] [net_registers $pins] $corner]
     puts [format "%s %s %.1f ps before its registers' mean" $corner [join $pins {, }] $earliness]
     if {$earliness < $earliest_ps || $earliness > $latest_ps} {

@@ -178,3 +178,4 @@ stopped-3,both,make signoff from a clean clone of 1331719: stopped by hand after
 release-7,both,make signoff from a clean clone of 25f4f93 (--release): SIGNOFF PASS pktz_lane (29 passed); pktz_top SIGNOFF ERROR because the out folder held a report that a process of stopped-3 wrote after the folder was made anew; scan at both levels port tests equiv and four-state checks passed; decided nothing for the top,,,,,,,release_13.rst
 ci-13b,both,.ci/run from a clean clone of 25f4f93 with an empty home: passed in 7 min 20 s (top mutants open as listed),,,,,,,release_13.rst
 release-8,both,make signoff from a clean clone of 25f4f93 beside the lock into an empty build folder untouched until it ended (--release): SIGNOFF PASS pktz_lane (29 passed); SIGNOFF FAIL pktz_top with 30 passed and mutants failed (23 of 30, listed); final DEFs byte for byte those of int-6; every own check passed; 84 min,121.4,0,4.9,,0,10357,release_13.rst
+refactor-2,pktz_top,make final-top from the tree step on int-6 after the memory window and tree-buffer removal in flow/top_cts_after.tcl became one procedure each: final DEF and netlist byte for byte those of release-8; no memory needed the net by arrival and no tree buffer went on this layout so those paths did not run,,,,,,,release_13.rst
