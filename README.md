@@ -29,7 +29,9 @@ items passed, drc, lvs, rebuilt and record among them, and one failed. The top i
 off: its mutants over all modules catch 23 of 30, under the bar of 26, and that
 item is listed in `signoff/pending`. Every own check passed in the same run,
 the port tests, scan at both levels, the lane's equivalence, flat timing and
-the phase check among them. The run took 84 min (`runs/release_13.rst`). CI took 7 min 20 s on commit 25f4f93, from a
+the phase check among them. The run took 84 min (`runs/release_13.rst`). A later
+commit folds two repeated lookups of the top's tree script into procedures;
+the top rebuilt from it byte for byte as in `release-8` (`refactor-2`). CI took 7 min 20 s on commit 25f4f93, from a
 clean clone with an empty home folder.
 
 The release mends seven faults that tests of `pktz_top` from its ports found
