@@ -364,9 +364,10 @@ RTL lines that show the guard. They come from a line-by-line reading of all 26
 RTL files at commit 7859f85, which we read in full: the eleven files of the
 top, the seven of the lane, and the eight that both share (package, wrappers
 and synchronizers). Line numbers are those of that commit, except in the four
-rows marked 3dcc436 (AHB command and response, drain walker, staging and lane
-port registers, ``set_config_ok``), which we read again at commit 3dcc436 for
-the changes to ``pktz_regs``, ``pktz_dequeue`` and ``pktz_queue`` since. No
+rows marked 2788869 (AHB command and response, drain walker, staging and lane
+port registers, ``set_config_ok``), which we read again at commit 2788869, the
+last commit that changes the RTL, for the changes to ``pktz_regs``,
+``pktz_dequeue`` and ``pktz_queue`` since. No
 simulation was run for the tables. Data registers of a pipeline stage that act
 only under the stage's reset valid bit are grouped in one row per unit.
 
@@ -456,7 +457,7 @@ only under the stage's reset valid bit are grouped in one row per unit.
      - Loaded in every cycle from ``set_leaf``, which is written at accept,
        and read only for an active set, whose load comes three cycles after
        the accept.
-     - 3dcc436: ``pktz_queue`` 336-349, 523-535
+     - 2788869: ``pktz_queue`` 189-221, 336-349, 416-426, 524-541
    * - packet state, ``pktz_enqueue`` ``head_cell``, ``second_cell``,
        ``prev_cell``, ``cells_m1``, ``leaf``
      - slot A link writes and the commit: cell numbers, cell count, leaf
@@ -510,9 +511,12 @@ only under the stage's reset valid bit are grouped in one row per unit.
        read only once the packet's first link read has written it
        (``drain_cells_known``, or ``drain_index`` above 0), and
        ``drain_next`` only in the ``DRAIN_HOLD`` cycles that follow the
-       ``DRAIN_DATA`` cycle that wrote it. The release register is used only
-       under ``hold_valid``, reset by ``rst_half``, and is loaded with it.
-     - 3dcc436: ``pktz_dequeue`` 362-425, 426-514, 516-531, 533-551
+       ``DRAIN_DATA`` cycle that wrote it. ``drain_successor`` is loaded in
+       every ``DRAIN_CELL`` cycle, and a walk passes ``DRAIN_CELL`` before its
+       first ``DRAIN_DATA`` cycle, the only state that reads it. The release
+       register is used only under ``hold_valid``, reset by ``rst_half``, and
+       is loaded with it.
+     - 2788869: ``pktz_dequeue`` 365-427, 429-517, 519-534, 536-554
    * - staging and lane port registers, ``pktz_dequeue`` ``stage_word``,
        ``stage_bytes``, ``stage_first``, ``stage_last`` (4 per lane),
        ``stage_group``, ``dq_data``, ``dq_bytes``, ``dq_first``, ``dq_last``,
@@ -524,8 +528,7 @@ only under the stage's reset valid bit are grouped in one row per unit.
        ``dq_valid``, reset by ``rst_qtr``. ``group_flight`` reads
        ``stage_group`` only with ``stage_count`` above 0 and ``port_group``
        only with ``dq_valid``.
-     - 3dcc436: ``pktz_dequeue`` 553-693; ``lane_infifo`` 135-143, 165-169
-       (at 7859f85)
+     - 2788869: ``pktz_dequeue`` 556-696; ``lane_infifo`` 135-143, 165-169
    * - AHB command and response, ``pktz_regs`` ``command_reject``,
        ``command_address``, ``command_write``, ``command_wdata``,
        ``line_rdata``, ``line_error``, ``host_address``, ``host_write``,
@@ -542,7 +545,7 @@ only under the stage's reset valid bit are grouped in one row per unit.
        been applied (E3). ``line_reset_seen`` is cleared while the request is
        low. A request seen before it has been seen low after a line reset is
        rejected (``line_fresh``).
-     - 3dcc436: ``pktz_regs`` 115-239, 241-313, 414-461
+     - 2788869: ``pktz_regs`` 115-239, 241-313, 414-461
 
 .. list-table:: Reads of unreset storage in ``pktz_lane``
    :header-rows: 1
