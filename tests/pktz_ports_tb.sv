@@ -1219,26 +1219,34 @@ module pktz_ports_tb;
   longint window_idle[LANES];
   longint window_shares[LANES];
   real    window_ns;
+  real    window_start_ns;
 
   task automatic measure(real warm_ns, real span_ns);
-    real start_ns;
     #(warm_ns);
     @(negedge clk_line);
-    start_ns = $realtime;
+    window_open();
+    #(span_ns);
+    @(negedge clk_line);
+    window_close();
+  endtask
+
+  function automatic void window_open();
+    window_start_ns = $realtime;
     for (int i = 0; i < LANES; i++) begin
       window_words[i] = decoders[i].content_words;
       window_idle[i] = decoders[i].idle_words;
       window_shares[i] = decoders[i].done_shares;
     end
-    #(span_ns);
-    @(negedge clk_line);
-    window_ns = $realtime - start_ns;
+  endfunction
+
+  function automatic void window_close();
+    window_ns = $realtime - window_start_ns;
     for (int i = 0; i < LANES; i++) begin
       window_words[i] = decoders[i].content_words - window_words[i];
       window_idle[i] = decoders[i].idle_words - window_idle[i];
       window_shares[i] = decoders[i].done_shares - window_shares[i];
     end
-  endtask
+  endfunction
 
   function automatic real lane_gbps(int lane);
     return 64.0 * window_words[lane] / window_ns;
@@ -1374,34 +1382,65 @@ module pktz_ports_tb;
   // TEST: LANE THROUGHPUT
   // All eight lanes backlogged at 16QAM with packets at the full stream rate. The cell limits
   // keep the leaves' sum under the buffer, so that every leaf stays backlogged and no packet
-  // finds the buffer full.
+  // finds the buffer full. The payload is drawn from +payload_min to +payload_max, once for
+  // both groups or for each group in the visits case, and +limit sets the cell limit. The
+  // window opens +warm clk_line cycles after the stream starts and spans +span cycles.
+  int throughput_warm;       // clk_line cycles from the stream start to the window
+  int throughput_span;       // clk_line cycles in the window
+
+  function automatic void throughput_window();
+    if (!$value$plusargs("warm=%d", throughput_warm)) begin
+      throughput_warm = 4000;
+    end
+    // 8,999 cycles end on the first falling edge after 8 us
+    if (!$value$plusargs("span=%d", throughput_span)) begin
+      throughput_span = 8999;
+    end
+  endfunction
+
   task automatic test_throughput(string kind);
-    int payload;
+    int payload_min;
+    int payload_max;
+    int payloads[GROUPS];
+    string payload_text;
+    int limit;
     int held;
     real low;
     logic [31:0] free_start;
     logic [31:0] free_stop;
+    if (!$value$plusargs("payload_min=%d", payload_min)) begin
+      payload_min = (kind == "visits") ? 120 : 16;
+    end
+    if (!$value$plusargs("payload_max=%d", payload_max)) begin
+      payload_max = (kind == "visits") ? 120 : 100;
+    end
+    if (!$value$plusargs("limit=%d", limit)) begin
+      limit = (kind == "visits") ? 7 : 240;
+    end
     decoding = 1'b1;
     if (kind == "visits") begin
-      payload = 120;
+      payload_text = "";
       for (int g = 0; g < GROUPS; g++) begin
-        group_enable(g, WIDTH_1, MOD_16QAM, payload);
+        payloads[g] = $urandom_range(payload_min, payload_max);
+        payload_text = {payload_text, $sformatf(" %0d", payloads[g])};
+        group_enable(g, WIDTH_1, MOD_16QAM, payloads[g]);
       end
       for (int l = 0; l < LEAVES; l++) begin
-        leaf_config(l, l % GROUPS, 64, 7);
+        leaf_config(l, l % GROUPS, 64, limit);
         source_leaves.push_back(l);
       end
-      held = LEAVES * 7;
+      held = LEAVES * limit;
       source_shortest = 64;
       source_longest = 64;
       source_last_min = 0;
     end else begin
-      payload = $urandom_range(16, 100);
-      group_enable(0, WIDTH_4, MOD_16QAM, payload);
-      group_enable(4, WIDTH_4, MOD_16QAM, payload);
-      leaf_config(0, 0, 4095, 240);
-      leaf_config(1, 4, 4095, 240);
-      held = 2 * 240;
+      payloads[0] = $urandom_range(payload_min, payload_max);
+      payload_text = $sformatf(" %0d", payloads[0]);
+      group_enable(0, WIDTH_4, MOD_16QAM, payloads[0]);
+      group_enable(4, WIDTH_4, MOD_16QAM, payloads[0]);
+      leaf_config(0, 0, 4095, limit);
+      leaf_config(1, 4, 4095, limit);
+      held = 2 * limit;
       source_leaves = '{0, 1};
       if (kind == "long") begin
         source_shortest = 15 * 64 + 1;
@@ -1413,13 +1452,19 @@ module pktz_ports_tb;
         source_last_min = 56;
       end
     end
-    rule({"throughput_", kind}, $sformatf("every lane carries at least %0.2f Gb/s at %0d FIFO words (payload %0d)",
-                                          lane_target(), LANE_FIFO_WORDS, payload));
+    rule({"throughput_", kind}, $sformatf("every lane carries at least %0.2f Gb/s at %0d FIFO words (payload%s, cell limit %0d, %0d clk_line cycles after the first %0d)",
+                                          lane_target(), LANE_FIFO_WORDS, payload_text, limit, throughput_span, throughput_warm));
+    if (held >= CELLS) begin
+      fail($sformatf("cell limit %0d lets the leaves hold %0d cells, not under the buffer's %0d", limit, held, CELLS));
+    end
     source_next = 0;
     source_kind = SOURCE_ROTATE;
-    wait_line(4000);
+    wait_line(throughput_warm);
     reg_read(REG_FREE, free_start);
-    measure(0.0, 8000.0);
+    @(negedge clk_line);
+    window_open();
+    wait_line(throughput_span);
+    window_close();
     reg_read(REG_FREE, free_stop);
     low = lane_gbps(0);
     for (int i = 1; i < LANES; i++) begin
@@ -1477,6 +1522,9 @@ module pktz_ports_tb;
     if (!$value$plusargs("window_ns=%f", reset_window_ns)) begin
       reset_window_ns = SYNC_WINDOW_NS;
     end
+    throughput_window();
+    // the clock block sets the period at time 0, in no fixed order with this one
+    wait (line_period_ns > 0.0);
     $display("lane FIFO of %0d words", LANE_FIFO_WORDS);
     $display("test %s, seed %0d, hclk offset %0.3f ns", test_name, seed, hclk_offset_ns);
     for (int i = 0; i < LANES; i++) begin
@@ -1504,7 +1552,7 @@ module pktz_ports_tb;
     case (test_name)
       "overload":                   timeout_ns = 40000.0;
       "fairness":                   timeout_ns = 30000.0;
-      "throughput_long", "throughput_short", "throughput_visits": timeout_ns = 40000.0;
+      "throughput_long", "throughput_short", "throughput_visits": timeout_ns = 30000.0 + line_period_ns * (throughput_warm + throughput_span);
       default:                      timeout_ns = 60000.0;
     endcase
     if (test_name != "power_up") begin
