@@ -22,23 +22,30 @@ PORTS_DEFINE_fifo10  := +define+PKTZ_LANE_FIFO_WORDS=10
 
 # CASES
 # Each case is a test of the bench with its plusargs (commas for spaces) and seeds. The
-# power-up cases run 40 random starts each.
+# power-up cases run 40 random starts each. The short-packet and visit throughput cases count
+# 36,000 clk_line cycles after the first 12,000 of the stream at 20 seeds, and the visits draw
+# each group's payload from the register's whole range at cell limits 7 and 6.
 PORTS_CASES := power_up power_up_ahb_first hreset_alone hreset_first line_reset_write line_reset_read \
                narrowed_4_4to2 narrowed_4_4to1 narrowed_0_2to1 busy_4 busy_2 fairness fairness_q3 \
                overload overload_mixed overload_short
-PORTS_THROUGHPUT_CASES := throughput_long throughput_short throughput_visits
+PORTS_THROUGHPUT_CASES := throughput_long throughput_short throughput_visits throughput_visits_limit6
 
 PORTS_SEEDS_power_up           := $(shell seq 1 40)
 PORTS_SEEDS_power_up_ahb_first := $(shell seq 1 40)
 PORTS_SEEDS_line_reset_write   := 1 2 3
 PORTS_SEEDS_line_reset_read    := 1 2 3
 PORTS_SEEDS_throughput_long    := 1 2 3
-PORTS_SEEDS_throughput_short   := 1 2 3
+PORTS_SEEDS_throughput_short   := $(shell seq 1 20)
+PORTS_SEEDS_throughput_visits  := $(shell seq 1 20)
+PORTS_SEEDS_throughput_visits_limit6 := $(shell seq 1 20)
 PORTS_ARGS_power_up_ahb_first  := +test=power_up,+ahb_first
 PORTS_ARGS_fairness_q3         := +test=fairness,+quantum=3
 PORTS_ARGS_overload            := +test=overload,+duty=80
 PORTS_ARGS_overload_mixed      := +test=overload,+shortest=4000
 PORTS_ARGS_overload_short      := +test=overload,+shortest=64,+longest=1536,+limit=484
+PORTS_ARGS_throughput_short    := +test=throughput_short,+warm=12000,+span=36000
+PORTS_ARGS_throughput_visits   := +test=throughput_visits,+warm=12000,+span=36000,+payload_min=16,+payload_max=4095
+PORTS_ARGS_throughput_visits_limit6 := +test=throughput_visits,+warm=12000,+span=36000,+payload_min=16,+payload_max=4095,+limit=6
 
 ports_seeds = $(or $(PORTS_SEEDS_$(1)),1)
 ports_args  = $(subst $(comma), ,$(or $(PORTS_ARGS_$(1)),+test=$(1)))
