@@ -1075,18 +1075,28 @@ lane's label rate.
 The 35.6 Gb/s target holds with all eight lanes backlogged at 16QAM when a
 group's packets are 16 cells or longer, or when one visit of a leaf serves
 several packets (64-byte packets at a quantum of 512 on eight single-lane
-groups). Two cases stay under it, in both FIFO builds (``make
-port-throughput``, run ``tput-2``):
+groups). Two cases stay under it, in both FIFO builds. Their figures are those
+of the lowest lane over 20 seeds in each build, counted over 36,000
+``clk_line`` cycles after the first 12,000 of the stream (``make
+port-throughput``, run ``tput-4``). A frame header counts as a carried word,
+one in every P words, so a lane's figure rises as its group's payload P falls.
 
-- Two 4-lane groups with packets of 1 to 4 cells carry 33.8 to 34.0 Gb/s a
-  lane. The send walkers share one link read per ``clk_half`` cycle and a
-  group has one read in flight, so a packet's start costs a grant cycle that
-  is never made up.
+- Two 4-lane groups with packets of 1 to 4 cells, a payload drawn from 16 to
+  100 words and a cell limit of 240 carry 33.5 to 34.5 Gb/s on the lowest
+  lane over the drawn payloads (22 to 98 words), less at the larger ones. At
+  the ends of the range they carry 33.5 to 33.7 Gb/s (100 words) and 34.6 to
+  34.7 (16 words, run ``tput-5``). The send walkers share one link read per
+  ``clk_half`` cycle and a group has one read in flight, so a packet's start
+  costs a grant cycle that is never made up.
 - Single-lane groups whose every 64-byte packet is a visit of its own (eight
-  leaves each, quantum 64) carry 35.0 Gb/s. A visit takes about 12.4
-  ``clk_half`` cycles from one checkout of a set to its next, where a lane
-  sends such a packet with its part header and CRC word in about 12 (a probe
-  of set 0 in a scratch bench, not kept).
+  leaves each, quantum 64, cell limit 7 or 6), each group's payload drawn
+  from 16 to 4,095 words, carry 34.7 Gb/s on the lowest lane, whose payload
+  is 1,000 words or more in every draw. A lane carries 34.8 Gb/s at 400 words,
+  35.0 at 120 and 35.35 at 40. It reaches 35.6 Gb/s at 16 and 20 words but not
+  at 24 (run ``tput-5``). A visit takes about 12.4 ``clk_half`` cycles from one
+  checkout of a set to its next, where a lane sends such a packet with its
+  part header and CRC word in about 12 (a probe of set 0 in a scratch bench,
+  not kept).
 
 The depth was first estimated at 12 words, within a range of 10 to 14. After
 the first synthesis it is 14, the depth that brings the block nearest its

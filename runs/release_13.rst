@@ -104,6 +104,128 @@ and ``make xtraffic`` pass.
      - 0.40 to 0.75 Gb/s
      - passes at the lane's rate
 
+Lane throughput over the listed cases
+-------------------------------------
+
+The two throughput misses had been listed from ``tput-2``: three seeds of the
+short-packet case, whose drawn payloads were 29, 30 and 53 words, and one seed
+of the visit case at the 120 words that the test fixed, each counted over
+8,999 ``clk_line`` cycles after the first 4,000. Over more draws and a longer
+count both cases read less (below), so the listed figures were those of
+particular draws and not of the cases.
+
+The port bench now takes the window (``+warm``, ``+span``), the payload range
+(``+payload_min``, ``+payload_max``, drawn for each group in the visit case)
+and the cell limit (``+limit``) as plusargs, with the former setup as the
+defaults. With the defaults (``tput-3``) the 14 runs of ``make
+port-throughput`` printed the same figure and result lines as the bench of
+16d08bb, run beside it. ``make port-tests`` passed 196 of 196 runs
+(``ports-3``). A cell limit of 256 in the long-packet case, which lets the two
+leaves hold the whole buffer, failed the run on the bench's check of the
+limits while every lane met its target (``tput-6``).
+
+``make port-throughput`` now counts both cases over 36,000 cycles after the
+first 12,000 of the stream, at seeds 1 to 20 in both builds (``tput-4``, 126
+runs in 3 min 30 s on four threads). The short-packet case draws its payload
+from 16 to 100 words with a cell limit of 240, as listed. The visit case draws
+each group's payload from 16 to 4,095 words, the register's range, at cell
+limits 7 and 6. FREE_CELLS stayed at or under the backlog bound in every run
+of both cases, so no lane was short of packets.
+
+.. list-table:: Lowest lane per draw (``tput-4``)
+   :header-rows: 1
+
+   * - case
+     - build
+     - draws
+     - lowest lane, min to max
+     - under the former figure
+   * - short packets, payload 16 to 100, limit 240
+     - 14 words
+     - 20
+     - 33.51 to 34.44 Gb/s
+     - 6 under 33.82
+   * - short packets, payload 16 to 100, limit 240
+     - 10 words
+     - 20
+     - 33.51 to 34.51 Gb/s
+     - 6 under 33.82
+   * - visits, payload 16 to 4,095, limit 7
+     - 14 words
+     - 20
+     - 34.72 Gb/s in every draw
+     - 20 under 34.99
+   * - visits, payload 16 to 4,095, limit 7
+     - 10 words
+     - 20
+     - 34.72 Gb/s in every draw
+     - 20 under 34.99
+   * - visits, payload 16 to 4,095, limit 6
+     - 14 words
+     - 20
+     - 34.72 Gb/s in every draw
+     - 20 under 34.99
+   * - visits, payload 16 to 4,095, limit 6
+     - 10 words
+     - 20
+     - 34.72 Gb/s in every draw
+     - 20 under 34.99
+
+A probe (``tput-5``, default build, the same window) set one payload for every
+group:
+
+.. list-table:: Lowest lane at one payload (``tput-5``)
+   :header-rows: 1
+
+   * - case
+     - payload, words
+     - lowest lane
+   * - visits, limit 7, seed 1
+     - 16, 20, 24, 32, 40
+     - 35.67, 35.67, 35.57, 35.35, 35.35 Gb/s
+   * - visits, limit 7, seed 1
+     - 120, 400, 1,000, 4,095
+     - 35.01, 34.80, 34.74, 34.72 Gb/s
+   * - short packets, limit 240, seeds 1 to 5
+     - 16
+     - 34.59 to 34.74 Gb/s
+   * - short packets, limit 240, seeds 1 to 5
+     - 100
+     - 33.52 to 33.73 Gb/s
+
+Both listings now give the range over the case as listed, not one setup,
+because the draws cover what each listed case leaves free:
+
+- Short packets: 33.51 to 34.51 Gb/s. The case names its payload range and
+  cell limit, and the 40 draws span payloads of 22 to 98 words. The figure
+  follows the payload (33.51 at 98 words, 34.44 at 22), and the builds differ
+  at seed 15 alone (34.44 and 34.51). The ends of the payload range, probed
+  alone, gave 33.52 to 33.73 at 100 words, inside the listed range, and 34.59
+  to 34.74 at 16 words, above its top, so the listed top is that of the draws.
+- Visits: 34.72 Gb/s. The listed case names no payload, and the draws cover
+  the register's range. The lowest lane of every draw had a payload of 2,153
+  words or more. The cell limit changed no lane's figure (7 and 6 gave the
+  same lane figures at every seed), nor did the FIFO build. The former 35.0
+  was the figure of 120 words.
+
+A lane's figure follows its own group's payload, because one frame header in P
+words counts without packet data. In ``tput-4`` lanes at 67 and 89 words
+carried 35.11 to 35.25 Gb/s, at 120 to 399 words 34.80 to 35.00, at 400 to 999
+words 34.75 to 34.80, and at 1,000 words or more 34.72 to 34.75 (640 lanes).
+With every group at 16 or at 20 words the visit case passes at 35.67 Gb/s,
+and at 24 words it reads 35.57. We take the pass to come from the frame
+headers' share, one word in 16 or 20, and not from more packet data. The
+counting does not tell the two apart, and the packet rate alone was not
+measured.
+
+Not run: the short-packet case at other cell limits (it is listed at 240),
+windows other than 36,000 cycles, and the long-packet case at the longer
+window (it keeps three seeds at 8,999 cycles). At one seed and payload the
+longer window read up to 0.20 Gb/s more (short packets at seeds 1 to 3: 34.02,
+33.94 and 33.82 against 34.13, 34.14 and 33.91; visits at 120 words: 34.99
+against 35.01). The ten-word long-packet case read 35.70 to 35.81 Gb/s in
+``tput-3`` and ``tput-4``, where ``tput-2`` lists 35.70 to 35.79.
+
 Layout
 ------
 

@@ -179,3 +179,8 @@ release-7,both,make signoff from a clean clone of 25f4f93 (--release): SIGNOFF P
 ci-13b,both,.ci/run from a clean clone of 25f4f93 with an empty home: passed in 7 min 20 s (top mutants open as listed),,,,,,,release_13.rst
 release-8,both,make signoff from a clean clone of 25f4f93 beside the lock into an empty build folder untouched until it ended (--release): SIGNOFF PASS pktz_lane (29 passed); SIGNOFF FAIL pktz_top with 30 passed and mutants failed (23 of 30, listed); final DEFs byte for byte those of int-6; every own check passed; 84 min,121.4,0,4.9,,0,10357,release_13.rst
 refactor-2,pktz_top,make final-top from the tree step on int-6 after the memory window and tree-buffer removal in flow/top_cts_after.tcl became one procedure each: final DEF and netlist byte for byte those of release-8; no memory needed the net by arrival and no tree buffer went on this layout so those paths did not run,,,,,,,release_13.rst
+tput-3,pktz_top,make port-throughput at 16d08bb and at ceec51c (the bench's window payload and limit plusargs at their defaults): figure and result lines of all 14 runs the same; 16- to 24-cell packets 35.99 to 36.00 Gb/s (35.70 to 35.81 at 10 words); 1- to 4-cell packets 33.82 to 34.02 Gb/s; a visit a 64-byte packet 34.99 Gb/s,,,,,,,release_13.rst
+ports-3,pktz_top,make port-tests at ceec51c: 196 of 196 runs pass in 35 s,,,,,,,release_13.rst
+tput-6,pktz_top,port bench of ceec51c +test=throughput_long +limit=256 at seed 1 (default build): PORTS FAIL on the bench's cell limit check (the two leaves may hold all 512 cells) while every lane met its target (lowest 35.87 Gb/s),,,,,,,release_13.rst
+tput-4,pktz_top,make port-throughput at 150854c (short packets and visits over 36000 clk_line cycles after the first 12000 at seeds 1 to 20 in both builds): 1- to 4-cell packets with a payload of 16 to 100 words lowest lane 33.51 to 34.51 Gb/s (12 of 40 under 33.82); a visit a 64-byte packet with each group's payload 16 to 4095 words at limits 7 and 6 34.72 Gb/s in all 80 (under 34.99); 16- to 24-cell packets 35.99 to 36.00 Gb/s (35.70 to 35.81 at 10 words); 126 runs in 3 min 30 s,,,,,,,release_13.rst
+tput-5,pktz_top,port bench of ceec51c at one payload P for every group (default build; +warm=12000 +span=36000 +payload_min=P +payload_max=P): visits at seed 1 and P 16 20 24 32 40 120 400 1000 4095 lowest lane 35.67 35.67 35.57 35.35 35.35 35.01 34.80 34.74 34.72 Gb/s; short packets at seeds 1 to 5 34.59 to 34.74 Gb/s at P 16 and 33.52 to 33.73 Gb/s at P 100,,,,,,,release_13.rst
