@@ -245,11 +245,12 @@ A second review of the specification, made in the same way, found the six cases 
        checked in when its service ends, so a visit that serves several
        packets keeps a 16QAM lane at 36.0 Gb/s. A visit takes about 12.4
        ``clk_half`` cycles from one checkout of a set to its next, so when
-       every 64-byte packet is a visit of its own a lane carries 35.0 Gb/s,
+       every 64-byte packet is a visit of its own the lowest lane carries
+       34.72 Gb/s with the groups' payloads drawn from 16 to 4,095 words,
        under the 35.6 Gb/s target (listed as a miss).
      - ``test=workload`` (64-byte packets on eight lanes, quantum 512),
        ``test=races``; ``make port-throughput`` ``test=throughput_visits``
-       (fails, ``tput-2``)
+       (fails, ``tput-4``)
    * - S6
      - Packets of a disabled leaf or group hold their cells for as long as
        the leaf stays disabled.

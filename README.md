@@ -70,8 +70,8 @@ Open in the release, each with its figure:
   therefore not signed off.
 - Two lane throughput cases stay under 35.6 Gb/s in both FIFO builds, on the
   lowest lane over 20 seeds in each (`make port-throughput`, `tput-4`): two
-  4-lane groups with packets of 1 to 4 cells and a payload drawn from 16 to
-  100 words (33.51 to 34.51 Gb/s), and single-lane groups whose every 64-byte
+  4-lane groups with packets of 1 to 4 cells, a payload drawn from 16 to 100
+  words and a cell limit of 240 (33.51 to 34.51 Gb/s), and single-lane groups whose every 64-byte
   packet is a visit of its own, with each group's payload drawn from 16 to
   4,095 words at cell limits 7 and 6 (34.72 Gb/s, design review S5).
 - An access that overlaps a line reset asserting in its last three `hclk`
@@ -296,7 +296,7 @@ empty home folder.
 | target | specification | measured | run |
 |---|---|---|---|
 | ingress throughput | at least 285 Gb/s | 287.96 Gb/s | bench `test=workload`, `release-8` |
-| lane throughput, 16QAM | at least 35.6 Gb/s, counted as the fraction of line words that are not idle words, frame headers, part headers and CRC words included, times the lane's label rate | 36.0 Gb/s at 14 FIFO words, from a random start, with eight single-lane groups and 64-byte packets at a quantum of 512; two 4-lane groups with packets of 16 to 24 cells 35.99 to 36.00 Gb/s. Missed in two cases, in both FIFO builds, on the lowest lane over 20 seeds in each: two 4-lane groups with packets of 1 to 4 cells and payloads of 16 to 100 words 33.51 to 34.51 Gb/s, and single-lane groups whose every 64-byte packet is a visit of its own, with payloads of 16 to 4,095 words, 34.72 Gb/s | bench `test=workload`, `release-8`; `make port-throughput`, `tput-4`, open |
+| lane throughput, 16QAM | at least 35.6 Gb/s, counted as the fraction of line words that are not idle words, frame headers, part headers and CRC words included, times the lane's label rate | 36.0 Gb/s at 14 FIFO words, from a random start, with eight single-lane groups and 64-byte packets at a quantum of 512; two 4-lane groups with packets of 16 to 24 cells 35.99 to 36.00 Gb/s. Missed in two cases, in both FIFO builds, on the lowest lane over 20 seeds in each: two 4-lane groups with packets of 1 to 4 cells, payloads of 16 to 100 words and a cell limit of 240 33.51 to 34.51 Gb/s, and single-lane groups whose every 64-byte packet is a visit of its own, with payloads of 16 to 4,095 words, 34.72 Gb/s | bench `test=workload`, `release-8`; `make port-throughput`, `tput-4`, open |
 | lane throughput at 10 FIFO words (design review R6) | at least 35.6 Gb/s, counted as above | 35.70 Gb/s over seeds 1 to 5 with eight single-lane groups; 35.70 to 35.79 Gb/s with two 4-lane groups and packets of 16 to 24 cells | `fifo10-2`, `tput-2` |
 | credit loop | at most 9 `clk_qtr` cycles | 7 by construction, held by an RTL assertion | every bench run |
 | cells in all | about 176,000 placed, the first estimate; corrected from the first synthesis with `LANE_FIFO_WORDS` at 14, the top of its range, to 108,889 synthesized | 130,529 placed, taps and fill left out (top 71,873, lane 7,332 x 8); 110,509 synthesized (top 58,917, lane 6,449 x 8) | `pf-checks`, `release-8` |
