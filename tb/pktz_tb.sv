@@ -30,6 +30,14 @@ module pktz_tb;
   localparam int BACKGROUND_LEAF = 36;    // leaf 36+g keeps group g busy in the deficit test
   localparam int ALIGN_EDGE = 10;         // clk_line edge after the release that is the alignment edge A
   localparam int FIRST_SOF_QUARTER = 1;   // a lane's first label after a line reset: A+4i+1
+  localparam int BUSY_REWRITES = 8;       // own-value writes to the busy 4-lane group
+  localparam int BUSY_REENABLES = 4;      // enables cleared and at once set on it
+  localparam int BUSY_INFLIGHT = 3;       // its packets committed and not yet delivered, at most
+  localparam int FAIR_QUANTUM = 16;       // bytes; a 64-byte packet every fourth visit in the check-in round
+  localparam int FAIR_LIMIT = 24;         // cells a leaf may hold in the check-in round
+  localparam real FAIR_WARM_NS = 500.0;
+  localparam real FAIR_WINDOW_NS = 2000.0;
+  localparam real FAIR_SPREAD = 0.10;     // lane rate against the mean in the check-in round
 
   // CLOCKS AND RESETS
   logic clk_line;
@@ -1656,6 +1664,68 @@ module pktz_tb;
     if (sb.leaf_drops[7] < flushed + 4) begin
       fail("queued packets of the leaf with quantum 0 were not flushed");
     end
+
+    busy_rewrites(4, 8);
+  endtask
+
+  // The busy group's own GROUP_CFG value is written again, then its enable is cleared and at
+  // once set, while a feeder keeps its leaf backlogged. Every write must be answered OKAY, the
+  // group must read back enabled, and a packet of the group must complete between the enables.
+  // A lane counts only for the group of the cell that it carries, so no other group that shares
+  // the lanes may read busy meanwhile.
+  task automatic busy_rewrites(int group, int leaf);
+    logic [31:0] value;
+    bit feeding;
+    int length;
+    value = cfg.group_cfg[group];
+    leaf_config(leaf, group, 4095, 1023);
+    feeding = 1'b1;
+    fork
+      while (feeding) begin
+        if (sb.outstanding() + axi_queue.size() < BUSY_INFLIGHT) begin
+          length = $urandom_range(1024, 2048);
+          void'(send(leaf, length));
+        end
+        wait_line(4);
+      end
+      begin
+        busy_sending(group, "before the rewrites");
+
+        // own value
+        for (int n = 0; n < BUSY_REWRITES; n++) begin
+          wait_line($urandom_range(20, 120));
+          reg_write(REG_GROUP + 12'(4 * group), value);
+        end
+        reg_expect(REG_GROUP + 12'(4 * group), value);
+
+        // enable cleared, then set at once
+        for (int n = 0; n < BUSY_REENABLES; n++) begin
+          busy_sending(group, $sformatf("before enable %0d", n));
+          group_disable(group);
+          group_enable(group, value[2:1], value[4:3], int'(value[27:16]));
+          reg_expect(REG_GROUP + 12'(4 * group), value);
+        end
+        busy_sending(group, "after the last enable");
+        feeding = 1'b0;
+      end
+    join
+    quiet($sformatf("group %0d rewritten while busy", group), 40000);
+  endtask
+
+  // Until the group's first lane completes a share.
+  task automatic busy_sending(int group, string label);
+    longint first;
+    int waited;
+    first = sb.decoders[group].done_shares;
+    waited = 0;
+    while (sb.decoders[group].done_shares == first) begin
+      wait_line(10);
+      waited += 10;
+      if (waited > 4000) begin
+        fail($sformatf("group %0d completed no packet in %0d clk_line cycles %s", group, waited, label));
+        break;
+      end
+    end
   endtask
 
   // TEST: MEETING REQUESTS AND LATE GRANTS
@@ -1708,6 +1778,87 @@ module pktz_tb;
     end
     $display("group 0 backlog after 3000 cycles: %0d packets", backlog);
     quiet("late grants", 40000);
+
+    checkin_round();
+  endtask
+
+  // CHECK-IN ORDER
+  // Eight single-lane 16QAM groups, leaf 8+g alone on group g with a small quantum and cell limit,
+  // and 64-byte packets to leaves 8 to 15 in turn at the full stream rate. Each group is
+  // backlogged, and its visits, not its lane, set its rate (about a third of 36 Gb/s). Sets that
+  // return together check in round robin, so every lane must carry the mean rate within
+  // FAIR_SPREAD. Frame headers count, as in the lane throughput. The port tests run this case at
+  // quanta of 1 and 3 over 10 us; at quantum 16 a lane sends about 30 packets in the 2 us
+  // window, so one packet more or less is 3% of its rate.
+  task automatic checkin_round();
+    bit feeding;
+    int next_leaf;
+    longint words[LANES];
+    longint shares[LANES];
+    real start_ns;
+    real span_ns;
+    real rate[LANES];
+    real mean;
+    real low;
+    real high;
+    string rates;
+    disable_all();
+    for (int g = 0; g < GROUPS; g++) begin
+      group_enable(g, WIDTH_1, MOD_16QAM, 64);
+    end
+    for (int g = 0; g < GROUPS; g++) begin
+      leaf_config(8 + g, g, FAIR_QUANTUM, FAIR_LIMIT);
+    end
+    feeding = 1'b1;
+    next_leaf = 0;
+    fork
+      while (feeding) begin
+        while (axi_queue.size() < 4) begin
+          void'(send(8 + next_leaf, 64));
+          next_leaf = (next_leaf + 1) % GROUPS;
+        end
+        @(negedge clk_line);
+      end
+      begin
+        #(FAIR_WARM_NS);
+        @(negedge clk_line);
+        start_ns = $realtime;
+        for (int i = 0; i < LANES; i++) begin
+          words[i] = sb.decoders[i].content_words;
+          shares[i] = sb.decoders[i].done_shares;
+        end
+        #(FAIR_WINDOW_NS);
+        @(negedge clk_line);
+        span_ns = $realtime - start_ns;
+        feeding = 1'b0;
+      end
+    join
+    mean = 0.0;
+    rates = "";
+    for (int i = 0; i < LANES; i++) begin
+      rate[i] = 64.0 * (sb.decoders[i].content_words - words[i]) / span_ns;
+      shares[i] = sb.decoders[i].done_shares - shares[i];
+      mean += rate[i] / LANES;
+      rates = {rates, $sformatf(" %0.2f (%0d packets)", rate[i], shares[i])};
+    end
+    low = rate[0];
+    high = rate[0];
+    for (int i = 1; i < LANES; i++) begin
+      low = (rate[i] < low) ? rate[i] : low;
+      high = (rate[i] > high) ? rate[i] : high;
+    end
+    $display("check-in round, Gb/s per lane over %0.0f ns:%s; mean %0.2f", span_ns, rates, mean);
+    if (low < (1.0 - FAIR_SPREAD) * mean || high > (1.0 + FAIR_SPREAD) * mean) begin
+      fail($sformatf("lanes of eight equal groups carry %0.2f to %0.2f Gb/s against a mean of %0.2f, not all within %0.0f%% of it",
+                     low, high, mean, 100.0 * FAIR_SPREAD));
+    end
+
+    // drained at a full quantum
+    wait_stream_idle();
+    for (int g = 0; g < GROUPS; g++) begin
+      leaf_config(8 + g, g, 512, FAIR_LIMIT);
+    end
+    quiet("check-in round", 40000);
   endtask
 
   // TEST: DEFICITS ACROSS A LINE RESET
