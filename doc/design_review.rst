@@ -833,7 +833,8 @@ port-tests``), named as in its case list and run with ``+test=NAME``.
      - serious
      - Each lane records the group of its staged cell and of its port word,
        and counts for that group alone.
-     - port cases ``busy_4``, ``busy_2``
+     - port cases ``busy_4``, ``busy_2``; ``test=config`` (group 4 of four
+       lanes rewritten and re-enabled while busy)
    * - P5
      - Eight equal single-lane groups with a quantum of 1 byte: lanes 0 to 6
        carried 1.51 Gb/s and lane 7 0.59 Gb/s. Check-ins went to the lowest
@@ -842,7 +843,8 @@ port-tests``), named as in its case list and run with ``+test=NAME``.
      - serious
      - Check-ins go round robin over the returning sets, so a set checks in
        no later than the ninth ``clk_half`` cycle in the returning state.
-     - port cases ``fairness``, ``fairness_q3``
+     - port cases ``fairness``, ``fairness_q3``; ``test=races`` (check-in
+       round over all 64 leaves)
    * - P6
      - One backlogged single-lane 16QAM leaf with packets of 4,000 to 8,192
        bytes at the full stream rate: after about 10 us the lane carried 0.35
@@ -863,7 +865,8 @@ port-tests``), named as in its case list and run with ``+test=NAME``.
      - The flush set hands the leaf back at a packet boundary once the leaf
        is live again (quantum not 0, group enabled), and its remaining
        packets are sent.
-     - port cases ``busy_4``, ``busy_2`` (the enable after a disable)
+     - port cases ``busy_4``, ``busy_2`` (the enable after a disable);
+       ``test=config``
    * - P8
      - Every Liberty view, the lane's included, was written from the
        ``func`` constraints, whose case analysis removes the scan arcs, and

@@ -34,10 +34,11 @@ module pktz_tb;
   localparam int BUSY_REENABLES = 4;      // enables cleared and at once set on it
   localparam int BUSY_INFLIGHT = 3;       // its packets committed and not yet delivered, at most
   localparam int FAIR_QUANTUM = 16;       // bytes; a 64-byte packet every fourth visit in the check-in round
-  localparam int FAIR_LIMIT = 24;         // cells a leaf may hold in the check-in round
+  localparam int FAIR_LIMIT = 4;          // cells a leaf may hold in the check-in round
   localparam real FAIR_WARM_NS = 500.0;
-  localparam real FAIR_WINDOW_NS = 2000.0;
+  localparam real FAIR_WINDOW_NS = 3000.0;
   localparam real FAIR_SPREAD = 0.10;     // lane rate against the mean in the check-in round
+  localparam real FAIR_LEAF_SHARE = 0.5;  // a leaf's packets against its group's mean, at least
 
   // CLOCKS AND RESETS
   logic clk_line;
@@ -1783,18 +1784,20 @@ module pktz_tb;
   endtask
 
   // CHECK-IN ORDER
-  // Eight single-lane 16QAM groups, leaf 8+g alone on group g with a small quantum and cell limit,
-  // and 64-byte packets to leaves 8 to 15 in turn at the full stream rate. Each group is
-  // backlogged, and its visits, not its lane, set its rate (about a third of 36 Gb/s). Sets that
-  // return together check in round robin, so every lane must carry the mean rate within
-  // FAIR_SPREAD. Frame headers count, as in the lane throughput. The port tests run this case at
-  // quanta of 1 and 3 over 10 us; at quantum 16 a lane sends about 30 packets in the 2 us
-  // window, so one packet more or less is 3% of its rate.
+  // Eight single-lane 16QAM groups and all 64 leaves, leaf l on group l mod 8, each kept
+  // backlogged by 64-byte packets sent to leaves 0 to 63 in turn at the full stream rate. At
+  // quantum 16 a leaf serves a packet every fourth visit, so the visits set each group's rate,
+  // about a third of 36 Gb/s. Sets that return together check in round robin, so every lane must
+  // carry the mean rate within FAIR_SPREAD, frame headers counted as in the lane throughput. Each
+  // group searches its leaves round robin, so no leaf may send under FAIR_LEAF_SHARE of its
+  // group's mean per leaf. Every leaf takes part because a fault can sit in one leaf's terms of
+  // the search.
   task automatic checkin_round();
     bit feeding;
     int next_leaf;
     longint words[LANES];
-    longint shares[LANES];
+    int sent[LEAVES];
+    int group_sent[GROUPS];
     real start_ns;
     real span_ns;
     real rate[LANES];
@@ -1802,20 +1805,21 @@ module pktz_tb;
     real low;
     real high;
     string rates;
+    string counts;
     disable_all();
     for (int g = 0; g < GROUPS; g++) begin
       group_enable(g, WIDTH_1, MOD_16QAM, 64);
     end
-    for (int g = 0; g < GROUPS; g++) begin
-      leaf_config(8 + g, g, FAIR_QUANTUM, FAIR_LIMIT);
+    for (int l = 0; l < LEAVES; l++) begin
+      leaf_config(l, l % GROUPS, FAIR_QUANTUM, FAIR_LIMIT);
     end
     feeding = 1'b1;
     next_leaf = 0;
     fork
       while (feeding) begin
         while (axi_queue.size() < 4) begin
-          void'(send(8 + next_leaf, 64));
-          next_leaf = (next_leaf + 1) % GROUPS;
+          void'(send(next_leaf, 64));
+          next_leaf = (next_leaf + 1) % LEAVES;
         end
         @(negedge clk_line);
       end
@@ -1825,7 +1829,9 @@ module pktz_tb;
         start_ns = $realtime;
         for (int i = 0; i < LANES; i++) begin
           words[i] = sb.decoders[i].content_words;
-          shares[i] = sb.decoders[i].done_shares;
+        end
+        for (int l = 0; l < LEAVES; l++) begin
+          sent[l] = sb.leaf_sent[l];
         end
         #(FAIR_WINDOW_NS);
         @(negedge clk_line);
@@ -1833,13 +1839,14 @@ module pktz_tb;
         feeding = 1'b0;
       end
     join
+
+    // lane rates
     mean = 0.0;
     rates = "";
     for (int i = 0; i < LANES; i++) begin
       rate[i] = 64.0 * (sb.decoders[i].content_words - words[i]) / span_ns;
-      shares[i] = sb.decoders[i].done_shares - shares[i];
       mean += rate[i] / LANES;
-      rates = {rates, $sformatf(" %0.2f (%0d packets)", rate[i], shares[i])};
+      rates = {rates, $sformatf(" %0.2f", rate[i])};
     end
     low = rate[0];
     high = rate[0];
@@ -1853,11 +1860,26 @@ module pktz_tb;
                      low, high, mean, 100.0 * FAIR_SPREAD));
     end
 
-    // drained at a full quantum
-    wait_stream_idle();
-    for (int g = 0; g < GROUPS; g++) begin
-      leaf_config(8 + g, g, 512, FAIR_LIMIT);
+    // leaf shares
+    group_sent = '{default: 0};
+    for (int l = 0; l < LEAVES; l++) begin
+      sent[l] = sb.leaf_sent[l] - sent[l];
+      group_sent[l % GROUPS] += sent[l];
     end
+    for (int g = 0; g < GROUPS; g++) begin
+      counts = "";
+      for (int l = g; l < LEAVES; l += GROUPS) begin
+        counts = {counts, $sformatf(" %0d", sent[l])};
+        if (sent[l] < FAIR_LEAF_SHARE * group_sent[g] / (LEAVES / GROUPS)) begin
+          fail($sformatf("leaf %0d sent %0d of the %0d packets of group %0d in the check-in round", l, sent[l], group_sent[g], g));
+        end
+      end
+      $display("check-in round, packets of group %0d by leaf:%s", g, counts);
+    end
+
+    // queues flushed by the disable
+    wait_stream_idle();
+    disable_all();
     quiet("check-in round", 40000);
   endtask
 
