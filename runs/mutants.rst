@@ -240,3 +240,113 @@ falls, and no test found tells the one cycle apart at the ports. This is a
 reading of the RTL, not a proof, and the command did not prove the mutant
 equivalent within its time. The top's catch over all modules is a listed miss
 (``signoff/pending``).
+
+Bench cases for survivors 4 and 29
+----------------------------------
+
+The sign-off bench already has the command's twelve runs, so both cases end
+existing runs.
+
+- ``test=config`` ends with group 4, four lanes of 8QAM, kept busy by a
+  feeder that holds up to three of its 1,024- to 2,048-byte packets in the
+  buffer. Its own ``GROUP_CFG`` value is written eight times, then its enable
+  is cleared and at once set four times. Every write must be answered OKAY,
+  the register must read back enabled, and a packet of the group must
+  complete before each enable and after the last. The quiet point after it
+  requires every packet committed after an enable to arrive.
+- ``test=races`` ends with a check-in round. Eight single-lane 16QAM groups
+  take all 64 leaves, leaf l on group l mod 8, at quantum 16 and a cell limit
+  of 4, and 64-byte packets go to leaves 0 to 63 in turn at the full stream
+  rate. Over 3 us after 0.5 us, every lane must carry the mean rate within
+  10%, and every leaf must send at least half of its group's mean per leaf.
+  Disabling the groups then flushes the queues.
+
+Mutant 4 fails the first case through group 6, which reads busy while lane 5
+carries group 4, so the rewrites are answered ERROR (mutant log of
+``tbm-4``)::
+
+    ERROR at 18115.370 ns: write of 003c000d to 050 completes with ERROR
+    ERROR at 18307.370 ns: write of 003c000d to 050 completes with ERROR
+
+Mutant 29 is narrower than the copies of ``mut-probe-1`` made it. The
+command mutates the flush term of one leaf of the unrolled search, leaf 22,
+and the copies made every leaf a flush candidate. The first version of the
+round followed the port case ``fairness`` with one leaf a group (leaves 8 to
+15, quantum 16, 2 us). It failed the every-leaf copy (lane 0 sent no packet,
+0.58 Gb/s of frame headers against a mean of 10.11) but never gave leaf 22 a
+packet, and 29 survived ``tbm-3``. With all 64 leaves in the round, the lanes
+stay within 1.4% of the mean on the mutant, because group 6 visits its seven
+other leaves instead, and the leaf check catches it::
+
+    check-in round, Gb/s per lane over 3000 ns: 11.35 11.39 11.41 11.45 11.48 11.52 11.28 11.56; mean 11.43
+    ERROR at 30548.707 ns: leaf 22 sent 0 of the 42 packets of group 6 in the check-in round
+
+A copy with leaf 57 as the flush candidate fails the same way (1 of group 1's
+41 packets). On the design the lanes carry 11.52 to 11.60 Gb/s and every leaf
+sends 5 or 6 packets. A copy with leaf 22 alone gave the same mutant log
+lines as the command's mutant 29. On that copy the port cases ``fairness``
+and ``fairness_q3`` pass (every lane at 1.33 and 3.02 Gb/s), since they use
+leaves 8 to 15, so the port tests do not kill the command's mutant 29. The
+throughput cases were not run on it.
+
+We added no narrowed-group case. The busy case already kills 4, and of the
+draw's other survivors only 24 concerns the group of a lane's words, on which
+the port cases ``narrowed_*`` pass (``mut-probe-1``). The lane check of the
+round kills no mutant of this draw and is kept as the rule for groups.
+
+.. list-table:: Catch of the top's draw (``signoff run ... --only design,bench,coverage,mutants -j 6``)
+   :header-rows: 1
+
+   * - run
+     - bench
+     - all modules (bar 26)
+     - control (bar 14)
+     - survivors over all modules
+   * - ``release-8``
+     - release 1.3
+     - 23 of 30
+     - 19 of 20
+     - 2, 4, 5, 16, 23, 24, 29
+   * - ``tbm-3``
+     - a6f0e9b, leaves 8 to 15 in the round
+     - 24 of 30
+     - 19 of 20
+     - 2, 5, 16, 23, 24, 29
+   * - ``tbm-4``
+     - e931e2e
+     - 25 of 30
+     - 19 of 20
+     - 2, 5, 16, 23, 24
+
+The draw is the same 30 and 20 mutants as in ``release-8``, and no mutant
+caught there survives. Control survivor 100 stays. The catch over all modules
+is still under its bar, by one, and the survivors left are those argued
+above. In the lane's draw (``tbm-5``) the bench catches 29 of 30 and 19 of 20,
+with 2 proved equivalent, as before. The sign-off checks of ``tbm-4`` took
+94 s (bench), 90 s (coverage) and 424 s (mutants), and those of ``tbm-5`` 82,
+132 and 182 s.
+
+.. list-table:: Simulated end of each run, ``make bench`` at seed 1 (``tbm-1`` before, ``tbm-6`` after)
+   :header-rows: 1
+
+   * - run
+     - before (ns)
+     - after (ns)
+   * - ``test=config``
+     - 17,631
+     - 22,375
+   * - ``test=races``
+     - 23,755
+     - 34,539
+   * - the other ten
+     - 226,166
+     - 226,166
+   * - all twelve
+     - 267,553
+     - 283,081 (+5.8%)
+
+``make bench`` (``tbm-6``) passes 60 of 60 runs and took 5.4 to 7.5 s a seed
+for the twelve runs, against 4.9 s at seed 1 in ``tbm-1``, on a machine that
+other jobs shared. ``make bench-fifo10`` (``tbm-7``) passes at seeds 1 to 5
+with 35.70 Gb/s, 0.35 to 0.50 s a run; it runs only the workload, so the new
+cases were not run at ten FIFO words. Gate-level simulation was not run.

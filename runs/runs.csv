@@ -179,3 +179,10 @@ release-7,both,make signoff from a clean clone of 25f4f93 (--release): SIGNOFF P
 ci-13b,both,.ci/run from a clean clone of 25f4f93 with an empty home: passed in 7 min 20 s (top mutants open as listed),,,,,,,release_13.rst
 release-8,both,make signoff from a clean clone of 25f4f93 beside the lock into an empty build folder untouched until it ended (--release): SIGNOFF PASS pktz_lane (29 passed); SIGNOFF FAIL pktz_top with 30 passed and mutants failed (23 of 30, listed); final DEFs byte for byte those of int-6; every own check passed; 84 min,121.4,0,4.9,,0,10357,release_13.rst
 refactor-2,pktz_top,make final-top from the tree step on int-6 after the memory window and tree-buffer removal in flow/top_cts_after.tcl became one procedure each: final DEF and netlist byte for byte those of release-8; no memory needed the net by arrival and no tree buffer went on this layout so those paths did not run,,,,,,,release_13.rst
+tbm-1,pktz_top,make bench BENCH_SEEDS=1 on 16d08bb before the new bench cases: 12 of 12 pass in 4.9 s; simulated ends test=config 17631 ns and test=races 23755 ns (267553 ns over the twelve runs),,,,,,,mutants.rst
+tbm-2,pktz_top,bench builds on RTL copies run with test=config and test=races: mutant 4 fails test=config at random starts 1 2 10; a copy with every leaf a flush candidate fails the round of a6f0e9b (lane 0 at 0.58 Gb/s); copies with leaf 22 or leaf 57 alone fail only the round of e931e2e (0 of 42 and 1 of 41 packets); port cases fairness and fairness_q3 pass on the leaf 22 copy,,,,,,,mutants.rst
+tbm-3,pktz_top,signoff run signoff/pktz_top.toml --only design bench coverage mutants -j 6 on a6f0e9b: mutants 24 of 30 over all modules (4 caught by test=config; 29 survives) and 19 of 20 in control; 7 min 22 s,,,,,,,mutants.rst
+tbm-4,pktz_top,signoff run signoff/pktz_top.toml --only design bench coverage mutants -j 6 on e931e2e: design bench coverage pass; mutants 25 of 30 over all modules (4 by test=config and 29 by test=races; survivors 2 5 16 23 24) and 19 of 20 in control; 7 min 6 s,,,,,,,mutants.rst
+tbm-5,pktz_lane,signoff run signoff/pktz_lane.toml --only design bench coverage mutants -j 6 on e931e2e: every check passed; mutants 29 of 30 and 19 of 20 (2 proved equivalent) as in release-8; 3 min 4 s,,,,,,,mutants.rst
+tbm-6,pktz_top,make bench on e931e2e: 60 of 60 pass in 5.4 to 7.5 s a seed; simulated ends test=config 22375 ns and test=races 34539 ns (283081 ns over the twelve runs and +5.8%),,,,,,,mutants.rst
+tbm-7,pktz_top,make bench-fifo10 on e931e2e: BENCH PASS at seeds 1 to 5 with 35.70 Gb/s,,,,,,,mutants.rst
