@@ -177,10 +177,17 @@ ci-13a,both,.ci/run from a clean clone of 1331719 with an empty home: failed in 
 stopped-3,both,make signoff from a clean clone of 1331719: stopped by hand after the CI failure; a sign-off process of it outlived the stop,,,,,,,release_13.rst
 release-7,both,make signoff from a clean clone of 25f4f93 (--release): SIGNOFF PASS pktz_lane (29 passed); pktz_top SIGNOFF ERROR because the out folder held a report that a process of stopped-3 wrote after the folder was made anew; scan at both levels port tests equiv and four-state checks passed; decided nothing for the top,,,,,,,release_13.rst
 ci-13b,both,.ci/run from a clean clone of 25f4f93 with an empty home: passed in 7 min 20 s (top mutants open as listed),,,,,,,release_13.rst
-release-8,both,make signoff from a clean clone of 25f4f93 beside the lock into an empty build folder untouched until it ended (--release): SIGNOFF PASS pktz_lane (29 passed); SIGNOFF FAIL pktz_top with 30 passed and mutants failed (23 of 30, listed); final DEFs byte for byte those of int-6; every own check passed; 84 min,121.4,0,4.9,,0,10357,release_13.rst
+release-8,both,make signoff from a clean clone of 25f4f93 beside the lock into an empty build folder untouched until it ended (--release): SIGNOFF PASS pktz_lane (29 passed); SIGNOFF FAIL pktz_top with 30 passed and mutants failed (23 of 30 as listed); final DEFs byte for byte those of int-6; every own check passed; 84 min,121.4,0,4.9,,0,10357,release_13.rst
 refactor-2,pktz_top,make final-top from the tree step on int-6 after the memory window and tree-buffer removal in flow/top_cts_after.tcl became one procedure each: final DEF and netlist byte for byte those of release-8; no memory needed the net by arrival and no tree buffer went on this layout so those paths did not run,,,,,,,release_13.rst
 tput-3,pktz_top,make port-throughput at 16d08bb and at ceec51c (the bench's window payload and limit plusargs at their defaults): figure and result lines of all 14 runs the same; 16- to 24-cell packets 35.99 to 36.00 Gb/s (35.70 to 35.81 at 10 words); 1- to 4-cell packets 33.82 to 34.02 Gb/s; a visit a 64-byte packet 34.99 Gb/s,,,,,,,release_13.rst
 ports-3,pktz_top,make port-tests at ceec51c: 196 of 196 runs pass in 35 s,,,,,,,release_13.rst
 tput-6,pktz_top,port bench of ceec51c +test=throughput_long +limit=256 at seed 1 (default build): PORTS FAIL on the bench's cell limit check (the two leaves may hold all 512 cells) while every lane met its target (lowest 35.87 Gb/s),,,,,,,release_13.rst
 tput-4,pktz_top,make port-throughput at 150854c (short packets and visits over 36000 clk_line cycles after the first 12000 at seeds 1 to 20 in both builds): 1- to 4-cell packets with a payload of 16 to 100 words lowest lane 33.51 to 34.51 Gb/s (12 of 40 under 33.82); a visit a 64-byte packet with each group's payload 16 to 4095 words at limits 7 and 6 34.72 Gb/s in all 80 (under 34.99); 16- to 24-cell packets 35.99 to 36.00 Gb/s (35.70 to 35.81 at 10 words); 126 runs in 3 min 30 s,,,,,,,release_13.rst
 tput-5,pktz_top,port bench of ceec51c at one payload P for every group (default build; +warm=12000 +span=36000 +payload_min=P +payload_max=P): visits at seed 1 and P 16 20 24 32 40 120 400 1000 4095 lowest lane 35.67 35.67 35.57 35.35 35.35 35.01 34.80 34.74 34.72 Gb/s; short packets at seeds 1 to 5 34.59 to 34.74 Gb/s at P 16 and 33.52 to 33.73 Gb/s at P 100,,,,,,,release_13.rst
+tbm-1,pktz_top,make bench BENCH_SEEDS=1 on 16d08bb before the new bench cases: 12 of 12 pass in 4.9 s; simulated ends test=config 17631 ns and test=races 23755 ns (267553 ns over the twelve runs),,,,,,,mutants.rst
+tbm-2,pktz_top,bench builds on RTL copies run with test=config and test=races: mutant 4 fails test=config at random starts 1 2 10; a copy with every leaf a flush candidate fails the round of a6f0e9b (lane 0 at 0.58 Gb/s); copies with leaf 22 or leaf 57 alone fail only the round of e931e2e (0 of 42 and 1 of 41 packets); port cases fairness and fairness_q3 pass on the leaf 22 copy,,,,,,,mutants.rst
+tbm-3,pktz_top,signoff run signoff/pktz_top.toml --only design bench coverage mutants -j 6 on a6f0e9b: mutants 24 of 30 over all modules (4 caught by test=config; 29 survives) and 19 of 20 in control; 7 min 22 s,,,,,,,mutants.rst
+tbm-4,pktz_top,signoff run signoff/pktz_top.toml --only design bench coverage mutants -j 6 on e931e2e: design bench coverage pass; mutants 25 of 30 over all modules (4 by test=config and 29 by test=races; survivors 2 5 16 23 24) and 19 of 20 in control; 7 min 6 s,,,,,,,mutants.rst
+tbm-5,pktz_lane,signoff run signoff/pktz_lane.toml --only design bench coverage mutants -j 6 on e931e2e: every check passed; mutants 29 of 30 and 19 of 20 (2 proved equivalent) as in release-8; 3 min 4 s,,,,,,,mutants.rst
+tbm-6,pktz_top,make bench on e931e2e: 60 of 60 pass in 5.4 to 7.5 s a seed; simulated ends test=config 22375 ns and test=races 34539 ns (283081 ns over the twelve runs and +5.8%),,,,,,,mutants.rst
+tbm-7,pktz_top,make bench-fifo10 on e931e2e: BENCH PASS at seeds 1 to 5 with 35.70 Gb/s,,,,,,,mutants.rst
