@@ -1,6 +1,34 @@
 Release notes
 =============
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 is the block at commit bf7b3c4, run by ``release-9``: ``make
+signoff`` from a clean clone of that commit into an empty build folder, left
+untouched until it ended, with the sign-off command's release bars
+(``--release``) on both levels. The lane passes (SIGNOFF PASS, 29 passed). The
+top is not signed off: it gives SIGNOFF FAIL with 30 items passed, and its
+mutants over all modules catch 25 of 30, under the bar of 26. The RTL, the
+constraints, the flow and both layouts are those of release 1.3, and the final
+DEFs are byte for byte those of ``release-8``. What changed:
+
+- In the sign-off testbench, ``test=config`` ends with a busy 4-lane
+  group written again with its own value and re-enabled at once, and
+  ``test=races`` with a check-in round over all 64 leaves that checks each
+  lane's rate and each leaf's share. They kill the top's mutants 4 and 29.
+- The two lane throughput misses are listed on the lowest lane over 20 seeds
+  in each FIFO build: two 4-lane groups with packets of 1 to 4 cells carry
+  33.51 to 34.51 Gb/s, and single-lane groups whose every 64-byte packet is a
+  visit of its own 34.72 Gb/s. ``make port-throughput`` runs those draws.
+- The specification's table of unreset storage cites commit 2788869 for the
+  rows read after the port-fault mends.
+
+Open in release 1.3.1: the top's mutants over all modules (25 of 30; the
+survivors 2, 5, 16, 23 and 24 change no port in a simulation without delays),
+the two lane throughput cases under 35.6 Gb/s, and the items carried from
+release 1.3.
+
 Release 1.3
 -----------
 

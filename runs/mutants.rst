@@ -218,27 +218,30 @@ the locked bench at seeds 1 to 3 (``make bench BENCH_RTL=...``).
        busy while lane 5 carries group 4, so enables of groups 4 and 6 are
        answered ERROR
    * - 24
-     - the port word's term of ``group_flight`` stuck at 0
-       (``pktz_dequeue``)
+     - applied as every port word's term of ``group_flight`` stuck at 0
+       (``pktz_dequeue``), a stronger form than the one drawn (below)
      - every run passes
      - every run passes
    * - 29
-     - every leaf a flush candidate (``pktz_sched``)
+     - applied as every leaf a flush candidate (``pktz_sched``); the command
+       draws one leaf's term alone (below)
      - every run passes
-     - ``fairness`` and ``fairness_q3`` fail in both builds (lane 0 at 0.56
-       Gb/s against 1.33 and 2.79), and every throughput case drops
-       (``throughput_long`` 34.8 to 34.9 Gb/s)
+     - on the every-leaf copy, ``fairness`` and ``fairness_q3`` fail in both
+       builds (lane 0 at 0.56 Gb/s against 1.33 and 2.79), and every
+       throughput case drops (``throughput_long`` 34.8 to 34.9 Gb/s)
 
-The sign-off command counts only the locked bench at a release, and mutant
-runs leave assertions out, so the port tests that kill 4 and 29 do not raise
-the count. Mutant 29 survives the locked bench because the flush set hands a
+The sign-off command counts only the configuration's own bench at a release,
+and mutant runs leave assertions out, so the port tests did not raise the
+count. They kill 4; the copy of 29 was wider than the drawn mutant, which
+they do not kill (next section). Mutant 29 survives the locked bench because the flush set hands a
 live leaf back at its first packet boundary (P7), so a live leaf that it
-checks out is not flushed. Without the term of 24, ``group_busy`` can fall
-one ``clk_qtr`` cycle early, while the group's last word sits in a lane's port
-register. The lane takes that word at the next edge, before ``cfg_enable``
-falls, and no test found tells the one cycle apart at the ports. This is a
-reading of the RTL, not a proof, and the command did not prove the mutant
-equivalent within its time. The top's catch over all modules is a listed miss
+checks out is not flushed. In the stronger form of 24, ``group_busy`` can
+fall one ``clk_qtr`` cycle early, while the group's last word sits in a lane's
+port register. The lane takes that word at the next edge, before
+``cfg_enable`` falls, and no test found tells the one cycle apart at the
+ports. The drawn form never changes ``group_busy`` (Survivors 24 and 2 at the
+ports, below). The command did not prove the mutant equivalent within its
+time. The top's catch over all modules is a listed miss
 (``signoff/pending``).
 
 Bench cases for survivors 4 and 29
@@ -350,3 +353,94 @@ for the twelve runs, against 4.9 s at seed 1 in ``tbm-1``, on a machine that
 other jobs shared. ``make bench-fifo10`` (``tbm-7``) passes at seeds 1 to 5
 with 35.70 Gb/s, 0.35 to 0.50 s a run; it runs only the workload, so the new
 cases were not run at ten FIFO words. Gate-level simulation was not run.
+
+Survivors 24 and 2 at the ports
+-------------------------------
+
+Two probes looked for a port difference of the two survivors that the new
+cases leave, each applied to a copy of the RTL: mutant 24 as drawn, a stronger
+form of it where every port-word term clears the chain (``m24s``), mutant 2 in
+lane 1 alone and in every lane. A scratch harness, not kept, runs the design
+and an edited copy side by side in one simulation with the same inputs,
+compares every port output at every falling edge of ``clk_line`` and ``hclk``,
+and counts from the design's own signals the states in which the mutant acts
+differently. Its stimulus mixes the port tests' cases with a stress case of
+leaf flushes and moves, group 5 disabled and enabled again, group 4 widened
+over lane 5 and line resets. It was seen to fail on one bad input: with the
+lane hold in ``pktz_regs`` removed (``cfg_enable`` from the covering groups
+alone), 5 of 54 runs differ at the ports.
+
+Mutant 24 cuts the chain of ``group_flight[5]`` after lane 2's port-word term,
+so that group 5 loses ``walk_active[5]``, its ``dispatch_second``,
+``stage_read`` and ``stage_data`` terms, and lanes 0 to 2's terms. Group 5 can
+only be a single-lane group on lane 5, so lanes 0 to 2 never carry its words.
+A walker takes a packet only from an active set, which then walks and stays
+out of ``SET_IDLE`` until the packet's last cell departs in ``stage_read``.
+The set returns a cycle later and is idle a cycle after that at the earliest,
+when the cell is already in lane 5's staging or, on the bypass path, in its
+port register. ``~set_idle | group_flight``, the input of ``group_busy``, is
+therefore the same in the mutant (lines read at 16d08bb: ``pktz_dequeue``
+203-697 in part, ``pktz_queue`` 170-187, 403-535 in part and 675-676,
+``pktz_sched`` 263-270, ``pktz_regs`` 335-378, 410-412 and 491-537). The
+earlier text of this record described the stronger form, not the drawn one.
+
+Mutant 2 leaves ``share_open`` low, which only the framer's drained test
+reads. That test also needs the lane's enable low for 12 quiet ``clk_qtr``
+cycles, and the enable falls only once the owning group is no longer busy,
+which by the argument above is after the packet's last word has left the top's
+port registers. With all of a share's words in the lane, an open share keeps
+the FIFO or the encapsulation busy until its CRC word, so an open share, an
+empty FIFO and an idle encapsulation never meet a settled disable.
+
+.. list-table:: Probes of survivors 24 and 2
+   :header-rows: 1
+
+   * - run
+     - what ran
+     - result
+   * - ``probe-24-1``, ``probe-24-2``
+     - ``make port-tests`` on the mutant 24 copy, with assertions and without
+     - 196 of 196 pass in both
+   * - ``probe-24-3``
+     - the sign-off bench's twelve runs at seeds 1 to 3, assertions left out
+     - 36 of 36 BENCH PASS
+   * - ``probe-24-4``
+     - side by side, mutant 24, 54 runs (521,426 ``clk_qtr`` edges)
+     - no port difference; ``group_flight[5]`` differs at 19,692 edges and the
+       input of ``group_busy`` at none; 6,850 slot B dispatches, 13,571 bypass
+       loads and 45,975 check-ins
+   * - ``probe-24-5``
+     - side by side, the stronger form, 54 runs
+     - no port difference; ``group_busy`` differs at 29,926 edges, always
+       while the lane is busy and takes the word before its quiet count
+       matters
+   * - ``probe-2-1``
+     - ``make port-tests`` on the lane 1 copy
+     - 188 of 196 pass; ``busy_2``, ``narrowed_0_2to1``, ``fairness`` and
+       ``fairness_q3`` stop in both builds at the RTL assertion
+       ``first_part_flag`` of lane 1, not on a check
+   * - ``probe-2-2``, ``probe-2-3``, ``probe-2-4``
+     - port tests without assertions on the lane 1 and the all-lanes copies;
+       the sign-off bench at seeds 1 to 3 on the lane 1 copy
+     - 196 of 196, 196 of 196 and 36 of 36 pass
+   * - ``probe-2-5``, ``probe-2-6``
+     - side by side, lane 1 and all lanes, 54 runs each
+     - no port difference; an open share with an empty FIFO and an idle
+       encapsulation at no ``clk_half`` edge of any lane, with shares open at
+       345,000 to 418,000 edges a lane; the quiet count never above 3 while a
+       share was open
+   * - ``probe-2-7``, ``probe-2-8``
+     - side by side, mutant 2 in every lane with the lane hold removed, and
+       the lane hold removed alone
+     - the same 5 of 54 runs differ, with the same counts: the difference
+       comes from the lane hold alone
+
+Neither probe is a proof. No run reached a lane waiting inside a share, so the
+bound that a share's words arrive within the lane's quiet count was not
+measured; the argument for mutant 2 rests on the lane hold instead. The
+harness gives each instance its own random start, and its stimulus for the
+mutant builds is an earlier version of the stress case than the control
+build's (the control's own 54 runs showed no port difference either).
+Mutants 5, 16 and 23 keep the arguments above: 5 reads the same word in either
+slot, and 16 and 23 act half a period early, which no simulation without
+delays can see.

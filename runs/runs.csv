@@ -191,3 +191,17 @@ tbm-4,pktz_top,signoff run signoff/pktz_top.toml --only design bench coverage mu
 tbm-5,pktz_lane,signoff run signoff/pktz_lane.toml --only design bench coverage mutants -j 6 on e931e2e: every check passed; mutants 29 of 30 and 19 of 20 (2 proved equivalent) as in release-8; 3 min 4 s,,,,,,,mutants.rst
 tbm-6,pktz_top,make bench on e931e2e: 60 of 60 pass in 5.4 to 7.5 s a seed; simulated ends test=config 22375 ns and test=races 34539 ns (283081 ns over the twelve runs and +5.8%),,,,,,,mutants.rst
 tbm-7,pktz_top,make bench-fifo10 on e931e2e: BENCH PASS at seeds 1 to 5 with 35.70 Gb/s,,,,,,,mutants.rst
+probe-24-1,pktz_top,make port-tests on an RTL copy with mutant 24 as drawn (group 5's in-flight terms ahead of lane 3 dropped): 196 of 196 pass,,,,,,,mutants.rst
+probe-24-2,pktz_top,the port tests on the mutant 24 copy with assertions left out: 196 of 196 pass,,,,,,,mutants.rst
+probe-24-3,pktz_top,the sign-off bench's twelve runs at seeds 1 to 3 on the mutant 24 copy with assertions left out: 36 of 36 BENCH PASS,,,,,,,mutants.rst
+probe-24-4,pktz_top,scratch side-by-side harness of the design and the mutant 24 copy (54 runs; 521426 clk_qtr edges): no port difference; group_flight[5] differs at 19692 edges and the input of group_busy at none,,,,,,,mutants.rst
+probe-24-5,pktz_top,side-by-side harness with every port-word term clearing the chain (a stronger form of 24; 54 runs): group_busy differs at 29926 edges and no port differs,,,,,,,mutants.rst
+probe-2-1,pktz_top,make port-tests on an RTL copy with mutant 2 (share_open never set in lane 1): 188 of 196 pass; busy_2 narrowed_0_2to1 fairness and fairness_q3 stop at the RTL assertion first_part_flag in both builds,,,,,,,mutants.rst
+probe-2-2,pktz_top,the port tests without assertions on the lane 1 copy of mutant 2: 196 of 196 pass,,,,,,,mutants.rst
+probe-2-3,pktz_top,the port tests without assertions on a copy with share_open never set in every lane: 196 of 196 pass,,,,,,,mutants.rst
+probe-2-4,pktz_top,the sign-off bench at seeds 1 to 3 on the lane 1 copy of mutant 2 with assertions left out: 36 of 36 BENCH PASS,,,,,,,mutants.rst
+probe-2-5,pktz_top,side-by-side harness on the lane 1 copy of mutant 2 (54 runs): no port difference; an open share with an empty FIFO and an idle encapsulation at no clk_half edge,,,,,,,mutants.rst
+probe-2-6,pktz_top,side-by-side harness on the every-lane copy of mutant 2 (54 runs): no port difference,,,,,,,mutants.rst
+probe-2-7,pktz_top,side-by-side harness with share_open never set in every lane and the lane hold in pktz_regs removed: 5 of 54 runs differ at the ports (the harness seen to fail on a bad input),,,,,,,mutants.rst
+probe-2-8,pktz_top,side-by-side harness with the lane hold removed alone: the same 5 of 54 runs differ with the same counts as probe-2-7,,,,,,,mutants.rst
+release-9,both,make signoff from a clean clone of bf7b3c4 beside the lock into an empty build folder untouched until it ended (--release): SIGNOFF PASS pktz_lane (29 passed); SIGNOFF FAIL pktz_top with 30 passed and mutants failed (25 of 30 as listed); final DEFs byte for byte those of release-8; every own check passed; 86 min,121.4,0,4.9,,0,10357,release_131.rst

@@ -12,12 +12,73 @@ symbol labels (QPSK, 8QAM or 16QAM) every `clk_line` cycle. The block has two
 hardened levels: the lane `pktz_lane`, placed eight times, and the top
 `pktz_top`.
 
-![top layout of run int-6 (release 1.3): lanes on the east edge, buffer macro columns to their west, queue tables north, placed cells in magenta](doc/images/pktz_top.png)
+![top layout of run int-6 (releases 1.3 and 1.3.1): lanes on the east edge, buffer macro columns to their west, queue tables north, placed cells in magenta](doc/images/pktz_top.png)
 
 The documents are in `doc/` (start at `doc/specification.rst`; ports and
 registers in `doc/interface.rst`, hand-off in `doc/integration.rst`, release
 notes in `doc/release_notes.rst`), the runs in `runs/`, open items in
 `signoff/pending`.
+
+## Release 1.3.1
+
+Release 1.3.1 is commit bf7b3c4, run by `release-9`: `make signoff` from a
+clean clone of that commit into an empty build folder, left untouched until it
+ended, with the sign-off command's release bars (`--release`) on both levels.
+It changes the sign-off testbench and the documents; the RTL, the constraints,
+the flow and the layouts are those of release 1.3, and the final DEFs of both
+levels are byte for byte those of `release-8`. The lane passes (SIGNOFF PASS,
+29 passed). The top gives SIGNOFF FAIL with 30 items passed and one failed,
+and is not signed off: its mutants over all modules catch 25 of 30, under the
+bar of 26, listed in `signoff/pending`. Every own check passed in the same
+run. The run took 86 min (`runs/release_131.rst`).
+
+The testbench's `test=config` now ends with a busy 4-lane group written again
+with its own value and re-enabled at once, and `test=races` with a check-in
+round over all 64 leaves that checks each lane's rate and each leaf's share.
+They kill mutants 4 and 29. Three attempts aimed at the bar with the draw
+unchanged: the port tests' cases with one leaf a group (`tbm-3`, 24 of 30),
+the round over all 64 leaves (`tbm-4`, 25 of 30), and side-by-side probes of
+survivors 24 and 2 against the design, which found no port difference
+(`probe-24-4`, `probe-2-5`). The five survivors left (2, 5, 16, 23, 24) change
+no port in a simulation without delays, each by the argument in
+`runs/mutants.rst`, so the catch of this draw stays at 25 unless the design
+or the draw changes, and neither is changed.
+
+The two lane throughput misses are now listed over their cases, on the lowest
+lane over 20 seeds in each FIFO build (`tput-4`), in place of the figures of
+single draws that release 1.3 gave.
+
+| figure | target | release 1.3 | release 1.3.1 |
+|---|---|---|---|
+| mutants over all modules, top | at least 26 of 30 | 23 of 30, missed | 25 of 30, missed |
+| mutants in control logic, top | at least 14 of 20 | 19 of 20 | 19 of 20 |
+| lane throughput, 4-lane groups with packets of 1 to 4 cells | at least 35.6 Gb/s | 33.82 to 34.02 Gb/s (3 draws) | 33.51 to 34.51 Gb/s (40 draws), missed |
+| lane throughput, a visit a 64-byte packet | at least 35.6 Gb/s | 34.99 Gb/s (one payload) | 34.72 Gb/s (80 draws), missed |
+| top setup, SS / hold, FF | not negative, setup no lower than +50 ps | +121.4 / +4.9 ps | +121.4 / +4.9 ps |
+
+Open in the release, each with its figure:
+
+- The top's mutants over all modules catch 25 of 30, under the bar of 26
+  (`release-9`, `signoff/pending`). The top is therefore not signed off.
+- Two lane throughput cases stay under 35.6 Gb/s in both FIFO builds, on the
+  lowest lane over 20 seeds in each (`make port-throughput`, `tput-4`): two
+  4-lane groups with packets of 1 to 4 cells, a payload drawn from 16 to 100
+  words and a cell limit of 240 (33.51 to 34.51 Gb/s), and single-lane groups
+  whose every 64-byte packet is a visit of its own, with each group's payload
+  drawn from 16 to 4,095 words at cell limits 7 and 6 (34.72 Gb/s, design
+  review S5).
+- An access that overlaps a line reset asserting in its last three `hclk`
+  cycles can still be answered OKAY after the reset (the interface states the
+  window), and the design relies on `hresetn` being released on an `hclk` edge,
+  which the crossing check takes on its stated reason and does not verify.
+- The flow's repairs read the lane's functional view, so hold at the lanes'
+  scan entry pins is checked by sign-off alone.
+- Control mutant 100 at the top and mutants 27 and 96 in the lane survive,
+  each with its argument in `runs/mutants.rst`.
+- No gate level came off the lane's FIFO branch, the worst boundary path of some
+  lanes still parts at the root mux or the scan clock hub, and the top's `shift`
+  view sessions print a hold of -11.2 ps at FF without the driving cells, which
+  was not traced (sign-off with them passes).
 
 ## Release 1.3
 
@@ -60,32 +121,10 @@ is listed in `doc/release_notes.rst`.
 The hold buffer counts are from `pf-checks` and the scan entry hold from
 `int-6`, on the layouts that `release-8` rebuilt byte for byte.
 
-Open in the release, each with its figure:
-
-- The top's mutants over all modules catch 23 of 30, under the bar of 26.
-  Survivors 4 and 24 sit in the group attribution of a lane's port word and 29
-  lets the flush set check out a live leaf; the port tests kill 4 and 29, but
-  the sign-off command counts only the locked testbench at a release, and no
-  test found kills 24 (`runs/mutants.rst`, `signoff/pending`). The top is
-  therefore not signed off.
-- Two lane throughput cases stay under 35.6 Gb/s in both FIFO builds, on the
-  lowest lane over 20 seeds in each (`make port-throughput`, `tput-4`): two
-  4-lane groups with packets of 1 to 4 cells, a payload drawn from 16 to 100
-  words and a cell limit of 240 (33.51 to 34.51 Gb/s), and single-lane groups whose every 64-byte
-  packet is a visit of its own, with each group's payload drawn from 16 to
-  4,095 words at cell limits 7 and 6 (34.72 Gb/s, design review S5).
-- An access that overlaps a line reset asserting in its last three `hclk`
-  cycles can still be answered OKAY after the reset (the interface states the
-  window), and the design relies on `hresetn` being released on an `hclk` edge,
-  which the crossing check takes on its stated reason and does not verify.
-- The flow's repairs read the lane's functional view, so hold at the lanes'
-  scan entry pins is checked by sign-off alone.
-- Five mutants at the top (2, 5, 16, 23, 100) and two in the lane (27, 96)
-  survive from release 1.2, each with its argument.
-- No gate level came off the lane's FIFO branch, the worst boundary path of some
-  lanes still parts at the root mux or the scan clock hub, and the top's `shift`
-  view sessions print a hold of -11.2 ps at FF without the driving cells, which
-  was not traced (sign-off with them passes).
+Release 1.3 left open what release 1.3.1 lists, with the top's catch at 23
+of 30 (survivors 4 and 29 besides those of release 1.3.1) and the two lane
+throughput misses given from single draws (33.82 to 34.02 Gb/s and 34.99
+Gb/s).
 
 ## Release 1.2
 
@@ -289,9 +328,10 @@ project's own checks come from `pf-checks` on `int-6`, whose final DEFs
 `release-8` rebuilt byte for byte. Further:
 `lane-clk-F` read the lane's utilization at the floorplan, whose netlist is
 unchanged since, and `bench-r3` the bench at more seeds. Runs are named as in
-`runs/runs.csv`, with a record for each in `runs/` (`runs/release_13.rst` for
-the last one). CI took 7 min 20 s on commit 25f4f93, from a clean clone with an
-empty home folder.
+`runs/runs.csv`, with a record for each in `runs/`. `release-9`, the whole
+`make signoff` of release 1.3.1 (commit bf7b3c4), rebuilt both layouts byte for
+byte and gave the same figures; the mutant catch is its own
+(`runs/release_131.rst`).
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -321,7 +361,7 @@ empty home folder.
 | SLVT share | at most 32% | 0% (RVT only) at both levels | `pf-checks` |
 | scan chains | at most 2,000 flops | top 1,810, lane 869 at most | `pf-checks` |
 | routing layers | M1 to M6 lane, M1 to M7 top | as set, no router or DRC violation | `release-8` |
-| mutants caught | 26 of 30 and 14 of 20 | top 23 of 30, missed, and 19 of 20 in control logic; lane 29 of 30 and 19 of 20 | `release-8`, open |
+| mutants caught | 26 of 30 and 14 of 20 | top 25 of 30, missed, and 19 of 20 in control logic; lane 29 of 30 and 19 of 20 | `release-9`, open |
 | hold buffers | at most 623 in the lane and 4,000 at the top, and no more than release 1.1 | lane 178, top 1,075 (220 and 2,018 in release 1.1) | `pf-checks` |
 
 Figures on paths through the memories rest on their typical-only models with a
@@ -341,8 +381,8 @@ Closed:
   build at 35.70 Gb/s (R6).
 - Both levels signed off with the release bars in `release-6` (release 1.2),
   as in `release-5` (release 1.1), `release-3` (release 1.0.1) and `release-2`
-  (release 1.0). In `release-8` (release 1.3) the lane passes and the top
-  fails on its mutants alone, a listed miss.
+  (release 1.0). In `release-9` (release 1.3.1), as in `release-8` (release
+  1.3), the lane passes and the top fails on its mutants alone, a listed miss.
 - Hold buffers at both levels within their targets (178 in each lane, 1,097 at
   the top), each class fixed at its cause (design review H1 to H6 and I7).
 - The clock trees of release 1.2 (design review I1 to I6): each lane's
@@ -356,7 +396,7 @@ Closed:
   `test=deficit_reset` and `make xtraffic` cover reads of unreset storage
   across resets and unknown fill bytes (design review E2).
 - Symbol alignment after every line reset, checked in every bench run.
-- The project's own checks, each in `release-8`, the port tests among them: flat timing over both levels
+- The project's own checks, each in `release-9`, the port tests among them: flat timing over both levels
   with the boundary by lane, the lane clock insertion, the divider phase check
   in RTL and gates with its selftest, the four-state reset and traffic checks,
   the scan shift simulation of every chain at both levels, the lane's final
@@ -364,7 +404,7 @@ Closed:
   tree, the lane input budget, the SLVT share, the supply feed points and the
   floorplan check.
 
-Open: the items listed under Release 1.3.
+Open: the items listed under Release 1.3.1.
 
 ## Building and testing
 
