@@ -103,3 +103,12 @@ Lines of the top's report::
 The top's sign-off command printed its pending text of ``record-9`` (23 of
 30) beside the new figure, since ``signoff/pending`` was brought up to date
 after the run.
+
+CI
+--
+
+``ci-14`` ran ``.ci/run`` from a clean clone of 1c36cdd beside the lock with
+an empty home folder. It passed in 7 min. The top's mutants read 25 of 30
+there as in ``release-9``, open under their row in ``signoff/pending``, and the
+port tests passed 196 of 196 runs.
+

@@ -205,3 +205,4 @@ probe-2-6,pktz_top,side-by-side harness on the every-lane copy of mutant 2 (54 r
 probe-2-7,pktz_top,side-by-side harness with share_open never set in every lane and the lane hold in pktz_regs removed: 5 of 54 runs differ at the ports (the harness seen to fail on a bad input),,,,,,,mutants.rst
 probe-2-8,pktz_top,side-by-side harness with the lane hold removed alone: the same 5 of 54 runs differ with the same counts as probe-2-7,,,,,,,mutants.rst
 release-9,both,make signoff from a clean clone of bf7b3c4 beside the lock into an empty build folder untouched until it ended (--release): SIGNOFF PASS pktz_lane (29 passed); SIGNOFF FAIL pktz_top with 30 passed and mutants failed (25 of 30 as listed); final DEFs byte for byte those of release-8; every own check passed; 86 min,121.4,0,4.9,,0,10357,release_131.rst
+ci-14,both,.ci/run from a clean clone of 1c36cdd with an empty home: passed in 7 min (top mutants 25 of 30 open as listed; port tests 196 of 196),,,,,,,release_131.rst

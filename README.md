@@ -30,7 +30,8 @@ levels are byte for byte those of `release-8`. The lane passes (SIGNOFF PASS,
 29 passed). The top gives SIGNOFF FAIL with 30 items passed and one failed,
 and is not signed off: its mutants over all modules catch 25 of 30, under the
 bar of 26, listed in `signoff/pending`. Every own check passed in the same
-run. The run took 86 min (`runs/release_131.rst`).
+run. The run took 86 min (`runs/release_131.rst`). CI took 7 min on commit
+1c36cdd, from a clean clone with an empty home folder (`ci-14`).
 
 The testbench's `test=config` now ends with a busy 4-lane group written again
 with its own value and re-enabled at once, and `test=races` with a check-in
